@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and read
+again later for hazards that the first review missed. Each entry below was
+shown with a failing case. The plan was then changed as stated. The last
+column names the test or run that covers the entry. Bench runs are named by
+their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Entry
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - After a test all root gates close, and a ring read of a page table
+       then gets no clock edge, so it never finishes.
+     - High
+     - A ring access to a table raises its owner's root-gate enable for the
+       access and its capture edge.
+     - Bench run ``ring``: every table read over the ring after a test, with
+       the engine idle.
+   * - DR-2
+     - Where counts fall as the offset rises, raw differences are negative,
+       so an unsigned minimum picks a slope and a noisy floor wraps. A
+       bisection routed through the step table misses the retry budget.
+     - High
+     - Level senses read one level, differences are signed and their
+       magnitude is used, the bracket's end counts stay in registers, and the
+       search never reads the step table.
+     - Bench run ``valley``: falling counts, a noisy floor, a valley at each
+       end of the sweep, a flat histogram.
+   * - DR-3
+     - Records of one lane come at least 4,608 cycles apart, so a throughput
+       figure defined on records can never meet 128 cycles, and what a full
+       table does was unstated.
+     - Medium
+     - ``page_cycles`` is the interval between page ends of one lane under
+       back-to-back streams. A record is written per tested page, and a full
+       table drops records and sets a status bit.
+     - Bench runs ``workload`` (``FIGURE page_cycles``) and ``fill``.
+   * - DR-4
+     - A search reading the step table every other cycle meets the next
+       page's step write, which cannot stall.
+     - Medium
+     - The search no longer reads the table, and the step write has a
+       one-entry buffer and wins over a ring read.
+     - Bench run ``ring``: step-table reads during back-to-back pages.
+   * - DR-5
+     - At two lanes, lane 0 took planes 0 and 2, whose pins lie 1,272 um
+       apart, and at three lanes the pass rule named planes 4 and 5.
+     - High
+     - A lane serves planes whose pins lie under it, and idle lanes are
+       masked out of the sums.
+     - Regression of the reference model and RTL at two and three lanes
+       (``make regress``).
+   * - DR-6
+     - A ring reset during a write cleared the address and data while the
+       core still used them, and an asynchronous clear of ``ac_cmd`` skewed
+       against ``ac_req``.
+     - High
+     - Four-phase handshake, holding registers without reset, the core reset
+       synchronized into the ring domain for the error status, a ring-side
+       time-out, and a synchronous clear of the output registers.
+     - Bench runs ``reset_core``, ``reset_ring`` and ``reset_both``.
+   * - DR-7
+     - With one leaf gate per register, the register of the second change had
+       no gate to join.
+     - Medium
+     - One register-file gate enabled on any ring write, a load enable per
+       register, and chains of at most 790 flip-flops.
+     - Floorplan and scan target check.
+   * - DR-8
+     - Starting the engine in the middle of a customer read made the lane
+       take a false page.
+     - High
+     - A page window, opened by the acknowledge of a sense for the plane.
+     - Bench run ``startstop``.
+   * - DR-9
+     - Counted at the ports, the retry path used all nine cycles.
+     - Medium
+     - No transport register: S5 drives the cross-lane sum directly and
+       ``ac_req`` is registered on edge 7.
+     - Bench run ``workload`` (``FIGURE retry_cycles``) and placed timing of
+       the S5 to sequencer paths.
+   * - DR-10
+     - A page table and a step table stacked in one strip do not fit the
+       core's height.
+     - High
+     - The strip holds the page table alone, and the step tables join the
+       logs in the top band.
+     - Floorplan target check and the first global route.
+   * - DR-11
+     - Customer reads toggling 2,048 input bits take about 9 mW against an
+       idle limit of about 12 mW.
+     - High
+     - An AND gate after each port buffer, driven by the lane's registered
+       window bit.
+     - Idle power measurement on the routed netlist.
+   * - DR-12
+     - The planned size was twice the likely count, so outline, scan and idle
+       budgets were sized wrongly.
+     - Medium
+     - Outline, scan and idle budgets follow the first synthesis, with four
+       lanes and no padding.
+     - First synthesis count in the run table.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Entry
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - With only the release synchronized, ``rst_n`` falling just before an
+       edge clears some ``ac_cmd`` bits an edge before ``ac_req``, which the
+       controller can take as a bad-block mark for another block. If the
+       reset also closed the shared root gate, the ``ac_*`` registers would
+       never clear.
+     - High
+     - Reset assertion is synchronized as well as release, and the ``ac_*``
+       registers run on the free clock, outside the shared root gate.
+     - Bench run ``reset_core``: ``ac_req`` and every ``ac_cmd`` bit clear on
+       one edge.
+   * - SR-2
+     - A window closed by column 127 and opened by the next acknowledge drops
+       every second page of a back-to-back stream.
+     - High
+     - Each lane counts its outstanding pages and keeps a two-entry queue of
+       their addresses, so the window stays open across back-to-back pages.
+     - Bench run ``workload``: back-to-back pages with the next acknowledge
+       during the previous page.
+   * - SR-3
+     - After a ring-side time-out, a late acknowledge of access A completes
+       access B.
+     - High
+     - The core state is returned as a Gray code, and after a time-out the
+       ring side holds its request and holding registers until A completes,
+       answering other requests with an error.
+     - Bench run ``clock_stop``.
+   * - SR-4
+     - A sparse seed expansion gives the two pages of one cell nearly equal
+       patterns, so two of the four cell states are almost empty.
+     - High
+     - The start state is expanded by 17 rounds of a dense mixing function,
+       prepared during the previous page.
+     - Reference model self-check of the state balance, run in every bench
+       run.

@@ -1,0 +1,360 @@
+Lampung-BIST specification
+==========================
+
+Lampung-BIST is the array built-in self-test engine of a 2-bit-per-cell NAND
+flash die, one per die, in IHP SG13G2. It reads a page from each of four
+planes at once, compares every bit with the pattern that was programmed,
+counts ones and fail bits, finds the three read-level valleys, and keeps page
+and block results in ten SRAMs. The core runs at 125 MHz from the die
+oscillator, and the die's register ring configures it at 20 MHz.
+
+What is seen at the ports and registers is specified in the interface
+document (Lampung-BIST interface). This document covers how the engine is
+built: its units, pipeline, memories, clocks, floorplan and power grid.
+
+The design is one flat level. The four plane lanes keep their hierarchy names
+in the netlist so that the floorplan can place them by query, but no lane is
+hardened.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Work
+   * - Plane lane, one per plane
+     - ``plane_lane``
+     - lane root gate
+     - Input register, page window, expected pattern, both counting trees,
+       codeword accumulator, page totals
+   * - Start-state expansion
+     - ``seed_expander``
+     - lane root gate
+     - The next page's 521-bit start state from the page key
+   * - Pattern generator
+     - ``pattern_generator``
+     - lane root gate
+     - 512 expected bits per accepted word
+   * - Step accumulator
+     - ``step_accumulator``
+     - lane root gate
+     - Ones count of each level sense into the lane's step table
+   * - Lane record writer
+     - ``lane_record_writer``
+     - lane root gate
+     - Page records into the lane's page table
+   * - Cross-lane sum
+     - ``cross_lane_sum``
+     - shared root gate
+     - Sum of the masked lanes' ones counts, uncorrectable lanes
+   * - Sequencer
+     - ``sequencer``
+     - shared root gate
+     - Blocks, passes, word lines, levels, offsets, retry, bad-block marks
+   * - Valley search
+     - ``valley_search``
+     - shared root gate
+     - Coarse sweep and bisection on the live sums
+   * - Log writer
+     - ``log_writer``
+     - shared root gate
+     - Failing-page and block records into the two log SRAMs
+   * - Command port
+     - ``command_port``
+     - ``clk``
+     - ``ac_*`` registers at the east edge
+   * - Ring node
+     - ``ring_node``, ``ring_handshake``
+     - ``ring_clk``
+     - Packet parsing, pass-through buffer, responses, ring side of the
+       access handshake
+   * - Core access
+     - ``core_access``
+     - ``clk``
+     - Core side of the handshake, address decoding, table reads
+   * - Register file
+     - ``register_file``
+     - register-file gate
+     - Configuration registers
+
+Plane lane
+----------
+
+Each lane takes one 512-bit word per cycle. The window bit is high while a
+page of the lane is outstanding. It is registered next to the input AND gates,
+so customer reads toggle only the port buffers while the engine is idle. The
+lane keeps a queue of two sense entries, one per outstanding page, each with
+the page address, level and step of its command, so the counts of every page
+go to its own step-table entry and record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S0
+     - Input register next to the pins: data, column and valid, gated by the
+       window bit
+   * - S1
+     - Expected word from the pattern generator, fail bits (data XOR
+       expected), first compression of both trees
+   * - S2, S3
+     - Rest of both compressor trees and the carry-propagate adders, giving
+       10-bit ones and fail counts
+   * - S4
+     - Codeword accumulator and limit compare in one cycle, page totals, worst
+       codeword
+   * - S5
+     - Lane result register at the north end of the column, driving the
+       cross-lane sum
+
+The pattern generator holds the 521-bit state of the x^521 + x^32 + 1
+sequence and advances it by 512 steps per accepted word. Each new bit is
+s[t] XOR s[t + 32] of the current state for the first 489 bits, and two XOR
+gates for the rest. The start state comes from the page key through 17 rounds
+of the MurmurHash3 finalizer. A plain sparse expansion would give the two
+pages of one cell nearly the same pattern, so that two of the four cell
+states would be almost empty and the valleys could not be found. The
+expansion runs during the previous page, since a page starts at least 32
+cycles after its command is acknowledged.
+
+The codeword accumulator adds each word's fail count and compares the sum
+with the limit in the same cycle, because it is a loop. Its enable is one
+signal, computed from the column index that travels with the word.
+
+Latency and throughput
+----------------------
+
+The array controller's read-retry budget is 9 cycles from a page's last word
+to the next sense request, counted at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - The last word is sampled into S0
+   * - 4
+     - Page totals and codeword flags in S4
+   * - 5
+     - Lane result in S5 at each column's north end
+   * - 6
+     - Cross-lane sum registered near the centre (about 1.6 ns of wire and a
+       four-input 17-bit add)
+   * - 7
+     - The sequencer's decision registered in ``ac_req`` and ``ac_cmd``
+   * - 8
+     - The controller samples ``ac_req`` high
+
+That leaves one spare cycle of the nine. Any stage added for timing comes out
+of it. Pages may arrive back to back on all four streams. The lanes have no
+stall, so everything that a page end triggers finishes within 128 cycles. The
+sequencer issues sweep senses ahead, up to two outstanding, so the sweep runs
+at one page per plane every 128 cycles.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Kit macro
+     - Count
+     - Size (um)
+   * - Step table
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 4
+     - 416.64 x 118.78
+   * - Page table
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 4
+     - 784.48 x 191.34
+   * - Log
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2
+     - 784.48 x 191.34
+
+The ten SRAMs take 1.098 mm2. Each stands behind a wrapper, with ``A_DLY``
+tied to 1 and the BIST port off. The 512x64 has a clock-to-output of 6.4 to
+6.7 ns at the slow corner, which leaves about half a nanosecond of the cycle
+after derate and uncertainty. Every SRAM read therefore takes two cycles. The
+wrapper's capture register at the macro pins loads on the second edge only,
+and nothing accesses that SRAM in the cycle after a read. The constraints
+give the read data a multicycle of 2, and assertions in the wrapper hold both
+rules in every simulation.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``ring_clk``
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - 8 ns
+     - 50 ns
+     - 0
+     - 0
+   * - ``shift``
+     - 40 ns
+     - 40 ns
+     - 1
+     - 1
+   * - ``capture``
+     - 40 ns
+     - 40 ns
+     - 0
+     - 1
+
+The two clocks are asynchronous. Each reset passes two flip-flops in its own
+domain, which synchronize its assertion as well as its release. An
+asynchronous clear of the output registers would let some ``ac_cmd`` bits
+clear one edge before ``ac_req``, which the controller could take as a valid
+command for another block. The ``ac_*`` registers are therefore clocked by
+the free-running ``clk``, outside the shared root gate, and clear
+synchronously on the synchronized reset. The ``ring_out_*`` registers do the
+same in the ring domain. In ``test_mode`` the synchronizers are bypassed.
+
+Configuration and status registers are in the ``clk`` domain. The ring node
+reaches them through a four-phase handshake with two-flop synchronizers. The
+core side returns its state (idle, busy, done, clearing) as a two-bit Gray
+code, so the ring side can tell a finished access from one still running after
+its own reset or a time-out. The holding registers have no reset, so a reset
+of either side cannot change them while the other side still uses them.
+
+Clock gating
+~~~~~~~~~~~~
+
+Leaf gating alone misses the idle limit, so clock gating has two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Instance
+     - Enable
+   * - Lane root gate, one per lane
+     - ``g_lane[L].u_lane_gate``
+     - Test running, a page of the lane outstanding, or a ring read of the
+       lane's tables
+   * - Shared root gate
+     - ``u_shared_gate``
+     - Test running or starting, or a ring read of the log
+   * - Register-file gate
+     - ``u_register_gate``
+     - A ring write reaching the core
+   * - Leaf gates
+     - inserted by synthesis
+     - Register load enables
+
+A root gate sees the clock early, while its enable register is clocked after
+the full insertion delay. Each enable is therefore a register next to its
+gate, computed one cycle ahead. In idle only the ring node, the core access
+unit, the command port and the synchronizers are clocked.
+
+Scan
+----
+
+Full scan uses muxed scan flip-flops (``sg13g2_sdfrbp``), swapped in after the
+floorplan and stitched by location after the first global placement. There
+are 24 chains: 23 in the ``clk`` domain and one in the ``ring_clk`` domain. A
+chain holds at most 790 flip-flops, so that the flip-flops of an engineering
+change keep it under 800, and never ends on a synchronizer's first stage.
+Clock gates are ``sg13g2_slgcp_1`` with ``SCE`` driven by ``scan_en``, which
+gets a buffer tree.
+
+Floorplan
+---------
+
+The core is a 2:1 rectangle with the long edge south. Its area is the
+standard-cell area at placement start plus the SRAM area, divided by 0.55.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Content
+   * - Lane columns
+     - Four columns in plane order from west to east, each a quarter of the
+       width
+   * - Lane logic
+     - West part of each column, S0 at the south edge, the trees above it,
+       S4 and S5 toward the north
+   * - SRAM strip
+     - East part of each column, the page table rotated (191 um wide, 784 um
+       tall), pins facing the lane logic
+   * - Top band
+     - Along the north edge: the shared units, each step table unrotated
+       above its lane with pins facing south, and the two log SRAMs at the
+       north edge with pins facing south
+
+A row band of 40 um runs along the south edge under the strips, for the port
+buffers. Page stream P enters along the south edge under lane P, bits in
+order. ``ac_*`` sits on the east edge, ``ring_*`` and ``scan_*`` on the west
+edge, all within the top band. ``clk`` and ``rst_n`` enter at the north edge
+centre. The ring node lies at the west end of the band, the ``ac_*``
+registers within 300 um of the east edge, and the sequencer and cross-lane
+sum near the centre. Halos of 40 um surround the SRAMs.
+
+The SRAMs block Metal1 to Metal4. Signals cross them only on Metal5, which
+the grid shares, so the lane outputs leave each column northward into the top
+band rather than across a strip.
+
+Power grid
+----------
+
+Metal1 rails are strapped by TopMetal1 (vertical) and TopMetal2 (horizontal)
+across the core, with via stacks at each crossing. The unrotated SRAMs' Metal4
+supply pins are crossed by Metal5 straps. The rotated SRAMs' Metal4 pins run
+horizontally, so TopMetal1 straps cross them with stacked vias through
+Metal5. TopMetal2 lines wider than 5 um keep 5 um of spacing where they run
+side by side for over 50 um. Static IR drop is at most 3% per rail.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Page data pin to S0
+     - 8.0 - 4.4 - 0.24 = 3.36 ns, so S0 lies within about 300 um of its pin
+   * - ``ac_ack`` to its register
+     - 8.0 - 3.2 - 0.24 = 4.56 ns
+   * - Register to ``ac_req``, ``ac_cmd``
+     - 8.0 - 3.6 - 0.24 = 4.16 ns
+   * - Ring ports
+     - 50 - 20 - 0.24 ns, not critical
+   * - Codeword loop at S4
+     - One cycle, add and compare
+   * - SRAM read
+     - Two cycles, by the multicycle above
+   * - Lane S5 to the sequencer
+     - Up to 1.8 mm and the four-input sum in one cycle
+   * - Root-gate enable
+     - About 4 ns of slack against a 2.5 to 3.3 ns insertion delay
+
+The slow corner is 1.08 V and 125 C, with 5% OCV derate. Hold is also checked
+at the fast corner. Setup uncertainty is 240 ps and hold uncertainty 50 ps in
+every mode.
+
+Engineering-change provisions
+-----------------------------
+
+The register map reserves a control bit (``CONTROL[8]``) and an 8-bit field
+(``MARGIN[7:0]``), both reading zero. The codeword accumulator's single
+enable and the valley search's registers (minimum bin, both neighbours, start
+and stride) keep each change small. Placement keeps local density headroom in
+each lane's S4 region and around the valley search and the registers, so
+that 300 new instances fit while at most 1% of the cells move.
