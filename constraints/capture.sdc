@@ -1,0 +1,21 @@
+# Scan capture mode
+
+set constraints [file dirname [info script]]
+set clk_period 40.0
+set ring_period 40.0
+set scan_delay 8.0
+set crossing_delay 8.0
+set reset_delay 20.0
+set control_delay 8.0
+# Leave scan_en free so that its fall before the capture edge is timed in this mode.
+set free_test_controls {scan_en}
+source /opt/signoff/sdc.tcl
+source $constraints/clocks.sdc
+
+# Test mode bypasses the reset synchronizers during the whole test.
+set_case_analysis 1 [get_ports test_mode]
+
+source $constraints/core_ports.sdc
+source $constraints/ring_ports.sdc
+source $constraints/test_ports.sdc
+source $constraints/exceptions.sdc

@@ -1,0 +1,108 @@
+# Flow settings
+
+# Design and kit
+set design lampung_bist
+set results $::env(FLOW_RESULTS)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set step_table_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set page_table_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set macro_lefs [list $kit/sg13g2_sram/lef/$step_table_master.lef $platform/lef/$page_table_master.lef]
+set slow_libs [list \
+    $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/${step_table_master}_slow_1p08V_125C.lib \
+    $platform/lib/${page_table_master}_slow_1p08V_125C.lib]
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Floorplan
+set lanes 4
+set start_utilization 0.55
+set core_aspect 2.0
+set core_margin 10.08
+set south_band 40.0
+set macro_halo 40.0
+set page_table_orientation R270
+set top_band_orientation R0
+set port_layer_vertical Metal2
+set port_layer_horizontal Metal3
+set command_port_reach 300.0
+set lane_pattern {g_lane\[%d\].u_lane.*}
+set lane_gate_pattern {g_lane\[%d\].u_lane_gate.u_cell}
+set page_table_pattern {g_lane\[%d\].u_lane.u_page_table.u_macro}
+set step_table_pattern {g_lane\[%d\].u_lane.u_step_table.u_macro}
+set log_patterns {u_log_writer.u_log0.u_macro u_log_writer.u_log1.u_macro}
+set shared_gate_name u_shared_gate.u_cell
+set command_port_pattern u_command_port.*
+
+# Routing layers
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
+
+# Power grid
+set rail_width 0.44
+set top1_strap_width 2.2
+set top1_strap_pitch 75.6
+set top2_strap_width 4.0
+set top2_strap_pitch 75.6
+set top2_strap_spacing 5.0
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+
+# Placement
+set place_density 0.60
+
+# Scan
+set scan_chains 24
+set ring_chain 23
+set chain_limit 790
+set scan_flops {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# Clock tree leaves
+set leaf_fanout_limit 8
+set clock_leaf_sinks 6
+set register_file_spare_sinks 9
+set register_file_gate u_register_gate.u_cell
+
+# Read the kit and a checkpoint of an earlier stage
+proc load_stage {checkpoint} {
+    global tech_lef cell_lef macro_lefs slow_libs platform dont_use_cells
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $macro_lefs { read_lef $lef }
+    foreach lib $slow_libs { read_liberty $lib }
+    read_db $checkpoint
+    read_sdc $::env(FLOW_SDC)
+    source $platform/setRC.tcl
+    set_dont_use $dont_use_cells
+}
+
+# Find instances by a glob pattern on their plain names
+proc find_instances {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} { lappend found $inst }
+    }
+    return $found
+}
+
+# Find exactly one instance
+proc find_instance {pattern} {
+    set found [find_instances $pattern]
+    if {[llength $found] != 1} { error "[llength $found] instances match $pattern, not one" }
+    return [lindex $found 0]
+}
+
+# Write a stage's database and its DEF
+proc save_stage {name} {
+    global results
+    write_db $results/$name.odb
+    write_def $results/$name.def
+    puts "checkpoint $results/$name"
+}
