@@ -167,10 +167,17 @@ Both clocks must run for the minimum length of either reset. While a reset is
 in effect, its domain's inputs are ignored: page words and ``ac_ack`` during a
 core reset, ring bytes during a ring reset. A reset takes effect on the second
 rising edge of its clock after the reset input falls, and ends on the second
-rising edge after it rises. Inputs are accepted from the third edge after the
-reset input rises, so a page word, an ``ac_ack`` or the first byte of a ring
+rising edge after it rises. The output registers (``ac_req``, ``ac_cmd``,
+``ring_out_vld``, ``ring_out_dat``) load their cleared value together on the
+third edge, so the fourth edge is the first to sample them clear. Inputs are
+accepted from the third edge after the reset input rises, so a page word, an ``ac_ack`` or the first byte of a ring
 packet sampled on that edge is taken normally. Both resets may be asserted
 together, in any order and overlap.
+
+From power-up the state is arbitrary until a reset has taken effect, so the
+outputs of a domain are defined only from the fourth edge after its reset
+input first falls. The die must hold the array controller and the ring in
+reset, or ignore these outputs, until then.
 
 The register contents and tables after a core reset are given in the register
 map. The contents of the SRAMs are not cleared; only their record counts are.
@@ -477,6 +484,21 @@ apply after a core reset.
      - RO
      - 0
      - [7:0] A, [15:8] B, [23:16] C: the last word line's valley offsets
+   * - ``0x0017``
+     - ``LEAST_BIN``
+     - RO
+     - 0
+     - [18:0] the least histogram bin h(k*) of the last coarse sweep
+   * - ``0x0018``
+     - ``BELOW_BIN``
+     - RO
+     - 0
+     - [18:0] h(k* - 1), or ``0x7FFFF`` when k* = 1
+   * - ``0x0019``
+     - ``ABOVE_BIN``
+     - RO
+     - 0
+     - [18:0] h(k* + 1), or ``0x7FFFF`` when k* = steps - 1
    * - ``0x1000`` + 256L + a
      - Step table L
      - RO

@@ -373,6 +373,7 @@ module lampung_bist #(
     ) u_lane (
       .clk             (lane_clk),
       .rst_n           (core_reset_n),
+      .check_rst_n     (rst_n),
       .pg_vld          (lane_vld),
       .pg_col          (lane_col),
       .pg_dat          (lane_dat),
@@ -539,6 +540,7 @@ module lampung_bist #(
   ) u_log_writer (
     .clk             (shared_clk),
     .rst_n           (core_reset_n),
+    .check_rst_n     (rst_n),
     .clear           (lane_clear),
     .lane_mask       (lane_mask),
     .res_valid       (lane_res_valid),

@@ -5,6 +5,7 @@ module log_writer #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     check_rst_n,
   input  logic                     clear,
 
   // lane results
@@ -228,6 +229,8 @@ module log_writer #(
 
   sram_512x64 u_log0 (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .check_rst_n (check_rst_n),
     .enable     (enable_low),
     .write      (accept),
     .address    (address),
@@ -237,6 +240,8 @@ module log_writer #(
 
   sram_512x64 u_log1 (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .check_rst_n (check_rst_n),
     .enable     (enable_high),
     .write      (accept),
     .address    (address),

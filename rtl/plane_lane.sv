@@ -5,6 +5,7 @@ module plane_lane #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         check_rst_n,
   input  logic         pg_vld,
   input  logic [6:0]   pg_col,
   input  logic [511:0] pg_dat,
@@ -133,6 +134,7 @@ module plane_lane #(
   sense_queue u_sense_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .check_rst_n (check_rst_n),
     .push       (sense_push),
     .kind       (sense_kind),
     .plane      (sense_plane),
@@ -371,6 +373,8 @@ module plane_lane #(
 
   sram_256x32 u_step_table (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .check_rst_n (check_rst_n),
     .enable     (step_enable),
     .write      (step_write),
     .address    (step_address),
@@ -407,6 +411,8 @@ module plane_lane #(
 
   sram_512x64 u_page_table (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .check_rst_n (check_rst_n),
     .enable     (page_enable),
     .write      (record_write),
     .address    (page_address),

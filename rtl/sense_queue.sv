@@ -3,6 +3,7 @@
 module sense_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        check_rst_n,
   input  logic        push,
   input  logic        kind,
   input  logic [1:0]  plane,
@@ -73,6 +74,7 @@ module sense_queue (
   assign address = select ? {entry[1].plane, entry[1].block, entry[1].wordline, entry[1].page} : {entry[0].plane, entry[0].block, entry[0].wordline, entry[0].page};
 
   // Check the two-page limit
-  assert property (@(posedge clk) push && count == 2'd2 |-> pop);
+  // The check follows the raw reset, because the synchronized one takes effect two edges late.
+  assert property (@(posedge clk) disable iff (!check_rst_n) push && count == 2'd2 |-> pop);
 
 endmodule

@@ -2,6 +2,8 @@
 
 module sram_512x64 (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        check_rst_n,
   input  logic        enable,
   input  logic        write,
   input  logic [8:0]  address,
@@ -34,9 +36,14 @@ module sram_512x64 (
   );
 
   // Track the read through its two cycles
-  always_ff @(posedge clk) begin
-    read_first <= enable && !write;
-    read_second <= read_first;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_first <= 1'b0;
+      read_second <= 1'b0;
+    end else begin
+      read_first <= enable && !write;
+      read_second <= read_first;
+    end
   end
 
   // Capture the macro output on the second edge
@@ -47,7 +54,9 @@ module sram_512x64 (
   end
 
   // Check the two-cycle read rules
-  assert property (@(posedge clk) read_first |-> !enable);
-  assert property (@(posedge clk) !read_second |=> read_data === $past(read_data));
+  // The checks follow the raw reset, because the synchronized one takes effect two edges late
+  // and the state before it is arbitrary.
+  assert property (@(posedge clk) disable iff (!check_rst_n) read_first |-> !enable);
+  assert property (@(posedge clk) disable iff (!check_rst_n) !read_second |=> read_data === $past(read_data));
 
 endmodule
