@@ -304,6 +304,9 @@ package lampung_bist_model_pkg;
     bit log_full;
     step_write step_history[4][256][$];
     bit [23:0] valleys;
+    bit [18:0] least_bin;
+    bit [18:0] below_bin;
+    bit [18:0] above_bin;
     bit [19:0] progress;
     bit protocol_seen;
     int sweep_minimum[3][$];
@@ -473,6 +476,11 @@ package lampung_bist_model_pkg;
         end
       end
       sweep_minimum[level].push_back(best);
+
+      // bins around the least one, all ones where the sweep has no such bin
+      least_bin = 19'(best_height);
+      below_bin = best == 1 ? 19'h7FFFF : 19'(magnitude(sum[best - 1] - sum[best - 2]));
+      above_bin = best == steps - 1 ? 19'h7FFFF : 19'(magnitude(sum[best + 1] - sum[best]));
 
       // bisection from the live sums
       low = offset[best - 1];

@@ -1,0 +1,612 @@
+// Lampung-BIST testbench runs
+
+function automatic nand_array new_array(test_config_t settings);
+  nand_array pages;
+  pages = new(settings.seed);
+  return pages;
+endfunction
+
+// Check the paired-page hazard on the patterns of one word line
+task automatic check_pattern_states();
+  page_pattern lower;
+  page_pattern upper;
+  bit [31:0] key;
+  int count[4];
+  word_t low;
+  word_t up;
+  key = page_key(32'h5EED0001 ^ 32'(seed), 1, 20, 3, 0);
+  lower = new(key);
+  key = page_key(32'h5EED0001 ^ 32'(seed), 1, 20, 3, 1);
+  upper = new(key);
+  count = '{0, 0, 0, 0};
+  for (int j = 0; j < PAGE_WORDS; j++) begin
+    low = lower.word(j);
+    up = upper.word(j);
+    count[0] += $countones(low & up);
+    count[1] += $countones(low & ~up);
+    count[2] += $countones(~low & ~up);
+    count[3] += $countones(~low & up);
+  end
+  foreach (count[s])
+    if (count[s] < 15800 || count[s] > 16968)
+      fail($sformatf("paired pages put %0d cells in state %0d", count[s], s));
+  $display("%0t: state shares of one word line: %0d %0d %0d %0d", $time, count[0], count[1], count[2], count[3]);
+endtask
+
+task automatic test_workload();
+  test_config_t settings;
+  settings = base_config();
+  settings.wordline_count = 2;
+  ack_delay_max = 3;
+  page_jitter_max = 3;
+  full_test(settings, new_array(settings), 60000, 1, 10);
+endtask
+
+task automatic test_idle();
+  bit [31:0] value;
+  customer_reads = 1;
+  foreign_on = 1;
+  foreign_gap_max = 0;
+  repeat (5000) @(posedge clk);
+  foreign_on = 0;
+  repeat (400) @(posedge clk);
+  if (issued.size() != 0)
+    fail("commands issued while idle");
+  if (ring_passed < 100)
+    fail($sformatf("only %0d packets passed the node", ring_passed));
+  expect_register(ADDRESS_ID, 32'h4C420001, "ID");
+  expect_register(ADDRESS_STATUS, 0, "STATUS");
+endtask
+
+task automatic test_retry();
+  test_config_t settings;
+  settings = base_config();
+  settings.first_block = 100;
+  settings.block_count = 2;
+  settings.first_wordline = 9;
+  settings.wordline_count = 2;
+  settings.planes = 4'hB;
+  settings.limit = 40;
+  settings.sweep_start = 8'hF8;
+  settings.stride_exp = 2;
+  settings.steps = 7;
+  settings.retry_max = 3;
+  settings.retry_step = 8'd5;
+  ack_delay_max = 6;
+  page_jitter_max = 20;
+  stray_ack_percent = 20;
+  prepare(settings, new_array(settings));
+  report_model();
+  full_test(settings, array, 60000);
+endtask
+
+task automatic report_model();
+  int retries;
+  int marks;
+  retries = 0;
+  marks = 0;
+  foreach (expected.entry[i]) begin
+    if (expected.entry[i].kind == KIND_READ && expected.entry[i].decided)
+      retries++;
+    if (expected.entry[i].kind == KIND_MARK)
+      marks++;
+  end
+  $display("%0t: %s: %0d retries, %0d bad-block marks, least bins A %p B %p C %p, %0d falling steps", $time,
+           test_name, retries, marks, expected.sweep_minimum[0], expected.sweep_minimum[1],
+           expected.sweep_minimum[2], expected.negative_differences);
+endtask
+
+task automatic test_valley();
+  test_config_t settings;
+  nand_array pages;
+
+  // falling counts, valley at the high end of the sweep
+  settings = base_config();
+  settings.first_wordline = 40;
+  settings.sweep_start = 8'hE0;
+  settings.stride_exp = 2;
+  settings.steps = 8;
+  settings.retry_max = 1;
+  pages = new_array(settings);
+  pages.invert_sense = 1;
+  test_name = "valley falling";
+  prepare(settings, pages);
+  report_model();
+  full_test(settings, pages, 40000);
+
+  // noisy floor of a deep valley, stride 1
+  settings = base_config();
+  settings.first_wordline = 41;
+  settings.sweep_start = 8'hE8;
+  settings.stride_exp = 1;
+  settings.steps = 24;
+  settings.retry_max = 1;
+  pages = new_array(settings);
+  pages.spread_terms = 2;
+  pages.flip_exponent = 9;
+  pages.read_voltage = '{143, 303, 463};
+  test_name = "valley noisy floor";
+  prepare(settings, pages);
+  report_model();
+  full_test(settings, pages, 40000);
+
+  // valley at the low end of the sweep
+  settings = base_config();
+  settings.first_wordline = 42;
+  settings.sweep_start = 8'd24;
+  settings.stride_exp = 2;
+  settings.steps = 6;
+  settings.retry_max = 1;
+  pages = new_array(settings);
+  test_name = "valley low end";
+  prepare(settings, pages);
+  report_model();
+  full_test(settings, pages, 40000);
+
+  // flat histogram
+  settings = base_config();
+  settings.first_wordline = 43;
+  settings.sweep_start = 8'hF0;
+  settings.stride_exp = 2;
+  settings.steps = 6;
+  settings.retry_max = 0;
+  pages = new_array(settings);
+  pages.flat = 1;
+  test_name = "valley flat";
+  prepare(settings, pages);
+  report_model();
+  full_test(settings, pages, 40000);
+  test_name = "valley";
+endtask
+
+// Fill both page tables of a two-plane test and the log past their ends
+task automatic test_full();
+  test_config_t settings;
+  bit [31:0] status;
+  int samples[$];
+  settings = base_config();
+  settings.first_block = 300;
+  settings.block_count = 2;
+  settings.first_wordline = 0;
+  settings.wordline_count = 129;
+  settings.planes = 4'h3;
+  settings.limit = 0;
+  settings.sweep_start = 8'hFC;
+  settings.stride_exp = 0;
+  settings.steps = 2;
+  settings.retry_max = 0;
+  ack_delay_max = 1;
+  page_jitter_max = 0;
+  prepare(settings, new_array(settings));
+  configure(settings);
+  start_test();
+  wait_done(400000, status);
+  check_results(status, 0);
+
+  // sample the records around the ends
+  samples = '{0, 1, 2, 100, 255, 256, 257, 400, 509, 510, 511};
+  for (int lane = 0; lane < 2; lane++)
+    foreach (samples[i])
+      check_page_record(lane, samples[i]);
+  samples = '{0, 1, 2, 3, 500, 511, 512, 513, 1000, 1021, 1022, 1023};
+  foreach (samples[i])
+    check_log_record(samples[i]);
+  check_step_tables();
+endtask
+
+// Ring access rules, then reads of every table during and after a test
+task automatic test_ring();
+  test_config_t settings;
+  bit [31:0] value;
+  bit [31:0] status;
+  bit [3:0] code;
+  int count;
+  int lane;
+  int e;
+
+  expect_code(1, ADDRESS_ID, 32'h1234, CODE_ERROR, "write of ID");
+  expect_code(1, ADDRESS_STATUS, 32'h1, CODE_ERROR, "write of STATUS");
+  expect_code(1, ADDRESS_PROGRESS, 32'h1, CODE_ERROR, "write of PROGRESS");
+  expect_code(1, 16'h1003, 32'h1, CODE_ERROR, "write of a step table");
+  expect_code(1, 16'h2004, 32'h1, CODE_ERROR, "write of a page table");
+  expect_code(1, 16'h3004, 32'h1, CODE_ERROR, "write of the log");
+  expect_code(0, 16'h000C, 0, CODE_ERROR, "read of 000C");
+  expect_code(0, 16'h001A, 0, CODE_ERROR, "read of 001A");
+  expect_code(1, ADDRESS_LEAST_BIN, 32'h1, CODE_ERROR, "write of LEAST_BIN");
+  expect_code(1, 16'h0020, 5, CODE_ERROR, "write of 0020");
+  expect_code(0, 16'h3800, 0, CODE_ERROR, "read past the log");
+  expect_code(0, 16'h4000, 0, CODE_ERROR, "read of 4000");
+  expect_code(0, 16'h1000 + 16'(256 * LANES), 0, CODE_ERROR, "read of a step table past the lanes");
+  if (LANES < 4)
+    expect_code(0, 16'h2000 + 16'(1024 * LANES), 0, CODE_ERROR, "read of a page table past the lanes");
+
+  // unused bits
+  write_register(ADDRESS_BLOCKS, 32'hFC00FFFF);
+  expect_register(ADDRESS_BLOCKS, 32'h040003FF, "BLOCKS");
+  write_register(ADDRESS_WORDLINES, 32'hFFFF00FF);
+  expect_register(ADDRESS_WORDLINES, 32'h000100FF, "WORDLINES");
+  write_register(ADDRESS_PLANES, 32'hFFFFFFF5);
+  expect_register(ADDRESS_PLANES, 32'h5, "PLANES");
+  write_register(ADDRESS_LIMIT, 32'hFFFFFFFF);
+  expect_register(ADDRESS_LIMIT, 32'h3FFF, "LIMIT");
+  write_register(ADDRESS_SWEEP, 32'hFFF0FDFF);
+  expect_register(ADDRESS_SWEEP, 32'h003005FF, "SWEEP");
+  write_register(ADDRESS_RETRY, 32'hFFFFFFFF);
+  expect_register(ADDRESS_RETRY, 32'h0000FF07, "RETRY");
+  write_register(ADDRESS_TIMEOUT, 32'hFFFFFFFF);
+  expect_register(ADDRESS_TIMEOUT, 32'hFFFF, "TIMEOUT");
+  write_register(ADDRESS_MARGIN, 32'hFFFFFFFF);
+  expect_register(ADDRESS_MARGIN, 0, "MARGIN");
+  write_register(ADDRESS_SEED, 32'hA5A5F00F);
+  expect_register(ADDRESS_SEED, 32'hA5A5F00F, "SEED");
+  write_register(ADDRESS_CONTROL, 32'h100);
+  expect_register(ADDRESS_CONTROL, 0, "CONTROL");
+  expect_register(ADDRESS_STATUS, 0, "STATUS");
+
+  // a test with table reads while it runs
+  settings = base_config();
+  settings.wordline_count = 3;
+  settings.sweep_start = 8'hF0;
+  settings.stride_exp = 2;
+  settings.steps = 8;
+  prepare(settings, new_array(settings));
+  configure(settings);
+  foreign_on = 1;
+  foreign_gap_max = 6;
+  start_test();
+  expect_code(1, ADDRESS_SEED, 32'h1, CODE_ERROR, "write of SEED while running");
+  expect_code(1, ADDRESS_SWEEP, 32'h1, CODE_ERROR, "write of SWEEP while running");
+  write_register(ADDRESS_CONTROL, 32'h1);
+  read_register(ADDRESS_STATUS, value);
+  if (!value[0])
+    fail($sformatf("STATUS %h while running", value));
+  forever begin
+    read_steps_during_traffic(1);
+    lane = random_range(0, LANES - 1);
+    read_register(ADDRESS_PAGE_COUNT + 16'(lane), value);
+    if (value > expected.page_count(lane))
+      fail($sformatf("PAGE_COUNT%0d reads %0d during traffic", lane, value));
+    else if (value > 0)
+      check_page_record(lane, random_range(0, value - 1));
+    read_register(ADDRESS_LOG_COUNT, value);
+    if (value > expected.log_table.size())
+      fail($sformatf("LOG_COUNT reads %0d during traffic", value));
+    else if (value > 0)
+      check_log_record(random_range(0, value - 1));
+    read_register(ADDRESS_STATUS, status);
+    if (status[1] && !status[0])
+      break;
+    if (cycle > 400000) begin
+      fail("test in the ring run never ended");
+      break;
+    end
+  end
+  foreign_on = 0;
+  expect_register(ADDRESS_SEED, settings.seed, "SEED after the refused write");
+  check_results(status, 1);
+endtask
+
+// Start and abort among customer pages
+task automatic test_abort();
+  test_config_t settings;
+  bit [31:0] status;
+  bit [31:0] value;
+  int commands_before;
+  int floor[4];
+  longint abort_edge;
+
+  // plane 3 is left out, so its stream carries customer pages throughout
+  settings = base_config();
+  settings.wordline_count = 3;
+  settings.planes = 4'b0111;
+  prepare(settings, new_array(settings));
+  configure(settings);
+  while (customer_column[3] != 57)
+    @(posedge clk);
+  start_test();
+  repeat (random_range(4000, 9000)) @(posedge clk);
+
+  // records whose pages ended before the abort write must stand
+  abort_edge = cycle;
+  for (int lane = 0; lane < LANES; lane++) begin
+    floor[lane] = 0;
+    foreach (expected.page_table[lane][e])
+      if (expected.page_table[lane][e].trigger < issued.size() &&
+          issued[expected.page_table[lane][e].trigger].page_end_edge > 0 &&
+          issued[expected.page_table[lane][e].trigger].page_end_edge + 40 < abort_edge)
+        floor[lane] = e + 1;
+  end
+  write_register(ADDRESS_CONTROL, 32'h2);
+  commands_before = issued.size();
+  wait_done(20000, status);
+  if (status[3:0] != 4'b0110)
+    fail($sformatf("STATUS %h after an abort", status));
+  repeat (2000) @(posedge clk);
+  if (issued.size() > commands_before + 1)
+    fail($sformatf("%0d commands after the abort write", issued.size() - commands_before));
+  for (int lane = 0; lane < LANES; lane++) begin
+    read_register(ADDRESS_PAGE_COUNT + 16'(lane), value);
+    if (value < floor[lane] || value > expected.page_count(lane))
+      fail($sformatf("PAGE_COUNT%0d reads %0d after the abort, expected %0d to %0d", lane, value, floor[lane],
+                     expected.page_count(lane)));
+    else
+      for (int e = 0; e < value; e++)
+        check_page_record(lane, e);
+  end
+  $display("%0t: abort after %0d of %0d commands", $time, issued.size(), expected.entry.size());
+
+  // a new test runs clean
+  settings.first_wordline = 30;
+  settings.wordline_count = 1;
+  while (customer_column[2] != 99)
+    @(posedge clk);
+  full_test(settings, new_array(settings), 40000);
+endtask
+
+// Each reset alone in mid-traffic
+task automatic test_resets();
+  test_config_t settings;
+  bit [31:0] status;
+  bit [31:0] value;
+  bit [3:0] code;
+
+  // core reset during a test
+  settings = base_config();
+  settings.wordline_count = 2;
+  prepare(settings, new_array(settings));
+  configure(settings);
+  start_test();
+  repeat (random_range(3000, 6000)) @(posedge clk);
+
+  // hold the next request unacknowledged so that the reset meets it
+  hold_ack = 1;
+  repeat (3) @(posedge clk);
+  while (ac_req !== 1'b1)
+    @(posedge clk);
+  @(posedge clk);
+  pulse_core_reset(200.0);
+  expected = null;
+  write_register(ADDRESS_SEED, 32'h600DF00D);
+  expect_register(ADDRESS_SEED, 32'h600DF00D, "SEED after the core reset");
+  write_register(ADDRESS_SEED, 32'h0);
+  check_reset_values();
+
+  // ring reset during a test, then an access on the first edge
+  settings.first_wordline = 50;
+  prepare(settings, new_array(settings));
+  configure(settings);
+  foreign_on = 1;
+  start_test();
+  foreign_gap_max = 0;
+  repeat (random_range(3000, 6000)) @(posedge clk);
+  pulse_ring_reset(200.0);
+  expect_register(ADDRESS_ID, 32'h4C420001, "ID on the first edge after the ring reset");
+  if (ring_expected.size() > 0 && ring_expected[0].first_edge != ring_send_from + 1 && verbose)
+    $display("first packet after the ring reset sampled at %0d", ring_expected[0].first_edge);
+  wait_done(60000, status);
+  check_results(status, 1);
+endtask
+
+// Both resets at their minimum length, from a random start and in each cycle of a ring transfer
+task automatic test_reset_minimum();
+  bit [31:0] seed_value;
+  bit [31:0] value;
+  bit [3:0] code;
+  bit [31:0] unused;
+  bit [31:0] written;
+  int kind;
+  bit done;
+  int outcome[3][16];
+  int span;
+  realtime pause;
+
+  foreach (outcome[i, j])
+    outcome[i][j] = 0;
+
+  // measure one undisturbed write, first request byte to last response byte
+  ring_access(1, ADDRESS_SEED, 32'h0, code, unused);
+  span = int'(access_answer_edge - access_first_edge);
+  $display("%0t: a register write spans %0d ring cycles", $time, span);
+  access_first_edge = 0;
+  seed_value = 0;
+
+  for (int k = -1; k <= span + 1; k++)
+    for (kind = 0; kind < 3; kind++) begin
+      written = $urandom;
+      done = 0;
+      access_first_time = 0;
+      fork
+        begin
+          ring_access(1, ADDRESS_SEED, written, code, unused);
+          done = 1;
+        end
+        begin
+          // assert the reset in ring cycle k of the transfer, counted from the edge that samples the first byte
+          while (!(access_pending && access_first_time > 0))
+            @(posedge ring_clk);
+          pause = access_first_time + 50.0 * k + random_range(1, 40) - $realtime;
+          #(pause > 0.0 ? pause : 0.0);
+          if (verbose)
+            $display("%0t: reset kind %0d in ring cycle %0d of the transfer", $time, kind, k);
+          if (kind == 1)
+            pulse_core_reset(200.0);
+          else if (kind == 0)
+            pulse_ring_reset(200.0);
+          else
+            fork
+              pulse_core_reset(200.0);
+              pulse_ring_reset(200.0);
+            join
+        end
+      join
+      repeat (30) @(posedge ring_clk);
+      read_register(ADDRESS_SEED, value);
+
+      // outcome rules of a reset during an access
+      if (kind == 0) begin
+        if (code == CODE_ERROR || (code == CODE_WRITE_DONE && value != written) ||
+            (code == CODE_NONE && value != written && value != seed_value))
+          fail($sformatf("ring reset %0d cycles into a write: response %h, SEED %h, written %h, before %h", k,
+                         code, value, written, seed_value));
+      end else begin
+        if ((code == CODE_WRITE_DONE && value != written && value != 0) ||
+            (code != CODE_WRITE_DONE && value != 0) || (kind == 1 && code == CODE_NONE))
+          fail($sformatf("%s reset %0d cycles into a write: response %h, SEED %h, written %h",
+                         kind == 1 ? "core" : "both", k, code, value, written));
+      end
+      seed_value = value;
+      outcome[kind][code]++;
+      expect_register(ADDRESS_ID, 32'h4C420001, "ID after the reset");
+    end
+  for (kind = 0; kind < 3; kind++)
+    $display("%0t: %s reset during a write: %0d dropped, %0d done, %0d error", $time,
+             kind == 0 ? "ring" : kind == 1 ? "core" : "both", outcome[kind][CODE_NONE],
+             outcome[kind][CODE_WRITE_DONE], outcome[kind][CODE_ERROR]);
+endtask
+
+// A write while clk is stopped times out and is performed when clk resumes
+task automatic test_clock_stop();
+  bit [3:0] code;
+  bit [31:0] value;
+  longint sent;
+  write_register(ADDRESS_SEED, 32'h11111111);
+  clock_stopped = 1;
+  repeat (4) @(posedge ring_clk);
+  sent = ring_cycle;
+  ring_access(1, ADDRESS_SEED, 32'h22222222, code, value, 400);
+  if (code != CODE_ERROR)
+    fail($sformatf("write with clk stopped answered %h", code));
+  if (ring_cycle - sent < 64 + 7 || ring_cycle - sent > 64 + 40)
+    fail($sformatf("time-out answered after %0d ring cycles", ring_cycle - sent));
+  sent = ring_cycle;
+  ring_access(0, ADDRESS_ID, 0, code, value, 400);
+  if (code != CODE_ERROR || ring_cycle - sent > 30)
+    fail($sformatf("request behind a timed-out access answered %h after %0d cycles", code, ring_cycle - sent));
+  repeat (100) @(posedge ring_clk);
+  clock_stopped = 0;
+  repeat (40) @(posedge ring_clk);
+  expect_register(ADDRESS_SEED, 32'h22222222, "SEED after the late write");
+  write_register(ADDRESS_SEED, 32'h33333333);
+  expect_register(ADDRESS_SEED, 32'h33333333, "SEED");
+  expect_register(ADDRESS_ID, 32'h4C420001, "ID");
+endtask
+
+// A column gap, then a missing acknowledge
+task automatic test_protocol();
+  test_config_t settings;
+  nand_array pages;
+  bit [31:0] status;
+  bit [31:0] value;
+  longint rise;
+  int sweep_index;
+  int read_index;
+  int flagged;
+
+  // every page fails, so each lane logs its pages with the protocol flag of its word line
+  settings = base_config();
+  settings.sweep_start = 8'hF0;
+  settings.stride_exp = 2;
+  settings.steps = 8;
+  settings.limit = 4;
+  settings.retry_max = 0;
+  pages = new_array(settings);
+  sweep_index = 5;
+  pages.gap_command = '{sweep_index, -1};
+  pages.gap_plane = '{1, 2};
+  pages.gap_column = '{40, 16};
+  prepare(settings, pages);
+  foreach (expected.entry[i])
+    if (expected.entry[i].kind == KIND_READ) begin
+      pages.gap_command[1] = i;
+      break;
+    end
+  prepare(settings, pages);
+  if (!expected.protocol_seen)
+    fail("model saw no protocol error");
+  flagged = 0;
+  foreach (expected.log_table[e])
+    if (expected.log_table[e].value[63:62] == 2 && expected.log_table[e].value[33])
+      flagged++;
+  $display("%0t: %s: %0d failing-page records carry the protocol flag", $time, test_name, flagged);
+  configure(settings);
+  start_test();
+  wait_done(60000, status);
+  check_results(status, 1);
+
+  // no acknowledge for the eleventh command
+  settings.first_wordline = 60;
+  settings.timeout = 500;
+  pages = new_array(settings);
+  prepare(settings, pages);
+  configure(settings);
+  refuse_index = 10;
+  start_test();
+  while (issued.size() < 10)
+    @(posedge clk);
+  while (ac_req !== 1'b0)
+    @(posedge clk);
+  while (ac_req !== 1'b1)
+    @(posedge clk);
+  rise = cycle;
+  while (ac_req !== 1'b0)
+    @(posedge clk);
+  if (cycle - rise < 500 || cycle - rise > 520)
+    fail($sformatf("ac_req held %0d cycles without an acknowledge, time-out 500", cycle - rise));
+  wait_done(20000, status);
+  if (status[3:0] != 4'b1110)
+    fail($sformatf("STATUS %h after a time-out", status));
+  repeat (200) @(posedge clk);
+  if (issued.size() != 10)
+    fail($sformatf("%0d commands after the time-out", issued.size()));
+  refuse_index = -1;
+  for (int lane = 0; lane < LANES; lane++) begin
+    read_register(ADDRESS_PAGE_COUNT + 16'(lane), value);
+    if (value != 0)
+      fail($sformatf("PAGE_COUNT%0d reads %0d after a time-out in the search", lane, value));
+  end
+endtask
+
+// Two and three lanes, for the lane-count regression
+task automatic test_lanes();
+  test_config_t settings;
+
+  // lanes that are not built are not mapped
+  for (int lane = LANES; lane < 4; lane++) begin
+    expect_code(0, ADDRESS_PAGE_COUNT + 16'(lane), 0, CODE_ERROR, "read of PAGE_COUNT past the lanes");
+    expect_code(0, 16'h1000 + 16'(256 * lane), 0, CODE_ERROR, "read of a step table past the lanes");
+    expect_code(0, 16'h2000 + 16'(1024 * lane), 0, CODE_ERROR, "read of a page table past the lanes");
+  end
+
+  settings = base_config();
+  settings.sweep_start = 8'hF0;
+  settings.stride_exp = 2;
+  settings.steps = 8;
+  full_test(settings, new_array(settings), 80000);
+  settings.planes = 4'b1101;
+  settings.first_block = 21;
+  full_test(settings, new_array(settings), 80000);
+  settings.planes = 4'b1000;
+  settings.first_block = 22;
+  full_test(settings, new_array(settings), 80000);
+endtask
+
+task automatic run_named_test();
+  $display("%0t: %s: seed %0d, %0d lanes", $time, test_name, seed, LANES);
+  check_pattern_states();
+  power_up(test_name == "reset_minimum" ? 200.0 : 300.0);
+  case (test_name)
+    "workload": test_workload();
+    "idle": test_idle();
+    "retry": test_retry();
+    "valley": test_valley();
+    "full": test_full();
+    "ring": test_ring();
+    "abort": test_abort();
+    "resets": test_resets();
+    "reset_minimum": test_reset_minimum();
+    "clock_stop": test_clock_stop();
+    "protocol": test_protocol();
+    "lanes": test_lanes();
+    default: fail($sformatf("no test named %s", test_name));
+  endcase
+endtask

@@ -1,0 +1,187 @@
+// Reference model self-check
+
+module model_check;
+  import lampung_bist_model_pkg::*;
+  import lampung_bist_array_pkg::*;
+
+  int errors = 0;
+
+  task automatic expect_value(string what, longint seen, longint expected);
+    if (seen !== expected) begin
+      $display("model_check: %s is %h, expected %h", what, seen, expected);
+      errors++;
+    end
+  endtask
+
+  // Compare the expansion with figures from an independent implementation
+  task automatic check_pattern();
+    page_pattern pattern;
+    bit [31:0] key;
+    int ones;
+
+    expect_value("fmix32(1)", fmix32(32'd1), 32'h514E28B7);
+    expect_value("fmix32(deadbeef)", fmix32(32'hDEADBEEF), 32'h0DE5C6A9);
+
+    key = page_key(32'd0, 0, 0, 0, 0);
+    pattern = new(key);
+    expect_value("key 0 word 1", pattern.word(1)[31:0], 32'h945E1DBA);
+    expect_value("key 0 word 127", pattern.word(127)[31:0], 32'h5B8B4D83);
+    expect_value("key 0 tail", pattern.word(127)[511:480], 32'hC5CEB1F3);
+    ones = 0;
+    for (int j = 0; j < PAGE_WORDS; j++)
+      ones += $countones(pattern.word(j));
+    expect_value("key 0 ones", ones, 32516);
+
+    key = page_key(32'h12345678, 2, 517, 33, 1);
+    expect_value("key", key, 32'h12205C3B);
+    pattern = new(key);
+    expect_value("key 1 word 0", pattern.word(0)[31:0], 32'hB366ED50);
+    expect_value("key 1 word 1", pattern.word(1)[31:0], 32'hC41AB30F);
+    expect_value("key 1 word 127", pattern.word(127)[31:0], 32'h16AD3E3C);
+    expect_value("key 1 tail", pattern.word(127)[511:480], 32'h7CF95A38);
+  endtask
+
+  // Check the paired-page hazard: both pages of one cell must be unrelated
+  task automatic check_states();
+    page_pattern lower;
+    page_pattern upper;
+    int count[4];
+    word_t low;
+    word_t up;
+    bit [31:0] lower_key;
+    bit [31:0] upper_key;
+    for (int plane = 0; plane < 4; plane++) begin
+      lower_key = page_key(32'hC0FFEE00, plane, 7, 3, 0);
+      upper_key = page_key(32'hC0FFEE00, plane, 7, 3, 1);
+      lower = new(lower_key);
+      upper = new(upper_key);
+      count = '{0, 0, 0, 0};
+      for (int j = 0; j < PAGE_WORDS; j++) begin
+        low = lower.word(j);
+        up = upper.word(j);
+        count[0] += $countones(low & up);
+        count[1] += $countones(low & ~up);
+        count[2] += $countones(~low & ~up);
+        count[3] += $countones(~low & up);
+      end
+      $display("model_check: plane %0d states 11 %0d, 01 %0d, 00 %0d, 10 %0d", plane, count[0], count[1],
+               count[2], count[3]);
+      foreach (count[s])
+        if (count[s] < 15800 || count[s] > 16968) begin
+          $display("model_check: state share out of range");
+          errors++;
+        end
+    end
+  endtask
+
+  // Count rules on a hand-made page
+  task automatic check_counts();
+    page_data data;
+    page_pattern pattern;
+    page_count_t count;
+    word_t value;
+    bit [31:0] key;
+
+    key = 32'h00000001;
+    pattern = new(key);
+    data = new();
+    for (int j = 0; j < 128; j++) begin
+      value = pattern.word(j);
+      if (j >= 16 && j < 32)
+        value[9:0] = ~value[9:0];
+      if (j == 70)
+        value[30:0] = ~value[30:0];
+      data.push(value, 7'(j));
+    end
+    count = count_page(data, pattern, 159, 1);
+    expect_value("fails", count.fails, 16 * 10 + 31);
+    expect_value("failing codewords", count.failing_codewords, 1);
+    expect_value("worst index", count.worst_index, 1);
+    expect_value("worst value", count.worst_value, 160);
+    expect_value("protocol", count.protocol, 0);
+
+    // a missing column keeps word order for the pattern
+    data = new();
+    for (int j = 0; j < 128; j++)
+      if (j != 40)
+        data.push(pattern.word(j < 40 ? j : j - 1), 7'(j));
+    count = count_page(data, pattern, 0, 1);
+    expect_value("gap fails", count.fails, 0);
+    expect_value("gap protocol", count.protocol, 1);
+
+    expect_value("delta 1", retry_delta(1, 8'd6), 6);
+    expect_value("delta 2", retry_delta(2, 8'd6), 8'hFA);
+    expect_value("delta 3", retry_delta(3, 8'd6), 12);
+    expect_value("delta 4", retry_delta(4, 8'd6), 8'hF4);
+    expect_value("midpoint", midpoint(8'hF8, 8'h00), 8'hFC);
+  endtask
+
+  // Run a search over the array model and show its figures
+  task automatic check_search(string name, test_config_t settings, bit flat, bit invert);
+    nand_array array;
+    test_model model;
+    int reads;
+    int failing;
+    int retries;
+    int histogram[8];
+
+    array = new(settings.seed);
+    array.flat = flat;
+    array.invert_sense = invert;
+    model = new(4, settings, array);
+    model.run();
+    reads = 0;
+    failing = 0;
+    foreach (model.entry[i])
+      if (model.entry[i].kind == KIND_READ) begin
+        reads++;
+        for (int lane = 0; lane < 4; lane++)
+          if (model.entry[i].lane_mask[lane] && model.entry[i].count[lane].failing_codewords != 0)
+            failing++;
+      end
+    histogram = '{0, 0, 0, 0, 0, 0, 0, 0};
+    for (int lane = 0; lane < 4; lane++)
+      foreach (model.page_table[lane][e])
+        histogram[model.page_table[lane][e].value[34:32]]++;
+    $display("model_check: %s commands %0d reads %0d failing lane reads %0d log %0d negative %0d",
+             name, model.entry.size(), reads, failing, model.log_table.size(), model.negative_differences);
+    $display("model_check: %s retries used %p least bins A %p B %p C %p", name, histogram,
+             model.sweep_minimum[0], model.sweep_minimum[1], model.sweep_minimum[2]);
+    for (int i = 0; i < model.entry.size() && i < 3; i++)
+      if (model.entry[i].kind == KIND_READ)
+        $display("model_check: read fails %0d %0d", model.entry[i].count[0].fails, model.entry[i].count[0].worst_value);
+    foreach (model.entry[i])
+      if (model.entry[i].kind == KIND_READ && i < 40)
+        $display("model_check: %s read %0d page %0d off %0d/%0d lane0 fails %0d worst %0d cw %0d",
+                 name, i, model.entry[i].command.page, signed'(model.entry[i].command.offset0),
+                 signed'(model.entry[i].command.offset1), model.entry[i].count[0].fails,
+                 model.entry[i].count[0].worst_value, model.entry[i].count[0].failing_codewords);
+  endtask
+
+  initial begin
+    test_config_t settings;
+    check_pattern();
+    check_states();
+    check_counts();
+
+    settings = '{seed: 32'h5EED0001, first_block: 20, block_count: 2, first_wordline: 3, wordline_count: 4,
+                 planes: 4'hF, limit: 48, sweep_start: 8'hC0, stride_exp: 3, steps: 12, retry_max: 4,
+                 retry_step: 8'd6, timeout: 65535};
+    check_search("normal", settings, 0, 0);
+    settings.stride_exp = 0;
+    settings.sweep_start = 8'hFC;
+    settings.steps = 12;
+    check_search("noisy floor", settings, 0, 0);
+    settings.stride_exp = 2;
+    settings.sweep_start = 8'hE0;
+    settings.steps = 8;
+    check_search("falling", settings, 0, 1);
+    check_search("flat", settings, 1, 0);
+
+    if (errors == 0)
+      $display("MODEL PASS");
+    else
+      $display("MODEL FAIL %0d", errors);
+    $finish;
+  end
+endmodule
