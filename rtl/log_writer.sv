@@ -229,7 +229,6 @@ module log_writer #(
 
   sram_512x64 u_log0 (
     .clk        (clk),
-    .rst_n      (rst_n),
     .check_rst_n (check_rst_n),
     .enable     (enable_low),
     .write      (accept),
@@ -240,7 +239,6 @@ module log_writer #(
 
   sram_512x64 u_log1 (
     .clk        (clk),
-    .rst_n      (rst_n),
     .check_rst_n (check_rst_n),
     .enable     (enable_high),
     .write      (accept),

@@ -373,7 +373,6 @@ module plane_lane #(
 
   sram_256x32 u_step_table (
     .clk        (clk),
-    .rst_n      (rst_n),
     .check_rst_n (check_rst_n),
     .enable     (step_enable),
     .write      (step_write),
@@ -411,7 +410,6 @@ module plane_lane #(
 
   sram_512x64 u_page_table (
     .clk        (clk),
-    .rst_n      (rst_n),
     .check_rst_n (check_rst_n),
     .enable     (page_enable),
     .write      (record_write),

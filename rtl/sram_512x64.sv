@@ -2,7 +2,6 @@
 
 module sram_512x64 (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        check_rst_n,
   input  logic        enable,
   input  logic        write,
@@ -36,14 +35,9 @@ module sram_512x64 (
   );
 
   // Track the read through its two cycles
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_first <= 1'b0;
-      read_second <= 1'b0;
-    end else begin
-      read_first <= enable && !write;
-      read_second <= read_first;
-    end
+  always_ff @(posedge clk) begin
+    read_first <= enable && !write;
+    read_second <= read_first;
   end
 
   // Capture the macro output on the second edge
@@ -55,7 +49,7 @@ module sram_512x64 (
 
   // Check the two-cycle read rules
   // The checks follow the raw reset, because the synchronized one takes effect two edges late
-  // and the state before it is arbitrary.
+  // and the state before it is arbitrary. The read tracking flushes during the reset.
   assert property (@(posedge clk) disable iff (!check_rst_n) read_first |-> !enable);
   assert property (@(posedge clk) disable iff (!check_rst_n) !read_second |=> read_data === $past(read_data));
 
