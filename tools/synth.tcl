@@ -28,12 +28,24 @@ set_keep_registers
 # Keep each plane lane as one module so that its cells carry the lane's name
 set_keep_hierarchy plane_lane
 
+# Gate registers whose load enable is off with the scan-enabled latch gate
+# Its SCE pin comes out tied low and is joined to scan_en by the scan swap stage.
+set_clock_gating -cells sg13g2_slgcp_1
+
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 read_rtl -top lampung_bist {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+synthesize -stages $reports/stages
+write_hints $reports/hints
 report_results
 report_cell_usage -flat > $reports/cells.txt
 report_estimate -path_count 2 > $reports/estimate.txt
 write_netlist -flat -paths $netlist
+
+# Count the inferred leaf gates and the flops
+set netlist_text [read [open $netlist]]
+set gates [regexp -all {sg13g2_slgcp_1 \S*clockgate} $netlist_text]
+set flops [regexp -all {\msg13g2_df\w+} $netlist_text]
+puts "inferred clock gates $gates"
+puts "flops $flops"
