@@ -10,13 +10,14 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 STAMPS := $(BUILD)/stamps
 
 include tools/flow.mk
+include tools/sim.mk
 
 export FLOW_RESULTS := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/$(DESIGN).v
 export FLOW_SDC := $(SDC)
 
-.PHONY: all synth floorplan place early check-targets picture clean FORCE
-all: place
+.PHONY: ci bench regress xcheck check-targets-bad all synth floorplan place cts global-route route final timing gds route-checks equiv checks check-utilization check-tm2 check-clocks check-scan early check-targets picture clean FORCE
+all: gds
 
 # Record the content of a stage's inputs; the file changes only when they do
 define record_inputs
@@ -31,21 +32,32 @@ $(STAMPS)/synth.inputs: $(RTL) tools/synth.tcl tools/flow.mk $(CONSTRAINTS) FORC
 $(BUILD)/$(DESIGN).v: $(STAMPS)/synth.inputs
 	@mkdir -p $(BUILD)/synth
 	$(SYNTHESIZE) $@ $(BUILD)/synth $(SDC) $(RTL) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; false)
-	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(BUILD)/synth/synth.log
+	@grep -E "^(cells|registers|area|worst slack|total negative slack|inferred clock gates|flops)" $(BUILD)/synth/synth.log
 synth: $(BUILD)/$(DESIGN).v
 
 # Layout stages, each redone when its script, the settings or the stage before it change
+# A stage reads the database of the one before, which holds more than its DEF, so both are hashed.
+$(BUILD)/%.odb: $(BUILD)/%.def
+	@test -f $@
 $(STAMPS)/1_floorplan.inputs: $(BUILD)/$(DESIGN).v flow/floorplan.tcl $(SETTINGS) $(CONSTRAINTS) tools/flow.mk FORCE
 	$(record_inputs)
-$(STAMPS)/2_scan_swap.inputs: $(BUILD)/1_floorplan.def flow/scan_swap.tcl $(SETTINGS) FORCE
+$(STAMPS)/2_scan_swap.inputs: $(BUILD)/1_floorplan.def $(BUILD)/1_floorplan.odb flow/scan_swap.tcl $(SETTINGS) FORCE
 	$(record_inputs)
-$(STAMPS)/3_power_grid.inputs: $(BUILD)/2_scan_swap.def flow/power_grid.tcl $(SETTINGS) FORCE
+$(STAMPS)/3_power_grid.inputs: $(BUILD)/2_scan_swap.def $(BUILD)/2_scan_swap.odb flow/power_grid.tcl $(SETTINGS) FORCE
 	$(record_inputs)
-$(STAMPS)/4_global_place.inputs: $(BUILD)/3_power_grid.def flow/global_place.tcl $(SETTINGS) FORCE
+$(STAMPS)/4_global_place.inputs: $(BUILD)/3_power_grid.def $(BUILD)/3_power_grid.odb flow/global_place.tcl $(SETTINGS) FORCE
 	$(record_inputs)
-$(STAMPS)/5_scan_stitch.inputs: $(BUILD)/4_global_place.def flow/scan_stitch.tcl $(SETTINGS) FORCE
+$(STAMPS)/5_scan_stitch.inputs: $(BUILD)/4_global_place.def $(BUILD)/4_global_place.odb flow/scan_stitch.tcl $(SETTINGS) FORCE
 	$(record_inputs)
-$(STAMPS)/6_place.inputs: $(BUILD)/5_scan_stitch.def flow/detail_place.tcl $(SETTINGS) FORCE
+$(STAMPS)/6_place.inputs: $(BUILD)/5_scan_stitch.def $(BUILD)/5_scan_stitch.odb flow/detail_place.tcl $(SETTINGS) $(CONSTRAINTS) FORCE
+	$(record_inputs)
+$(STAMPS)/7_clock_tree.inputs: $(BUILD)/6_place.def $(BUILD)/6_place.odb flow/clock_tree.tcl $(SETTINGS) $(CONSTRAINTS) FORCE
+	$(record_inputs)
+$(STAMPS)/8_global_route.inputs: $(BUILD)/7_clock_tree.def $(BUILD)/7_clock_tree.odb flow/global_route.tcl $(SETTINGS) $(CONSTRAINTS) FORCE
+	$(record_inputs)
+$(STAMPS)/9_route.inputs: $(BUILD)/8_global_route.def $(BUILD)/8_global_route.odb flow/detail_route.tcl $(SETTINGS) FORCE
+	$(record_inputs)
+$(STAMPS)/final.inputs: $(BUILD)/9_route.def $(BUILD)/9_route.odb flow/final.tcl $(SETTINGS) FORCE
 	$(record_inputs)
 
 $(BUILD)/1_floorplan.def: $(STAMPS)/1_floorplan.inputs
@@ -62,12 +74,133 @@ $(BUILD)/6_place.def: $(STAMPS)/6_place.inputs
 	$(LAYOUT) flow/detail_place.tcl > $(BUILD)/6_place.log 2>&1 || (tail -20 $(BUILD)/6_place.log; false)
 	@grep -E "^(worst slack|tns|Design area)" $(BUILD)/6_place.log
 
+$(BUILD)/7_clock_tree.def: $(STAMPS)/7_clock_tree.inputs
+	$(LAYOUT) flow/clock_tree.tcl > $(BUILD)/7_clock_tree.log 2>&1 || (tail -20 $(BUILD)/7_clock_tree.log; false)
+	@grep -E "^(worst slack|tns|Design area)" $(BUILD)/7_clock_tree.log
+$(BUILD)/8_global_route.def: $(STAMPS)/8_global_route.inputs
+	$(LAYOUT) flow/global_route.tcl > $(BUILD)/8_global_route.log 2>&1 || (tail -20 $(BUILD)/8_global_route.log; false)
+	@grep -E "^(worst slack|tns|Design area)|GRT-0096|overflow" $(BUILD)/8_global_route.log | tail -8
+$(BUILD)/9_route.def: $(STAMPS)/9_route.inputs
+	$(LAYOUT) flow/detail_route.tcl > $(BUILD)/9_route.log 2>&1 || (tail -20 $(BUILD)/9_route.log; false)
+	@grep -E "^router violations" $(BUILD)/9_route.log
+$(BUILD)/final.def: $(STAMPS)/final.inputs
+	$(LAYOUT) flow/final.tcl > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; false)
+
+# Routed timing by mode, setup at the slow corner and hold at both
+MODES := func shift capture
+# A mode fails on negative slack that signoff/pending does not list
+timing: $(BUILD)/final.def scripts/mode_timing.tcl $(CONSTRAINTS)
+	@status=0; for mode in $(MODES); do \
+	  TIMING_MODE=$$mode $(LAYOUT) scripts/mode_timing.tcl > $(BUILD)/timing_$$mode.log 2>&1 || status=1; \
+	  grep -E "^(FAIL|PENDING|Error)" $(BUILD)/timing_$$mode.log; cat $(BUILD)/timing_$$mode.txt; \
+	done; exit $$status
+
+# GDS merged from the kit's cell and SRAM layouts
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+            $(KIT_SRAM)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT_SRAM)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
+             $(KIT_SRAM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+GDS_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$$
+$(BUILD)/final.gds: $(BUILD)/final.def flow/stream_gds.py
+	$(KLAYOUT) -r flow/stream_gds.py -rd def_file=$< -rd gds_file=$@ -rd "lef_files=$(GDS_LEFS)" \
+	  -rd "cell_gds=$(GDS_CELLS)" -rd technology=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd 'allow_empty=$(GDS_EMPTY)' > $(BUILD)/gds.log 2>&1 || (grep -v "^Warning" $(BUILD)/gds.log | tail -20; false)
+	@grep -v "^Warning" $(BUILD)/gds.log | tail -2
+gds: $(BUILD)/final.gds
+
+# Routed layout against the CI rules: constraints, SRAMs, supplies, routing, router markers, slack
+route-checks: $(BUILD)/final.def scripts/check_route.tcl
+	CHECK_ODB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef CHECK_DRC=$(BUILD)/9_route_drc.rpt \
+	  $(LAYOUT) scripts/check_route.tcl > $(BUILD)/route_checks.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|routed slack|  )" $(BUILD)/route_checks.log; exit $$status
+
+# Equivalence of the final netlist with the RTL
+EQUIV := $(BUILD)/equiv
+EQUIV_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(KIT_SRAM)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+              $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+equiv: $(BUILD)/final.v
+	rm -rf $(EQUIV)
+	mkdir -p $(EQUIV)/in
+	$(call EQUIV_REFERENCE,$(EQUIV)/in/ref.v,$(RTL)) > $(EQUIV)/reference.log 2>&1 || (tail -20 $(EQUIV)/reference.log; false)
+	python3 scripts/remove_port.py $< scan_out $(EQUIV)/in/net.v
+	cp $(EQUIV_LIBS) $(EQUIV)/in/
+	cp -r $(BUILD)/synth/hints $(EQUIV)/in/hints
+	$(call EQUIV_JOB,$(EQUIV)/job.yaml)
+	($(call EQUIV_CHECK,$(EQUIV))) > $(EQUIV)/run.log 2>&1; status=$$?; tail -5 $(EQUIV)/run.log; \
+	  echo "equivalence exit status $$status"; exit $$status
+
+# Project checks, each seen to fail on its bad input
+CHECKS := $(BUILD)/checks
+SCAN := $(BUILD)/scan
+SCAN_MODELS := $(KIT_SRAM)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(KIT_SRAM)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+               $(KIT_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SCAN_SOURCES := scripts/scan_gate_model.v $(SCAN_MODELS) scripts/scan_shift_tb.sv
+
+# Expect a check to fail on a bad input: run it, then look for its FAIL line
+define expect_failure
+	@echo "expecting $(1) to fail on $(2)"
+	@if $(3) > $(CHECKS)/$(1).bad.log 2>&1; then echo "FAIL $(1) passed $(2)"; exit 1; fi
+	@grep -q "$(4)" $(CHECKS)/$(1).bad.log || (echo "FAIL $(1) stopped on $(2) without its verdict"; tail -5 $(CHECKS)/$(1).bad.log; exit 1)
+	@grep "$(4)" $(CHECKS)/$(1).bad.log | head -3
+endef
+
+check-utilization: $(BUILD)/3_power_grid.def scripts/check_utilization.tcl
+	@mkdir -p $(CHECKS)
+	CHECK_DEF=$< $(OPENROAD) scripts/check_utilization.tcl > $(CHECKS)/utilization.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|cells)" $(CHECKS)/utilization.log; exit $$status
+	$(call expect_failure,utilization,tests/cases/utilization_low.def,CHECK_DEF=tests/cases/utilization_low.def $(OPENROAD) scripts/check_utilization.tcl,^FAIL utilization)
+
+check-tm2: $(BUILD)/final.gds scripts/check_tm2_spacing.py
+	@mkdir -p $(CHECKS)
+	$(PYTHON_KLAYOUT) scripts/check_tm2_spacing.py $<
+	$(PYTHON_KLAYOUT) tests/cases/tm2_spacing_bad.py $(CHECKS)/tm2_spacing_bad.gds
+	$(call expect_failure,tm2,tests/cases/tm2_spacing_bad.py,$(PYTHON_KLAYOUT) scripts/check_tm2_spacing.py $(CHECKS)/tm2_spacing_bad.gds,^FAIL TopMetal2 spacing)
+
+# The tree is reported from its own database, and its skew judged again on the routed, extracted layout
+check-clocks: $(BUILD)/7_clock_tree.def $(BUILD)/final.def scripts/clock_report.tcl
+	@mkdir -p $(CHECKS)
+	CHECK_DEF=$< CHECK_REPORT=$(BUILD)/clock_report.txt $(OPENROAD) scripts/clock_report.tcl > $(CHECKS)/clocks.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|NOTE|clock|  leaf)" $(CHECKS)/clocks.log; exit $$status
+	CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_REPORT=$(BUILD)/clock_report_routed.txt \
+	  $(OPENROAD) scripts/clock_report.tcl > $(CHECKS)/clocks_routed.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|clock)" $(CHECKS)/clocks_routed.log; exit $$status
+	$(call expect_failure,clocks,tests/cases/clock_report_bad_settings.tcl,CHECK_SETTINGS=tests/cases/clock_report_bad_settings.tcl CHECK_DEF=$< CHECK_REPORT=$(CHECKS)/clock_report_bad.txt $(OPENROAD) scripts/clock_report.tcl,^FAIL)
+
+$(SCAN)/cells.v: $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+	@mkdir -p $(@D)
+	$(call CELL_MODELS,$<,$@)
+$(SCAN)/cut.v: $(BUILD)/final.v tests/cases/scan_cut.txt
+	awk -v cut="$$(cat tests/cases/scan_cut.txt)" \
+	  'index($$0, " \\" cut) && /^ *sg13g2_sdf/ { inside = 1 } inside && /\.SCD\(/ { sub(/\.SCD\([^)]*\)/, ".SCD()"); inside = 0; cuts++ } \
+	   { print } END { if (cuts != 1) exit 1 }' $< > $@ || (echo "no scan flop matches tests/cases/scan_cut.txt"; false)
+$(SCAN)/%/Vscan_shift_tb: $(SCAN)/%.v $(SCAN)/cells.v $(SCAN_SOURCES)
+	$(SCAN_BUILD) $(SCAN)/$* $(SCAN)/cells.v $(SCAN_SOURCES) $< > $(SCAN)/$*.build.log 2>&1 || (grep -A3 "%Error" $(SCAN)/$*.build.log | head -20; false)
+$(SCAN)/final.v: $(BUILD)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+check-scan: $(SCAN)/final/Vscan_shift_tb $(SCAN)/cut/Vscan_shift_tb
+	@mkdir -p $(CHECKS)
+	$(SCAN)/final/Vscan_shift_tb $(SCAN_RUN_FLAGS) +chains=$(BUILD)/scan_chains.txt > $(CHECKS)/scan.log 2>&1; \
+	  status=$$?; grep -E "(chain|SCAN|shifting)" $(CHECKS)/scan.log | tail -4; grep -q "SCAN PASS" $(CHECKS)/scan.log && exit $$status || exit 1
+	$(call expect_failure,scan,tests/cases/scan_cut.txt,$(SCAN)/cut/Vscan_shift_tb $(SCAN_RUN_FLAGS) +chains=$(BUILD)/scan_chains.txt,SCAN FAIL)
+
+checks: check-utilization check-tm2 check-clocks check-scan
+	@echo "all project checks passed"
+
 floorplan: $(BUILD)/3_power_grid.def
 place: $(BUILD)/6_place.def
+cts: $(BUILD)/7_clock_tree.def
+global-route: $(BUILD)/8_global_route.def
+route: $(BUILD)/9_route.def
+final: $(BUILD)/final.def
 
-# Picture of the placed layout
-picture: $(BUILD)/6_place.png
-$(BUILD)/6_place.png: $(BUILD)/6_place.def flow/picture.tcl
+# Pictures of the placed and the routed layout
+picture: $(BUILD)/6_place.png $(BUILD)/final.png
+$(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -20 $(BUILD)/picture.log; false)
 
 # Constraints and taps of the placed layout against the locked limits
@@ -77,6 +210,28 @@ early: $(BUILD)/6_place.def
 # Floorplan and scan targets of the placed layout and the settings
 check-targets: $(BUILD)/6_place.def
 	CHECK_DEF=$< $(OPENROAD) scripts/check_targets.tcl
+
+# Bench, mutants and the locked limits, as sign-off runs them
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
+
+# Reference model and RTL at two and three lanes, outside the sign-off bench
+regress: sim-model sim-lanes
+
+# Four-state run: no control output unknown after reset
+xcheck: sim-xcheck
+
+# Target check on a known bad settings file, which must fail
+check-targets-bad: $(BUILD)/6_place.def
+	@if CHECK_DEF=$< CHECK_SETTINGS=tests/cases/check_targets_bad_settings.tcl $(OPENROAD) scripts/check_targets.tcl > $(BUILD)/bad_targets.log 2>&1; then \
+	  echo "the target check passed a bad settings file"; exit 1; fi
+	@grep -c FAIL $(BUILD)/bad_targets.log | sed 's/$$/ targets failed on the bad settings file, as they must/'
+
+# Everything that continuous integration runs
+ci:
+	$(MAKE) bench
+	$(MAKE) final route-checks timing equiv
+	$(MAKE) early check-targets check-targets-bad checks regress xcheck
 
 clean:
 	rm -rf $(BUILD)

@@ -4,7 +4,8 @@ set constraints [file dirname [info script]]
 set clk_period 40.0
 set ring_period 40.0
 set scan_delay 8.0
-set crossing_delay 8.0
+# Bound crossings by the test period, since both clocks come from the tester at 40 ns here.
+set crossing_delay 40.0
 set reset_delay 20.0
 set control_delay 8.0
 # Leave scan_en free so that its fall before the capture edge is timed in this mode.

@@ -45,7 +45,7 @@ First review
      - ``page_cycles`` is the interval between page ends of one lane under
        back-to-back streams. A record is written per tested page, and a full
        table drops records and sets a status bit.
-     - Bench runs ``workload`` (``FIGURE page_cycles``) and ``fill``.
+     - Bench runs ``workload`` (``FIGURE page_cycles``) and ``full``.
    * - DR-4
      - A search reading the step table every other cycle meets the next
        page's step write, which cannot stall.
@@ -60,7 +60,7 @@ First review
      - A lane serves planes whose pins lie under it, and idle lanes are
        masked out of the sums.
      - Regression of the reference model and RTL at two and three lanes
-       (``make regress``).
+       (``make regress``), outside the sign-off bench.
    * - DR-6
      - A ring reset during a write cleared the address and data while the
        core still used them, and an asynchronous clear of ``ac_cmd`` skewed
@@ -69,7 +69,10 @@ First review
      - Four-phase handshake, holding registers without reset, the core reset
        synchronized into the ring domain for the error status, a ring-side
        time-out, and a synchronous clear of the output registers.
-     - Bench runs ``reset_core``, ``reset_ring`` and ``reset_both``.
+     - Bench runs ``resets`` (each reset alone in mid-traffic, an access
+       in the first cycle after each) and ``reset_minimum`` (both resets at
+       minimum length, alone and together, from a random start, in each
+       cycle of a ring transfer).
    * - DR-7
      - With one leaf gate per register, the register of the second change had
        no gate to join.
@@ -82,7 +85,8 @@ First review
        take a false page.
      - High
      - A page window, opened by the acknowledge of a sense for the plane.
-     - Bench run ``startstop``.
+     - Bench run ``abort``: start and abort in the middle of customer
+       pages.
    * - DR-9
      - Counted at the ports, the retry path used all nine cycles.
      - Medium
@@ -133,7 +137,7 @@ Second review
      - High
      - Reset assertion is synchronized as well as release, and the ``ac_*``
        registers run on the free clock, outside the shared root gate.
-     - Bench run ``reset_core``: ``ac_req`` and every ``ac_cmd`` bit clear on
+     - Bench run ``resets``: ``ac_req`` and every ``ac_cmd`` bit clear on
        one edge.
    * - SR-2
      - A window closed by column 127 and opened by the next acknowledge drops

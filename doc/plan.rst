@@ -358,3 +358,15 @@ enable and the valley search's registers (minimum bin, both neighbours, start
 and stride) keep each change small. Placement keeps local density headroom in
 each lane's S4 region and around the valley search and the registers, so
 that 300 new instances fit while at most 1% of the cells move.
+
+Size
+----
+
+The first synthesis counted 74,506 cells at four lanes, against the
+requirements' estimate of 100,000. A lane holds about 2,400 flip-flops, most
+of them in the input register, the pattern generator and the next page's
+start state. Four lanes are the most that ``N_LANES`` allows, so the
+parameter stays at 4 and the planned size is the counted one, with no
+padding. After the timing changes of the first placements the design
+synthesizes to about 80,500 cells and 12,240 flip-flops, with 112 leaf clock
+gates. The outline, scan chains and idle budget are planned for that size.

@@ -105,7 +105,17 @@ proc port_net {name} {
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set report [open $results/scan_chains.txt w]
 dict for {chain members} $chains {
-    set previous [port_net "scan_in\[$chain\]"]
+    # Buffer the scan input at its port, as every other input is
+    # The port buffers are kept from repair, which would otherwise remove them as redundant.
+    set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+    [$in_buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
+    set previous [odb::dbNet_create $block scan_in_$chain]
+    [$in_buffer findITerm X] connect $previous
+    set port_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+    $in_buffer setLocation [expr {max([$port_box xMin], [[$block getCoreArea] xMin])}] [$port_box yMin]
+    $in_buffer setPlacementStatus PLACED
+    $in_buffer setDoNotTouch 1
+
     foreach flop $members {
         [$flop findITerm SCD] connect $previous
         set previous [[$flop findITerm Q] getNet]
@@ -118,6 +128,7 @@ dict for {chain members} $chains {
     lassign [[lindex $members end] getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     puts $report "chain $chain [llength $members] [lindex [list clk ring_clk] [expr {$chain == $ring_chain}]] [[lindex $members 0] getName] [[lindex $members end] getName]"
 }
 close $report

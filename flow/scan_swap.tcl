@@ -37,4 +37,18 @@ foreach inst [$block getInsts] {
 }
 puts "swapped $swapped flops for scan flops"
 
+# Join the test enable of every clock gate to scan_en
+# Synthesis ties the inferred gates' SCE low, so in shift mode they would stop their registers.
+set joined 0
+foreach inst [$block getInsts] {
+    set test_enable [$inst findITerm SCE]
+    if {$test_enable eq "NULL" || [$inst findITerm GCLK] eq "NULL"} continue
+    if {[$test_enable getNet] ne $scan_enable} {
+        $test_enable disconnect
+        $test_enable connect $scan_enable
+        incr joined
+    }
+}
+puts "joined $joined clock gate test enables to scan_en"
+
 save_stage 2_scan_swap

@@ -14,6 +14,10 @@ set slow_libs [list \
     $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/${step_table_master}_slow_1p08V_125C.lib \
     $platform/lib/${page_table_master}_slow_1p08V_125C.lib]
+set fast_libs [list \
+    $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_sram/lib/${step_table_master}_fast_1p32V_m55C.lib \
+    $platform/lib/${page_table_master}_fast_1p32V_m55C.lib]
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Floorplan
@@ -64,19 +68,48 @@ set scan_flops {
     sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 
-# Clock tree leaves
+# Clock tree
 set leaf_fanout_limit 8
 set clock_leaf_sinks 6
+set clock_leaf_diameter 60.0
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_16
+set clock_max_skew 0.08
+set hold_margin 0.1
+set clock_skew_limit 0.3
+set sram_clock_offset_limit 0.5
+set spare_sink_targets {
+    {register file} u_register_file.* 9
+    {lane 0 S4} {g_lane\[0\].u_lane.u_codeword_accumulator.*} 1
+    {lane 1 S4} {g_lane\[1\].u_lane.u_codeword_accumulator.*} 1
+    {lane 2 S4} {g_lane\[2\].u_lane.u_codeword_accumulator.*} 1
+    {lane 3 S4} {g_lane\[3\].u_lane.u_codeword_accumulator.*} 1
+    {valley search} u_valley_search.* 2
+}
 set register_file_spare_sinks 9
 set register_file_gate u_register_gate.u_cell
 
+# Routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # Read the kit and a checkpoint of an earlier stage
-proc load_stage {checkpoint} {
-    global tech_lef cell_lef macro_lefs slow_libs platform dont_use_cells
+# Stages from the clock tree on read the fast corner as well, for hold.
+proc load_stage {checkpoint {corners slow}} {
+    global tech_lef cell_lef macro_lefs slow_libs fast_libs platform dont_use_cells
     read_lef $tech_lef
     read_lef $cell_lef
     foreach lef $macro_lefs { read_lef $lef }
-    foreach lib $slow_libs { read_liberty $lib }
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib [set ${corner}_libs] { read_liberty -corner $corner $lib }
+        }
+    } else {
+        foreach lib $slow_libs { read_liberty $lib }
+    }
     read_db $checkpoint
     read_sdc $::env(FLOW_SDC)
     source $platform/setRC.tcl

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/lampung_bist.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "build/flow/lampung_bist.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -34,3 +34,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# Port drivers and loads, and budgets of the ports that the locked limits leave out
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 5
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["pg*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = ["ac_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
