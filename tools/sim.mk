@@ -27,6 +27,7 @@ POPPY ?= poppy
 
 # Reference model self-check
 $(SIM_BUILD)/model_check/Vmodel_check: $(SIM_MODEL) tests/model_check.sv
+	@mkdir -p $(SIM_BUILD)
 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module model_check -Mdir $(SIM_BUILD)/model_check $(SIM_MODEL) tests/model_check.sv
 sim-model: $(SIM_BUILD)/model_check/Vmodel_check
 	$< | tee $(SIM_BUILD)/model_check.log
@@ -34,6 +35,7 @@ sim-model: $(SIM_BUILD)/model_check/Vmodel_check
 
 # Sign-off bench, built as sign-off builds it
 $(SIM_BUILD)/bench/Vlampung_bist_tb: $(SIM_RTL) $(SIM_MODEL) $(SIM_BENCH)
+	@mkdir -p $(SIM_BUILD)
 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module lampung_bist_tb -Mdir $(SIM_BUILD)/bench \
 	  $(SIM_CELLS) $(SIM_MACROS) $(SIM_RTL) $(SIM_MODEL) tb/lampung_bist_tb.sv > $(SIM_BUILD)/bench.build.log 2>&1 \
 	  || (grep -A3 "%Error" $(SIM_BUILD)/bench.build.log | head -30; false)
@@ -63,6 +65,7 @@ sim-bench-poppy: $(SIM_RTL) $(SIM_MODEL) $(SIM_BENCH)
 
 # Lane-count regression at two and three lanes
 $(SIM_BUILD)/lanes%/Vlane_count_tb: $(SIM_RTL) $(SIM_MODEL) $(SIM_BENCH) tests/lane_count_tb.sv
+	@mkdir -p $(SIM_BUILD)
 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module lane_count_tb -GLANES=$* -Mdir $(SIM_BUILD)/lanes$* \
 	  $(SIM_CELLS) $(SIM_MACROS) $(SIM_RTL) $(SIM_MODEL) tests/lane_count_tb.sv > $(SIM_BUILD)/lanes$*.build.log 2>&1 \
 	  || (grep -A3 "%Error" $(SIM_BUILD)/lanes$*.build.log | head -30; false)
