@@ -599,7 +599,9 @@ Block end
 
 After the last pass of a block, a bad-block mark is issued for the planes
 that had an uncorrectable page in the block, if any, and a block record is
-added to the log. A test ends after the last block, or at an abort or a
+added to the log. Every block of the range gets a record, also one in which
+no word line was tested (``PLANES`` or the word line count 0); its valley
+fields then hold least ``0x7F`` and greatest ``0x80``. A test ends after the last block, or at an abort or a
 time-out. A time-out is a raised ``ac_req`` without ``ac_ack``, or an
 outstanding page without a word, for ``TIMEOUT`` cycles; the test then stops
 as for an abort and ``STATUS`` also shows timed out.

@@ -566,7 +566,6 @@ package lampung_bist_model_pkg;
       bit [7:0] least[3];
       bit [7:0] greatest[3];
       bit protocol_wordline[4];
-      bit tested;
       int block;
       int wordline;
       int first_of_wordline;
@@ -577,7 +576,6 @@ package lampung_bist_model_pkg;
       for (int b = 0; b < config_value.block_count; b++) begin
         block = (config_value.first_block + b) % 1024;
         bad_planes = 0;
-        tested = 0;
         for (int level = 0; level < 3; level++) begin
           least[level] = 8'h7F;
           greatest[level] = 8'h80;
@@ -609,7 +607,6 @@ package lampung_bist_model_pkg;
             verify_page(pass, block, wordline, 0, valley, mask, plane_of_lane, protocol_wordline, bad_planes);
             verify_page(pass, block, wordline, 1, valley, mask, plane_of_lane, protocol_wordline, bad_planes);
 
-            tested = 1;
             for (int level = 0; level < 3; level++) begin
               if (signed_less(valley[level], least[level]))
                 least[level] = valley[level];
@@ -635,8 +632,7 @@ package lampung_bist_model_pkg;
           item.lane_mask = 0;
           entry.push_back(item);
         end
-        if (tested)
-          add_log_record(block_record(bad_planes, block, least, greatest), entry.size() - 1);
+        add_log_record(block_record(bad_planes, block, least, greatest), entry.size() - 1);
       end
     endfunction
 

@@ -69,3 +69,8 @@ name = ["ring_in_*", "ring_out_*"]
 modes = ["shift", "capture"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
+
+[[coverage.exclude]]
+module = "sequencer"
+text = ["(phase == PHASE_VERIFY) && next_pass"]
+reason = "a second pass exists only below four lanes, and the sign-off bench runs the default N_LANES = 4; the lane-count regression at two and three lanes runs this branch"

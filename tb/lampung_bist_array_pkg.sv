@@ -26,6 +26,8 @@ package lampung_bist_array_pkg;
     int gap_command[$];
     int gap_plane[$];
     int gap_column[$];
+    int invert_command[$];
+    int invert_plane[$];
     int cells_built;
 
     wordline_cells cache[bit [19:0]];
@@ -189,6 +191,13 @@ package lampung_bist_array_pkg;
       return 0;
     endfunction
 
+    function bit is_inverted(int index, int plane);
+      foreach (invert_command[i])
+        if (invert_command[i] == index && invert_plane[i] == plane)
+          return 1;
+      return 0;
+    endfunction
+
     // Random cells read wrong regardless of their voltage, one in 2^flip_exponent
     function word_t sparse_word(bit [63:0] key);
       word_t value;
@@ -215,6 +224,18 @@ package lampung_bist_array_pkg;
       bit [63:0] noise_key;
 
       data = new();
+
+      // a page read that returns the complement of the programmed page, so every bit fails
+      if (command.opcode == OP_READ && is_inverted(index, plane)) begin
+        bit [31:0] key;
+        page_pattern pattern;
+        key = page_key(seed, plane, command.block, command.wordline, command.page);
+        pattern = new(key);
+        for (int j = 0; j < PAGE_WORDS; j++)
+          data.push(~pattern.word(j), 7'(j));
+        return data;
+      end
+
       cells = cells_of(plane, command.block, command.wordline);
       drift = read_drift(plane, command.block, command.wordline);
       noise_key = mix64({command, 2'(plane), 14'h2B3});

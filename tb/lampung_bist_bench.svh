@@ -129,6 +129,7 @@ class issued_command;
   command_t command;
   longint rise_edge;
   longint transfer_edge;
+  longint first_word_edge[4];
   longint last_word_edge[4];
   longint page_end_edge;
   int pages_left;
@@ -185,8 +186,10 @@ task automatic accept_command(bit [47:0] bits, longint tick);
   item.transfer_edge = tick;
   item.page_end_edge = -1;
   item.pages_left = 0;
-  for (int p = 0; p < 4; p++)
+  for (int p = 0; p < 4; p++) begin
+    item.first_word_edge[p] = -1;
     item.last_word_edge[p] = -1;
+  end
 
   if (command.opcode == OP_SENSE && command.page)
     sense_page_ones++;
@@ -320,6 +323,8 @@ task automatic drive_streams();
   for (int p = 0; p < 4; p++) begin
     if (!core_reset_active && stream_queue[p].size() > 0 && cycle + 2 >= stream_queue[p][0].earliest) begin
       page = stream_queue[p][0];
+      if (page.position == 0)
+        issued[page.command_index].first_word_edge[p] = cycle + 2;
       pg_vld[p] <= 1;
       pg_col[p] <= page.data.column[page.position];
       pg_dat[p] <= page.data.word[page.position];
@@ -626,6 +631,8 @@ end
 
 // Resets
 
+int resets_mid_command = 0;
+
 // Assert the core reset for the given time. The output registers load their cleared value together on the
 // third edge after the fall, so the fourth edge is the first to sample ac_req and ac_cmd clear. The controller
 // holds its acknowledge meanwhile, so a request that was high stays high until then.
@@ -637,6 +644,8 @@ task automatic pulse_core_reset(real length_ns);
   #(0.7);
   was_requesting = ac_req === 1'b1;
   command = ac_cmd;
+  if (was_requesting)
+    resets_mid_command++;
   rst_n = 0;
   fork
     begin
@@ -890,6 +899,47 @@ task automatic check_timing();
   figures_measured = 1;
   $display("%0t: %s: worst retry latency %0d, worst sweep page interval %0d", $time, test_name, worst_retry,
            worst_page);
+endtask
+
+// Sweep pages after the first of a level follow their predecessor with no idle cycle on every stream of the
+// mask, and from the third on, each sense is acknowledged while the page before it streams
+task automatic check_back_to_back();
+  transcript_entry item;
+  int plane;
+  int joined[4];
+  int overlapped[4];
+  longint previous_last;
+
+  joined = '{0, 0, 0, 0};
+  overlapped = '{0, 0, 0, 0};
+  for (int i = 1; i < issued.size() && i < expected.entry.size(); i++) begin
+    item = expected.entry[i];
+    if (item.kind != KIND_SWEEP || item.step < 1)
+      continue;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!item.lane_mask[lane])
+        continue;
+      plane = item.plane_of_lane[lane];
+      previous_last = issued[i - 1].last_word_edge[plane];
+      if (issued[i].first_word_edge[plane] != previous_last + 1)
+        fail($sformatf("plane %0d: page of command %0d starts on edge %0d, the page before ended on edge %0d", plane,
+                       i, issued[i].first_word_edge[plane], previous_last));
+      else
+        joined[plane]++;
+      if (item.step >= 2) begin
+        if (issued[i].transfer_edge <= issued[i - 1].first_word_edge[plane] || issued[i].transfer_edge >= previous_last)
+          fail($sformatf("plane %0d: command %0d acknowledged on edge %0d, outside the page before (edges %0d to %0d)",
+                         plane, i, issued[i].transfer_edge, issued[i - 1].first_word_edge[plane], previous_last));
+        else
+          overlapped[plane]++;
+      end
+    end
+  end
+  for (int p = 0; p < 4; p++)
+    if (expected.config_value.planes[p] && (joined[p] == 0 || overlapped[p] == 0))
+      fail($sformatf("plane %0d streamed no back-to-back pages", p));
+  $display("%0t: %s: back-to-back pages per plane %p, acknowledged during the page before %p", $time, test_name,
+           joined, overlapped);
 endtask
 
 // Counts written by earlier tests of this run

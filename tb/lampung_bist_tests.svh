@@ -40,6 +40,9 @@ task automatic test_workload();
   ack_delay_max = 3;
   page_jitter_max = 3;
   full_test(settings, new_array(settings), 60000, 1, 10);
+  check_back_to_back();
+  if (figure_page_cycles != 128)
+    fail($sformatf("page interval %0d cycles under back-to-back streams, expected 128", figure_page_cycles));
 endtask
 
 task automatic test_idle();
@@ -78,6 +81,29 @@ task automatic test_retry();
   prepare(settings, new_array(settings));
   report_model();
   full_test(settings, array, 60000);
+
+  // two blocks that close without a bad-block mark, one after the other
+  settings = base_config();
+  settings.first_block = 40;
+  settings.block_count = 2;
+  settings.first_wordline = 17;
+  settings.planes = 4'b1101;
+  settings.limit = 16383;
+  settings.sweep_start = 8'hF4;
+  settings.stride_exp = 1;
+  settings.steps = 6;
+  settings.retry_max = 2;
+  ack_delay_max = 2;
+  page_jitter_max = 5;
+  stray_ack_percent = 5;
+  test_name = "retry blocks";
+  prepare(settings, new_array(settings));
+  report_model();
+  foreach (expected.entry[i])
+    if (expected.entry[i].kind == KIND_MARK)
+      fail("model marks a block in the run without failing pages");
+  full_test(settings, array, 60000);
+  test_name = "retry";
 endtask
 
 task automatic report_model();
@@ -385,6 +411,71 @@ task automatic test_resets();
     $display("first packet after the ring reset sampled at %0d", ring_expected[0].first_edge);
   wait_done(60000, status);
   check_results(status, 1);
+  if (resets_mid_command == 0)
+    fail("no core reset met a raised ac_req");
+
+  test_mode_reset();
+endtask
+
+// Both resets in test mode, where the synchronizers are bypassed, so the reset acts at once and the output
+// registers load their cleared value on the first edge
+task automatic test_mode_reset();
+  test_config_t settings;
+  bit [47:0] command;
+
+  settings = base_config();
+  settings.first_wordline = 70;
+  prepare(settings, new_array(settings));
+  configure(settings);
+  hold_ack = 1;
+  start_test();
+  while (ac_req !== 1'b1)
+    @(posedge clk);
+  @(posedge clk);
+  #(0.7);
+  command = ac_cmd;
+  test_mode = 1;
+  #(0.5);
+  ring_stop_side();
+  rst_n = 0;
+  ring_rst_n = 0;
+  fork
+    for (int tick = 1; tick <= 2; tick++) begin
+      @(posedge clk);
+      if (tick == 1 && (ac_req !== 1'b1 || ac_cmd !== command))
+        fail($sformatf("ac_req %b ac_cmd %h on the first edge after rst_n fell in test mode", ac_req, ac_cmd));
+      if (tick == 2 && (ac_req !== 1'b0 || ac_cmd !== '0))
+        fail($sformatf("ac_req %b ac_cmd %h on the second edge after rst_n fell in test mode", ac_req, ac_cmd));
+    end
+    for (int tick = 1; tick <= 2; tick++) begin
+      @(posedge ring_clk);
+      if (tick == 2 && (ring_out_vld !== 1'b0 || ring_out_dat !== '0))
+        fail($sformatf("ring_out_vld %b ring_out_dat %h on the second edge after ring_rst_n fell in test mode",
+                       ring_out_vld, ring_out_dat));
+    end
+  join
+  core_reset_active = 1;
+  flush_controller();
+  expected = null;
+  #(200.0);
+  rst_n = 1;
+  ring_rst_n = 1;
+
+  // leave test mode only once the synchronizers have filled, so their outputs do not fall again
+  repeat (4) @(posedge ring_clk);
+  #(1.3);
+  test_mode = 0;
+  flush_controller();
+  core_reset_active = 0;
+  hold_ack = 0;
+  ring_send_from = ring_cycle + 2;
+  ring_reset_active = 0;
+  check_reset_values();
+
+  settings.first_wordline = 71;
+  test_name = "resets test mode";
+  full_test(settings, new_array(settings), 40000);
+  test_name = "resets";
 endtask
 
 // Both resets at their minimum length, from a random start and in each cycle of a ring transfer
@@ -489,6 +580,86 @@ task automatic test_clock_stop();
   write_register(ADDRESS_SEED, 32'h33333333);
   expect_register(ADDRESS_SEED, 32'h33333333, "SEED");
   expect_register(ADDRESS_ID, 32'h4C420001, "ID");
+
+  // the late completion of a timed-out access must not complete the access after it
+  for (int delay = 0; delay <= 900; delay += 17)
+    for (int kind = 0; kind < 4; kind++)
+      late_completion(kind[0], kind[1], delay + random_range(0, 16));
+  $display("%0t: accesses behind a timed-out one: %0d answered with an error, %0d performed", $time,
+           late_refused, late_performed);
+  if (late_refused == 0 || late_performed == 0)
+    fail("the accesses behind a timed-out one never met both outcomes");
+endtask
+
+int late_refused = 0;
+int late_performed = 0;
+
+// Time out one access of SEED with clk stopped, let clk resume delay_ns later, and hand a second access to the
+// ring 500 ns after the time-out. Its first byte is sampled about 100 ns after that, its last about 400 ns after.
+task automatic late_completion(bit timed_write, bit later_write, int delay_ns);
+  bit [3:0] code;
+  bit [31:0] value;
+  bit [31:0] seed_before;
+  bit [31:0] seed_late;
+  bit [31:0] limit_before;
+  bit [31:0] limit_new;
+  bit [31:0] timeout_value;
+  longint sent;
+
+  seed_before = 32'h5A5A0000 + 32'(delay_ns);
+  seed_late = 32'hC0DE0000 + 32'(delay_ns);
+  limit_before = 32'h1000 + 32'(delay_ns);
+  limit_new = 32'h0400 + 32'(delay_ns);
+  timeout_value = 32'hB000 + 32'(delay_ns);
+  write_register(ADDRESS_SEED, seed_before);
+  write_register(ADDRESS_LIMIT, limit_before);
+  write_register(ADDRESS_TIMEOUT, timeout_value);
+
+  clock_stopped = 1;
+  repeat (4) @(posedge ring_clk);
+  ring_access(timed_write, ADDRESS_SEED, seed_late, code, value, 400);
+  if (code != CODE_ERROR)
+    fail($sformatf("%s of SEED with clk stopped answered %h", timed_write ? "write" : "read", code));
+
+  fork
+    begin
+      #(500.0);
+      sent = ring_cycle;
+      if (later_write)
+        ring_access(1, ADDRESS_LIMIT, limit_new, code, value, 400);
+      else
+        ring_access(0, ADDRESS_TIMEOUT, 0, code, value, 400);
+    end
+    begin
+      #(delay_ns * 1.0);
+      clock_stopped = 0;
+    end
+  join
+  if (verbose)
+    $display("%0t: %s after a timed-out %s, clk back after %0d ns: answered %h", $time,
+             later_write ? "write" : "read", timed_write ? "write" : "read", delay_ns, code);
+
+  // a refused access is answered at once and changes nothing, a performed one is complete and its own
+  if (code == CODE_ERROR) begin
+    late_refused++;
+    if (ring_cycle - sent > 30)
+      fail($sformatf("access behind a timed-out one refused after %0d ring cycles", ring_cycle - sent));
+  end else if (later_write && code == CODE_WRITE_DONE) begin
+    late_performed++;
+  end else if (!later_write && code == CODE_READ_DONE) begin
+    late_performed++;
+    if (value != timeout_value)
+      fail($sformatf("read of TIMEOUT behind a timed-out %s of SEED returned %h, expected %h",
+                     timed_write ? "write" : "read", value, timeout_value));
+  end else begin
+    fail($sformatf("%s behind a timed-out access answered %h", later_write ? "write" : "read", code));
+  end
+
+  repeat (40) @(posedge ring_clk);
+  expect_register(ADDRESS_SEED, timed_write ? seed_late : seed_before, "SEED after the late completion");
+  expect_register(ADDRESS_LIMIT, later_write && code == CODE_WRITE_DONE ? limit_new : limit_before,
+                  "LIMIT after the access behind a timed-out one");
+  expect_register(ADDRESS_TIMEOUT, timeout_value, "TIMEOUT");
 endtask
 
 // A column gap, then a missing acknowledge
@@ -502,8 +673,12 @@ task automatic test_protocol();
   int read_index;
   int flagged;
 
-  // every page fails, so each lane logs its pages with the protocol flag of its word line
+  // Every page fails, so each lane logs its pages with the protocol flag of its word line. The first word line
+  // has gaps in a sweep sense (plane 1), its lower page read (plane 2) and its upper page read (plane 0), and
+  // plane 3 returns the complement of its upper page, so that the fail counts reach their held values. The
+  // second word line is clean, so no flag may carry over into it.
   settings = base_config();
+  settings.wordline_count = 2;
   settings.sweep_start = 8'hF0;
   settings.stride_exp = 2;
   settings.steps = 8;
@@ -511,13 +686,17 @@ task automatic test_protocol();
   settings.retry_max = 0;
   pages = new_array(settings);
   sweep_index = 5;
-  pages.gap_command = '{sweep_index, -1};
-  pages.gap_plane = '{1, 2};
-  pages.gap_column = '{40, 16};
+  pages.gap_command = '{sweep_index, -1, -1};
+  pages.gap_plane = '{1, 2, 0};
+  pages.gap_column = '{40, 16, 60};
+  pages.invert_command = '{-1};
+  pages.invert_plane = '{3};
   prepare(settings, pages);
   foreach (expected.entry[i])
     if (expected.entry[i].kind == KIND_READ) begin
       pages.gap_command[1] = i;
+      pages.gap_command[2] = i + 1;
+      pages.invert_command[0] = i + 1;
       break;
     end
   prepare(settings, pages);
@@ -528,6 +707,10 @@ task automatic test_protocol();
     if (expected.log_table[e].value[63:62] == 2 && expected.log_table[e].value[33])
       flagged++;
   $display("%0t: %s: %0d failing-page records carry the protocol flag", $time, test_name, flagged);
+  if (expected.page_count(0) != 4 || !expected.page_table[0][1].value[36] || expected.page_table[0][0].value[36] ||
+      expected.page_table[0][2].value[36] || expected.page_table[3][1].value[15:0] != 16'hFFFF ||
+      expected.page_table[3][1].value[28:16] != 13'h1FFF)
+    fail("model records of the protocol case are not the intended ones");
   configure(settings);
   start_test();
   wait_done(60000, status);
