@@ -16,7 +16,7 @@ export FLOW_RESULTS := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/$(DESIGN).v
 export FLOW_SDC := $(SDC)
 
-.PHONY: ci bench regress xcheck check-targets-bad all synth floorplan place cts global-route route final timing gds route-checks equiv checks check-utilization check-tm2 check-clocks check-scan early check-targets picture clean FORCE
+.PHONY: signoff ci bench regress xcheck check-targets-bad all synth floorplan place cts global-route route final timing gds route-checks equiv checks check-utilization check-tm2 check-clocks check-scan early check-targets picture clean FORCE
 all: gds
 
 # Record the content of a stage's inputs; the file changes only when they do
@@ -200,6 +200,10 @@ final: $(BUILD)/final.def
 
 # Pictures of the placed and the routed layout
 picture: $(BUILD)/6_place.png $(BUILD)/final.png
+
+# Small picture of the routed layout for the README, committed with this rule as its generator
+doc/layout.png: $(BUILD)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=640 $(OPENROAD) flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -20 $(BUILD)/picture.log; false)
 $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -20 $(BUILD)/picture.log; false)
 
@@ -227,6 +231,11 @@ check-targets-bad: $(BUILD)/6_place.def
 	  echo "the target check passed a bad settings file"; exit 1; fi
 	@grep -c FAIL $(BUILD)/bad_targets.log | sed 's/$$/ targets failed on the bad settings file, as they must/'
 
+# The whole sign-off of the final layout, then the project's own checks and the idle power
+signoff: final gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	$(MAKE) checks check-idle-power
+
 # Everything that continuous integration runs
 ci:
 	$(MAKE) bench
@@ -235,3 +244,5 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+include tools/power.mk

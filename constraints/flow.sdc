@@ -21,3 +21,7 @@ source $constraints/exceptions.sdc
 set_multicycle_path 5 -setup -from [get_ports scan_en]
 # Keep its hold check at the launching edge.
 set_multicycle_path 4 -hold -from [get_ports scan_en]
+
+# Library fanout limit on every net
+# Timing repair can leave wider rebuffered nets on the scan enable tree, which the test modes time.
+set_max_fanout 8 [current_design]

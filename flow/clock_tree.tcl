@@ -57,6 +57,9 @@ report_clock_skew
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
+# Bring the nets that timing repair widened back under the fanout limit
+repair_design
+
 # Legalize
 detailed_placement
 check_placement

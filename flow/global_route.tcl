@@ -18,6 +18,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+repair_design
 detailed_placement
 global_route -end_incremental
 

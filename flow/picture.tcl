@@ -9,4 +9,6 @@ read_def $::env(PICTURE_DEF)
 # Draw the whole die, or the area given
 set area {}
 if {[info exists ::env(PICTURE_AREA)]} { set area [list -area $::env(PICTURE_AREA)] }
-save_image {*}$area -width 2400 $::env(PICTURE_PNG)
+set width 2400
+if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
+save_image {*}$area -width $width $::env(PICTURE_PNG)
