@@ -103,7 +103,69 @@ task automatic test_retry();
     if (expected.entry[i].kind == KIND_MARK)
       fail("model marks a block in the run without failing pages");
   full_test(settings, array, 60000);
+
+  // blocks in which no word line is tested, once without planes and once without word lines
+  settings = base_config();
+  settings.first_block = 610;
+  settings.block_count = 3;
+  settings.planes = 4'h0;
+  test_name = "retry no planes";
+  untested_blocks(settings);
+  settings = base_config();
+  settings.first_block = 700;
+  settings.block_count = 2;
+  settings.wordline_count = 0;
+  test_name = "retry no word lines";
+  untested_blocks(settings);
   test_name = "retry";
+endtask
+
+// Run a test that tests no word line. Every block still gets a block record with the empty valley fields, and
+// no command reaches the controller.
+task automatic untested_blocks(test_config_t settings);
+  bit [31:0] status;
+  bit [63:0] record;
+  int data_commands;
+  int marks;
+
+  // hold the model to the block records first
+  prepare(settings, new_array(settings));
+  if (expected.entry.size() != 0)
+    fail($sformatf("model issues %0d commands in a test without a tested word line", expected.entry.size()));
+  if (expected.log_table.size() != settings.block_count)
+    fail($sformatf("model writes %0d log records for %0d blocks", expected.log_table.size(), settings.block_count));
+  foreach (expected.log_table[e]) begin
+    record = {2'd1, 4'd0, 10'(settings.first_block + e), {3{8'h7F, 8'h80}}};
+    if (expected.log_table[e].value != record)
+      fail($sformatf("model log record %0d is %h, expected %h", e, expected.log_table[e].value, record));
+  end
+
+  configure(settings);
+  start_test();
+  wait_done(20000, status);
+
+  // compare with the model
+  if (status != expected.status_word())
+    fail($sformatf("STATUS %h, expected %h", status, expected.status_word()));
+  expect_register(ADDRESS_LOG_COUNT, expected.log_table.size(), "LOG_COUNT");
+  for (int lane = 0; lane < LANES; lane++)
+    expect_register(ADDRESS_PAGE_COUNT + 16'(lane), expected.page_count(lane), $sformatf("PAGE_COUNT%0d", lane));
+  for (int e = 0; e < expected.log_table.size(); e++)
+    check_log_record(e);
+
+  // count what reached the controller
+  data_commands = 0;
+  marks = 0;
+  foreach (issued[i])
+    if (issued[i].command.opcode == OP_MARK)
+      marks++;
+    else
+      data_commands++;
+  if (data_commands != 0 || marks != 0)
+    fail($sformatf("%0d data commands and %0d bad-block marks in a test without a tested word line", data_commands,
+                   marks));
+  $display("%0t: %s: %0d block records, STATUS %h, %0d commands", $time, test_name, expected.log_table.size(),
+           status, issued.size());
 endtask
 
 task automatic report_model();
