@@ -28,16 +28,21 @@ proc clock_port {iterm} {
     return ""
 }
 
-# Tell whether a flop is the first stage of a synchronizer: its data comes from another clock
-# domain, an input port or a constant, so a chain must not end on it.
+# Tell whether a flop is the first stage of a synchronizer: its data comes, through buffers and
+# inverters alone, from another clock domain, an input port or a constant, so a chain must not end on it.
 proc first_stage {flop domain} {
-    set driver [[[$flop findITerm D] getNet] getFirstOutput]
-    if {$driver eq "NULL"} { return 1 }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_tie* $master]} { return 1 }
-    if {[$inst findITerm CLK] ne "NULL" && [clock_port [$inst findITerm CLK]] ne $domain} { return 1 }
-    return 0
+    set net [[$flop findITerm D] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 1 }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_tie* $master]} { return 1 }
+        if {[$inst findITerm CLK] ne "NULL"} { return [expr {[clock_port [$inst findITerm CLK]] ne $domain}] }
+        if {![string match sg13g2_buf* $master] && ![string match sg13g2_inv* $master]} { return 0 }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 1
 }
 
 # Sort the scan flops by clock domain

@@ -257,12 +257,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set net [[$last findITerm Q] getNet]
     }
     incr chained $length
+    # Trace the last flop's data through buffers and inverters to its source
     set first_stage 0
     if {$last ne "NULL"} {
-        set driver [[[$last findITerm D] getNet] getFirstOutput]
-        if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] ||
-            ([[$driver getInst] findITerm CLK] ne "NULL" && [clock_port [[$driver getInst] findITerm CLK]] ne $domain)} {
-            set first_stage 1
+        set net [[$last findITerm D] getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} { set first_stage 1; break }
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_tie* $master]} { set first_stage 1; break }
+            if {[$inst findITerm CLK] ne "NULL"} {
+                set first_stage [expr {[clock_port [$inst findITerm CLK]] ne $domain}]
+                break
+            }
+            if {![string match sg13g2_buf* $master] && ![string match sg13g2_inv* $master]} break
+            set net [[$inst findITerm A] getNet]
         }
     }
     judge "chain $chain" [expr {$length > 0 && $length <= $chain_limit && $mixed == 0 && !$first_stage && $ending eq "scan_out\[$chain\]"}] \
