@@ -215,9 +215,9 @@ early: $(BUILD)/6_place.def
 check-targets: $(BUILD)/6_place.def
 	CHECK_DEF=$< $(OPENROAD) scripts/check_targets.tcl
 
-# Bench, mutants and the locked limits, as sign-off runs them
+# Bench, mutants, coverage and the locked limits, as sign-off runs them
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench
 
 # Reference model and RTL at two and three lanes, outside the sign-off bench
 regress: sim-model sim-lanes

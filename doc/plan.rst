@@ -278,6 +278,10 @@ Floorplan
 
 The core is a 2:1 rectangle with the long edge south. Its area is the
 standard-cell area at placement start plus the SRAM area, divided by 0.55.
+The outline was fixed at RTL freeze from the frozen RTL's synthesis: 1.447
+mm2 of cells at placement start (flip-flops counted as their scan versions)
+and 1.099 mm2 of SRAM give a core of 3,047.04 by 1,523.34 um and, with a 10
+um margin, a die of 3,067.20 by 1,546.02 um.
 
 .. list-table::
    :header-rows: 1
@@ -358,6 +362,15 @@ enable and the valley search's registers (minimum bin, both neighbours, start
 and stride) keep each change small. Placement keeps local density headroom in
 each lane's S4 region and around the valley search and the registers, so
 that 300 new instances fit while at most 1% of the cells move.
+
+RTL freeze
+----------
+
+The RTL was frozen once the first full pass (clock tree, routing, GDS and a
+whole sign-off) had run and the testbench covered more than 90% of the RTL's
+lines and branches. From the freeze on, the outline above stays fixed and a
+functional change comes only as an engineering-change patch on the frozen
+design.
 
 Size
 ----

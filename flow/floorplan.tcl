@@ -33,12 +33,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Size a 2:1 core from the start utilization
+# Size a 2:1 core from the start utilization, then take the outline fixed at RTL freeze
 set row_height 3.78
 set site_width 0.48
 set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_height [expr {ceil(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_height * $core_aspect / $site_width) * $site_width}]
+set sized_height [expr {ceil(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
+set sized_width [expr {ceil($sized_height * $core_aspect / $site_width) * $site_width}]
+puts [format "sized core %.2f x %.2f um, frozen core %.2f x %.2f um" $sized_width $sized_height {*}$frozen_core]
+lassign $frozen_core core_width core_height
 set core_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_x}]

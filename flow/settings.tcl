@@ -23,6 +23,10 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # Floorplan
 set lanes 4
 set start_utilization 0.55
+
+# Outline fixed at RTL freeze
+# The cells at placement start (1,447,082 um2) and the SRAMs (1,098,568 um2) over 0.55 give this 2:1 core.
+set frozen_core {3047.04 1523.34}
 set core_aspect 2.0
 set core_margin 10.08
 set south_band 40.0

@@ -74,3 +74,31 @@ output_ns = [0.0, 20.0]
 module = "sequencer"
 text = ["(phase == PHASE_VERIFY) && next_pass"]
 reason = "a second pass exists only below four lanes, and the sign-off bench runs the default N_LANES = 4; the lane-count regression at two and three lanes runs this branch"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_access.core_state", "u_ring_node.u_ring_handshake.request"]
+reason = "Gray-coded core state toward the ring and the four-phase request toward the core, two flip-flops each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_ring_handshake.hold_address", "u_ring_node.u_ring_handshake.hold_data", "u_ring_node.u_ring_handshake.hold_write"]
+reason = "holding registers, loaded while the handshake is idle and read by the core only after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_access.access_read_data", "u_core_access.access_error"]
+reason = "response held by the core from before its state reads done until the request falls"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "raw resets into their two-flop synchronizers, one per domain and one for the core reset in the ring domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds both resets still while it captures"
