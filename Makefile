@@ -110,6 +110,45 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/stream_gds.py
 	@grep -v "^Warning" $(BUILD)/gds.log | tail -2
 gds: $(BUILD)/final.gds
 
+# Hand-off views for chip integration
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES := func shift capture
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .spef .lef $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc))
+HANDOFF_LOGS := $(HANDOFF)/logs
+
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(HANDOFF_LOGS)
+	cp $< $@
+$(HANDOFF)/$(DESIGN).v: $(BUILD)/final.def
+	@mkdir -p $(HANDOFF_LOGS)
+	cp $(BUILD)/final.v $@
+$(HANDOFF)/$(DESIGN).spef: $(BUILD)/final.def
+	@mkdir -p $(HANDOFF_LOGS)
+	cp $(BUILD)/final.spef $@
+$(HANDOFF)/$(DESIGN).lef: $(BUILD)/final.def flow/handoff.tcl $(SETTINGS)
+	@mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_STEP=abstract $(LAYOUT) flow/handoff.tcl > $(HANDOFF_LOGS)/abstract.log 2>&1 || \
+	  (rm -f $@; tail -20 $(HANDOFF_LOGS)/abstract.log; false)
+	@grep -E "^(supply pin|top metal)" $(HANDOFF_LOGS)/abstract.log
+$(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/final.def flow/handoff.tcl $(SETTINGS) $(CONSTRAINTS)
+	@mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_STEP=constraints HANDOFF_MODE=$* $(LAYOUT) flow/handoff.tcl > $(HANDOFF_LOGS)/constraints_$*.log 2>&1 || \
+	  (rm -f $@; tail -20 $(HANDOFF_LOGS)/constraints_$*.log; false)
+	HANDOFF_STEP=reread HANDOFF_MODE=$* $(LAYOUT) flow/handoff.tcl > $(HANDOFF_LOGS)/reread_$*.log 2>&1 || \
+	  (rm -f $@; tail -20 $(HANDOFF_LOGS)/reread_$*.log; false)
+	@grep -hE "^($* slack|PASS)" $(HANDOFF_LOGS)/constraints_$*.log $(HANDOFF_LOGS)/reread_$*.log
+$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.def flow/handoff.tcl flow/handoff.sdc $(SETTINGS) $(CONSTRAINTS)
+	@mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_STEP=timing HANDOFF_CORNER=$* $(LAYOUT) flow/handoff.tcl > $(HANDOFF_LOGS)/timing_$*.log 2>&1 || \
+	  (rm -f $@; tail -20 $(HANDOFF_LOGS)/timing_$*.log; false)
+
+# Each view present and filled, the abstract against the netlist and the die, the timing views read back
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	HANDOFF_STEP=check $(OPENROAD) flow/handoff.tcl > $(HANDOFF_LOGS)/check.log 2>&1; status=$$?; \
+	  grep -E "^(view|netlist|abstract|$(DESIGN)_|PASS|FAIL|Error)" $(HANDOFF_LOGS)/check.log; exit $$status
+
 # Routed layout against the CI rules: constraints, SRAMs, supplies, routing, router markers, slack
 route-checks: $(BUILD)/final.def scripts/check_route.tcl
 	CHECK_ODB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef CHECK_DRC=$(BUILD)/9_route_drc.rpt \
