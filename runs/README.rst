@@ -1,0 +1,126 @@
+Runs
+====
+
+One row per layout run that decided something. Slack is at the slow corner
+(1.08 V, 125 C) with 5% derate and 240 ps setup uncertainty. Up to placement
+the clocks are ideal and wires estimated. From the clock tree on, hold is the
+worse of the slow and fast corners. Routed rows are extracted. Area is the
+placed standard cells and SRAMs. The records beside this file give the cause
+and fix of each change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - Router DRC
+     - Area (um2)
+     - Record
+   * - Place 1, timing-driven placement
+     - placement
+     - -12.97
+     - -2385
+     - -0.61
+     - 0.098
+     -
+     -
+     - `placed timing <2026-12-25-placed-timing.rst>`_
+   * - Place 2, wire-length placement
+     - placement
+     - -4.60
+     - -146.6
+     - -0.57
+     -
+     -
+     -
+     - `placed timing <2026-12-25-placed-timing.rst>`_
+   * - Place 4, ring read round trip
+     - placement
+     - -2.52
+     - -31.6
+     - -0.58
+     - 0.098
+     -
+     - 2,483,191
+     - `placed timing <2026-12-25-placed-timing.rst>`_
+   * - Place 5, lane read registers
+     - placement
+     - -1.41
+     - -14.9
+     - -0.58
+     -
+     -
+     - 2,498,402
+     - `placed timing <2026-12-25-placed-timing.rst>`_
+   * - Place 6, split multipliers
+     - placement
+     - -3.02
+     - -78.2
+     - -0.65
+     -
+     -
+     - 2,625,088
+     - `placed timing <2026-12-25-placed-timing.rst>`_
+   * - Place 7, lane copies of clear, seed, limit
+     - placement
+     - -0.04
+     - -0.04
+     - -0.62
+     -
+     -
+     - 2,631,152
+     - `placed timing <2026-12-25-placed-timing.rst>`_
+   * - Route 0, lanes fenced through all steps
+     - global route
+     -
+     -
+     -
+     - 38% of the die
+     -
+     -
+     - `routing <2026-12-25-routing.rst>`_
+   * - Route 1, fences lifted after placement
+     - detailed route
+     - +1.15
+     - 0
+     - -0.029
+     - 0
+     - 0
+     - 2,685,798
+     - `routing <2026-12-25-routing.rst>`_
+   * - Route 2, port buffers on scan inputs
+     - detailed route
+     - +1.078
+     - 0
+     - +0.062
+     - 0
+     - 0
+     -
+     - `routing <2026-12-25-routing.rst>`_
+   * - Route 3, leaf gating, skew bound 0.08 ns
+     - detailed route
+     - +1.005
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 2,680,448
+     - `routing <2026-12-25-routing.rst>`_
+   * - Route 4, fanout limit, chain 23 end fixed
+     - detailed route
+     - +0.971
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 2,688,758
+     - `second sign-off <2026-12-25-second-signoff.rst>`_
+
+The whole sign-off runs are recorded apart: `first sign-off
+<2026-12-25-first-signoff.rst>`_ (three misses) and `second sign-off
+<2026-12-25-second-signoff.rst>`_ (SIGNOFF PASS). The testbench's coverage
+and mutants are in `verification <2026-12-25-verification.rst>`_.
