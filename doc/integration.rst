@@ -6,6 +6,32 @@ GDS, LEF, Liberty views, netlist, extracted parasitics and constraints. This
 document tells you what the die around it must provide. The behaviour at the
 ports is specified in the interface document (Lampung-BIST interface).
 
+Views
+-----
+
+``make handoff`` writes the views into ``build/flow/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout
+     - ``lampung_bist.gds``
+   * - Abstract
+     - ``lampung_bist.lef``, with the pins on Metal2 and Metal3, Metal1 to
+       Metal5 obstructed, and ``VDD`` and ``VSS`` on TopMetal1 and TopMetal2
+   * - Timing
+     - ``lampung_bist_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``,
+       ``_fast_1p32V_m40C.lib``
+   * - Netlist and parasitics
+     - ``lampung_bist.v``, ``lampung_bist.spef``
+   * - Constraints
+     - ``lampung_bist_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+
+The Liberty views model the functional mode. Their arcs already hold the 5%
+on-chip-variation derate, so do not derate the block again at the top.
+
 Placement on the die
 --------------------
 
