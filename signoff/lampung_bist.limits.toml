@@ -1,5 +1,5 @@
 # Lampung-BIST, one flat level: the specification's targets.
-# The outline (die_area_um2) is added at RTL freeze.
+# The outline (die_area_um2) was fixed at RTL freeze: 2:1 core at 55% starting utilization.
 
 kind = "block"
 kit = "ihp-sg13g2"
@@ -58,3 +58,9 @@ max = 128
 [[goal]]
 figure = "bench_retry_cycles"
 max = 9
+
+# Outline fixed at RTL freeze: die 3,067.20 x 1,546.02 um (core 3,047.04 x 1,523.34 um),
+# from the cells at placement start and the SRAMs over 55% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4742000
