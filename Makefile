@@ -16,7 +16,7 @@ export FLOW_RESULTS := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/$(DESIGN).v
 export FLOW_SDC := $(SDC)
 
-.PHONY: signoff ci bench regress xcheck check-targets-bad all synth floorplan place cts global-route route final timing gds route-checks equiv checks check-utilization check-tm2 check-clocks check-scan early check-targets picture clean FORCE
+.PHONY: signoff ci bench regress xcheck check-targets-bad all synth floorplan place cts global-route route final timing gds route-checks equiv checks check-utilization check-tm2 check-clocks check-scan check-eco-room early check-targets picture clean FORCE
 all: gds
 
 # Record the content of a stage's inputs; the file changes only when they do
@@ -86,10 +86,15 @@ $(BUILD)/9_route.def: $(STAMPS)/9_route.inputs
 $(BUILD)/final.def: $(STAMPS)/final.inputs
 	$(LAYOUT) flow/final.tcl > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; false)
 
+# Parasitics of the final layout, extracted from its DEF at the three corners
+$(BUILD)/final.spef: $(BUILD)/final.def flow/extract.tcl $(SETTINGS)
+	$(OPENROAD) flow/extract.tcl > $(BUILD)/extract.log 2>&1 || (tail -20 $(BUILD)/extract.log; false)
+	@grep "^parasitics of" $(BUILD)/extract.log
+
 # Routed timing by mode, setup at the slow corner and hold at both
 MODES := func shift capture
 # A mode fails on negative slack that signoff/pending does not list
-timing: $(BUILD)/final.def scripts/mode_timing.tcl $(CONSTRAINTS)
+timing: $(BUILD)/final.spef scripts/mode_timing.tcl $(CONSTRAINTS)
 	@status=0; for mode in $(MODES); do \
 	  TIMING_MODE=$$mode $(LAYOUT) scripts/mode_timing.tcl > $(BUILD)/timing_$$mode.log 2>&1 || status=1; \
 	  grep -E "^(FAIL|PENDING|Error)" $(BUILD)/timing_$$mode.log; cat $(BUILD)/timing_$$mode.txt; \
@@ -111,11 +116,18 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/stream_gds.py
 gds: $(BUILD)/final.gds
 
 # Hand-off views for chip integration
+# BUILD names the routed layout and HANDOFF_RTL the RTL of the same revision. A layout that the
+# engineering change scripts wrote has no flow stamps, so mark it as made to keep the flow from
+# rebuilding it: make handoff BUILD=build/final HANDOFF_RTL=build/final/rtl -o build/final/final.def
+# -o build/final/final.gds
 HANDOFF := $(BUILD)/handoff
+HANDOFF_RTL ?= rtl
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift capture
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .spef .lef $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc))
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_CORNERS:%=_%.lib) \
+                   $(HANDOFF_MODES:%=_%.sdc) _registers.csv)
 HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/corners.tcl $(SETTINGS)
 
 $(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
 	@mkdir -p $(HANDOFF_LOGS)
@@ -123,34 +135,80 @@ $(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
 $(HANDOFF)/$(DESIGN).v: $(BUILD)/final.def
 	@mkdir -p $(HANDOFF_LOGS)
 	cp $(BUILD)/final.v $@
-$(HANDOFF)/$(DESIGN).spef: $(BUILD)/final.def
+
+# Parasitics by corner, the typical corner on the nominal extraction
+HANDOFF_SPEF_slow_1p08V_125C := final_slow.spef
+HANDOFF_SPEF_typ_1p20V_25C := final.spef
+HANDOFF_SPEF_fast_1p32V_m40C := final_fast.spef
+$(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/final.spef
 	@mkdir -p $(HANDOFF_LOGS)
-	cp $(BUILD)/final.spef $@
-$(HANDOFF)/$(DESIGN).lef: $(BUILD)/final.def flow/handoff.tcl $(SETTINGS)
+	cp $(BUILD)/$(HANDOFF_SPEF_$*) $@
+
+$(HANDOFF)/$(DESIGN).lef: $(BUILD)/final.def $(HANDOFF_SCRIPTS)
 	@mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_STEP=abstract $(LAYOUT) flow/handoff.tcl > $(HANDOFF_LOGS)/abstract.log 2>&1 || \
 	  (rm -f $@; tail -20 $(HANDOFF_LOGS)/abstract.log; false)
 	@grep -E "^(supply pin|top metal)" $(HANDOFF_LOGS)/abstract.log
-$(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/final.def flow/handoff.tcl $(SETTINGS) $(CONSTRAINTS)
+$(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/final.def $(HANDOFF_SCRIPTS) $(CONSTRAINTS)
 	@mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_STEP=constraints HANDOFF_MODE=$* $(LAYOUT) flow/handoff.tcl > $(HANDOFF_LOGS)/constraints_$*.log 2>&1 || \
 	  (rm -f $@; tail -20 $(HANDOFF_LOGS)/constraints_$*.log; false)
 	HANDOFF_STEP=reread HANDOFF_MODE=$* $(LAYOUT) flow/handoff.tcl > $(HANDOFF_LOGS)/reread_$*.log 2>&1 || \
 	  (rm -f $@; tail -20 $(HANDOFF_LOGS)/reread_$*.log; false)
 	@grep -hE "^($* slack|PASS)" $(HANDOFF_LOGS)/constraints_$*.log $(HANDOFF_LOGS)/reread_$*.log
-$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.def flow/handoff.tcl flow/handoff.sdc $(SETTINGS) $(CONSTRAINTS)
+
+# Timing views, one corner a session, so that each view keeps its own corner's clock-to-output delays
+$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.def $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF_SCRIPTS) flow/handoff.sdc $(CONSTRAINTS)
 	@mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_STEP=timing HANDOFF_CORNER=$* $(LAYOUT) flow/handoff.tcl > $(HANDOFF_LOGS)/timing_$*.log 2>&1 || \
 	  (rm -f $@; tail -20 $(HANDOFF_LOGS)/timing_$*.log; false)
 
+# Ring register map, generated from the RTL
+$(HANDOFF)/$(DESIGN)_registers.csv: scripts/register_map.py $(addprefix $(HANDOFF_RTL)/,register_file.sv core_access.sv lampung_bist.sv)
+	@mkdir -p $(HANDOFF_LOGS)
+	python3 scripts/register_map.py $(HANDOFF_RTL) $@
+
 # Each view present and filled, the abstract against the netlist and the die, the timing views read back
-.PHONY: handoff
+.PHONY: handoff check-handoff-timing check-register-map
 handoff: $(HANDOFF_VIEWS)
 	HANDOFF_STEP=check $(OPENROAD) flow/handoff.tcl > $(HANDOFF_LOGS)/check.log 2>&1; status=$$?; \
 	  grep -E "^(view|netlist|abstract|$(DESIGN)_|PASS|FAIL|Error)" $(HANDOFF_LOGS)/check.log; exit $$status
+	$(MAKE) check-handoff-timing check-register-map
+
+# Timing views against flat timing of the hand-off netlist and parasitics, corner by corner
+HANDOFF_CHECKS := $(BUILD)/checks/handoff
+HANDOFF_TIMING_CHECK = CHECK_HANDOFF=$(HANDOFF) $(OPENROAD) scripts/check_handoff_timing.tcl
+HANDOFF_VIEW_CHECK = CHECK_STEP=view CHECK_CORNER=$(1) CHECK_VIEW=$(2) CHECK_FLAT=$(HANDOFF_CHECKS)/flat_$(1).txt \
+                     CHECK_FIGURES=$(HANDOFF_CHECKS)/view_$(notdir $(basename $(2))).txt $(HANDOFF_TIMING_CHECK)
+$(HANDOFF_CHECKS)/flat_%.txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_%.spef scripts/check_handoff_timing.tcl \
+                              scripts/handoff_timing.sdc flow/corners.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	CHECK_STEP=flat CHECK_CORNER=$* CHECK_FIGURES=$@ $(HANDOFF_TIMING_CHECK) > $(HANDOFF_CHECKS)/flat_$*.log 2>&1 || \
+	  (rm -f $@; tail -20 $(HANDOFF_CHECKS)/flat_$*.log; false)
+check-handoff-timing: $(HANDOFF_CORNERS:%=$(HANDOFF_CHECKS)/flat_%.txt) $(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib) \
+                      $(HANDOFF)/$(DESIGN).lef
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+	  $(call HANDOFF_VIEW_CHECK,$$corner,$(HANDOFF)/$(DESIGN)_$$corner.lib) > $(HANDOFF_CHECKS)/view_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^group/,$$p' $(HANDOFF_CHECKS)/view_$$corner.log; \
+	  grep -q "^PASS" $(HANDOFF_CHECKS)/view_$$corner.log || status=1; \
+	done; exit $$status
+	python3 tests/cases/timing_view_shifted.py $(HANDOFF)/$(DESIGN)_slow_1p08V_125C.lib $(HANDOFF_CHECKS)/shifted.lib
+	$(call expect_failure,handoff_timing,tests/cases/timing_view_shifted.py,$(call HANDOFF_VIEW_CHECK,slow_1p08V_125C,$(HANDOFF_CHECKS)/shifted.lib),^MISS ac_cmd)
+
+# Register map against the RTL, read and written over the ring in simulation
+REGISTER_CHECK := $(BUILD)/checks/register_map
+$(REGISTER_CHECK)/Vregister_map_tb: $(wildcard $(HANDOFF_RTL)/*.sv) tests/register_map_tb.sv
+	@mkdir -p $(@D)
+	$(PIN) $(VERILATOR) $(VERILATOR_FLAGS) --top-module register_map_tb -Mdir $(@D) $(SIM_CELLS) $(SIM_MACROS) \
+	  $(sort $(wildcard $(HANDOFF_RTL)/*.sv)) tests/register_map_tb.sv > $(REGISTER_CHECK).build.log 2>&1 \
+	  || (grep -A3 "%Error" $(REGISTER_CHECK).build.log | head -30; false)
+check-register-map: $(REGISTER_CHECK)/Vregister_map_tb $(HANDOFF)/$(DESIGN)_registers.csv
+	$(PIN) $< +map=$(HANDOFF)/$(DESIGN)_registers.csv > $(REGISTER_CHECK).log 2>&1; status=$$?; \
+	  grep -E "^(read|writ|MISMATCH|REGISTER MAP)" $(REGISTER_CHECK).log; grep -q "^REGISTER MAP PASS" $(REGISTER_CHECK).log && exit $$status || exit 1
+	$(call expect_failure,register_map,tests/cases/register_map_bad.csv,$(PIN) $< +map=tests/cases/register_map_bad.csv,^MISMATCH TIMEOUT)
 
 # Routed layout against the CI rules: constraints, SRAMs, supplies, routing, router markers, slack
-route-checks: $(BUILD)/final.def scripts/check_route.tcl
+route-checks: $(BUILD)/final.spef scripts/check_route.tcl
 	CHECK_ODB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef CHECK_DRC=$(BUILD)/9_route_drc.rpt \
 	  $(LAYOUT) scripts/check_route.tcl > $(BUILD)/route_checks.log 2>&1; status=$$?; \
 	  grep -E "^(PASS|FAIL|routed slack|  )" $(BUILD)/route_checks.log; exit $$status
@@ -199,11 +257,11 @@ check-tm2: $(BUILD)/final.gds scripts/check_tm2_spacing.py
 	$(call expect_failure,tm2,tests/cases/tm2_spacing_bad.py,$(PYTHON_KLAYOUT) scripts/check_tm2_spacing.py $(CHECKS)/tm2_spacing_bad.gds,^FAIL TopMetal2 spacing)
 
 # The tree is reported from its own database, and its skew judged again on the routed, extracted layout
-check-clocks: $(BUILD)/7_clock_tree.def $(BUILD)/final.def scripts/clock_report.tcl
+check-clocks: $(BUILD)/7_clock_tree.def $(BUILD)/final.spef scripts/clock_report.tcl
 	@mkdir -p $(CHECKS)
 	CHECK_DEF=$< CHECK_REPORT=$(BUILD)/clock_report.txt $(OPENROAD) scripts/clock_report.tcl > $(CHECKS)/clocks.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|NOTE|clock|  leaf)" $(CHECKS)/clocks.log; exit $$status
-	CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_REPORT=$(BUILD)/clock_report_routed.txt \
+	CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final_slow.spef CHECK_REPORT=$(BUILD)/clock_report_routed.txt \
 	  $(OPENROAD) scripts/clock_report.tcl > $(CHECKS)/clocks_routed.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|clock)" $(CHECKS)/clocks_routed.log; exit $$status
 	$(call expect_failure,clocks,tests/cases/clock_report_bad_settings.tcl,CHECK_SETTINGS=tests/cases/clock_report_bad_settings.tcl CHECK_DEF=$< CHECK_REPORT=$(CHECKS)/clock_report_bad.txt $(OPENROAD) scripts/clock_report.tcl,^FAIL)
@@ -227,7 +285,14 @@ check-scan: $(SCAN)/final/Vscan_shift_tb $(SCAN)/cut/Vscan_shift_tb
 	  status=$$?; grep -E "(chain|SCAN|shifting)" $(CHECKS)/scan.log | tail -4; grep -q "SCAN PASS" $(CHECKS)/scan.log && exit $$status || exit 1
 	$(call expect_failure,scan,tests/cases/scan_cut.txt,$(SCAN)/cut/Vscan_shift_tb $(SCAN_RUN_FLAGS) +chains=$(BUILD)/scan_chains.txt,SCAN FAIL)
 
-checks: check-utilization check-tm2 check-clocks check-scan
+# Free room next to the logic that the engineering changes join
+check-eco-room: $(BUILD)/final.def scripts/check_eco_room.tcl
+	@mkdir -p $(CHECKS)
+	CHECK_DEF=$< $(OPENROAD) scripts/check_eco_room.tcl > $(CHECKS)/eco_room.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|mean)" $(CHECKS)/eco_room.log; exit $$status
+	$(call expect_failure,eco_room,tests/cases/eco_room_bad_settings.tcl,CHECK_SETTINGS=tests/cases/eco_room_bad_settings.tcl CHECK_DEF=$< $(OPENROAD) scripts/check_eco_room.tcl,^FAIL ECO room)
+
+checks: check-utilization check-tm2 check-clocks check-scan check-eco-room
 	@echo "all project checks passed"
 
 floorplan: $(BUILD)/3_power_grid.def
@@ -235,16 +300,24 @@ place: $(BUILD)/6_place.def
 cts: $(BUILD)/7_clock_tree.def
 global-route: $(BUILD)/8_global_route.def
 route: $(BUILD)/9_route.def
-final: $(BUILD)/final.def
+final: $(BUILD)/final.def $(BUILD)/final.spef
 
 # Pictures of the placed and the routed layout
 picture: $(BUILD)/6_place.png $(BUILD)/final.png
 
-# Small picture of the routed layout for the README, committed with this rule as its generator
-doc/layout.png: $(BUILD)/final.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=640 $(OPENROAD) flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -20 $(BUILD)/picture.log; false)
+# Small floorplan picture of the routed layout for the README, committed with this rule as its generator
+PICTURE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(KIT_SRAM)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+                $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+doc/layout.png: $(BUILD)/final.def flow/floorplan_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_KLAYOUT) flow/floorplan_picture.py $< $@ 800 $(PICTURE_LEFS)
 $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -20 $(BUILD)/picture.log; false)
+
+# Feed points of the die's grid for the static IR drop, committed with this rule as their generator
+signoff/feed_points.toml: $(BUILD)/final.def scripts/feed_points.tcl
+	CHECK_DEF=$< FEED_POINTS=$@.body $(OPENROAD) scripts/feed_points.tcl > $(BUILD)/feed_points.log 2>&1 || (tail -5 $(BUILD)/feed_points.log; false)
+	(echo "[power]"; cat $@.body) > $@
+	rm -f $@.body
 
 # Constraints and taps of the placed layout against the locked limits
 early: $(BUILD)/6_place.def

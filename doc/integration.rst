@@ -24,13 +24,15 @@ Views
    * - Timing
      - ``lampung_bist_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``,
        ``_fast_1p32V_m40C.lib``
-   * - Netlist and parasitics
-     - ``lampung_bist.v``, ``lampung_bist.spef``
+   * - Netlist
+     - ``lampung_bist.v``
+   * - Parasitics
+     - ``lampung_bist_slow_1p08V_125C.spef``, ``_typ_1p20V_25C.spef``,
+       ``_fast_1p32V_m40C.spef``
    * - Constraints
      - ``lampung_bist_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
-
-The Liberty views model the functional mode. Their arcs already hold the 5%
-on-chip-variation derate, so do not derate the block again at the top.
+   * - Register map
+     - ``lampung_bist_registers.csv``
 
 Placement on the die
 --------------------
@@ -101,6 +103,107 @@ Timing budgets
 The die must hold its side of these budgets. The constraints also assume a
 driver no weaker than ``sg13g2_buf_4`` on every input and a load of 5 fF on
 every output.
+
+Timing views
+------------
+
+The Liberty views are written from the routed layout and the parasitics of
+their corner, one corner in each tool session, so that every view holds the
+clock-to-output delays of its own corner. The clocks are propagated, and the
+insertion delay of ``clk`` and ``ring_clk`` is given as clock tree arcs and
+counted into every arc. The views hold no on-chip-variation derate, no clock
+uncertainty and no input driving cell, so that none of them is counted twice.
+You apply them at the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What you apply
+   * - On-chip variation
+     - ``set_timing_derate`` of 1.05 late and 0.95 early on cell and net
+       delays over the whole die, as the block was signed off. A cell delay
+       derate reaches the block's clock-to-output arcs but not its setup and
+       hold arcs, which take it with ``-cell_check``
+   * - Clock uncertainty
+     - The die's own. The block was signed off with 240 ps for setup and 50 ps
+       for hold
+   * - Input drivers and output loads
+     - The die's own cells and wires, which take the place of the driver and
+       load under Timing budgets
+   * - Mode
+     - Case analysis on ``scan_en`` and ``test_mode``, as the block's
+       constraints of that mode set it
+
+The views were written with ``scan_en`` and ``test_mode`` free, so they hold
+the arcs of every mode: setup and hold arcs on ``scan_en``, ``test_mode`` and
+``scan_in``, and clock-to-output arcs on ``scan_out``. Every other port reaches
+the same registers in every mode, so its arcs are the functional ones. The
+exception is ``rst_n`` and ``ring_rst_n``, whose setup arcs include the
+recovery of every register through the test-mode reset bypass. In functional
+operation the resets are asynchronous and need only the 8 ns bound on their
+wires that ``lampung_bist_func.sdc`` sets, so do not time them by those arcs.
+
+``make check-handoff-timing`` times the block from each view and compares it
+with flat timing of the hand-off netlist and parasitics at the same corner.
+Both use the same clock periods and port delays, referred to the clock edge at
+the block's pins. The functional ports are compared with flat timing in the
+functional mode, and the test ports with ``scan_en`` and ``test_mode`` free.
+The check fails where the worst setup or hold slack at any port differs by more
+than 20 ps. On the base layout it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Largest difference (ps)
+     - At
+   * - ``slow_1p08V_125C``
+     - 7.4
+     - ``ring_in_dat[5]``, hold
+   * - ``typ_1p20V_25C``
+     - 4.3
+     - ``ring_in_dat[1]``, hold
+   * - ``fast_1p32V_m40C``
+     - 2.2
+     - ``ring_in_dat[6]``, hold
+
+Register map
+------------
+
+``lampung_bist_registers.csv`` holds the ring register map. It is generated
+from the RTL by ``scripts/register_map.py``, which reads the register file's
+address constants, read decoder and reset values and the table windows of the
+core access decoder. The meaning of each field is given in the interface
+document (Lampung-BIST interface, Register map). The file has one row for each
+field and one for each table window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``address``
+     - First ring address, in hexadecimal
+   * - ``words``
+     - 1 for a register, the size of the window for a table
+   * - ``register``
+     - Register or table name
+   * - ``access``
+     - ``RO``, ``RW``, or ``W`` for a register that reads 0
+   * - ``reset``
+     - Register value after a core reset, or ``-`` for a table
+   * - ``field``
+     - Field name, or ``-`` for a register or table without fields
+   * - ``bits``
+     - Field bits, high and low
+
+``make check-register-map`` simulates the RTL with a testbench that reads the
+map and accesses the block over the ring. It reads every register's reset
+value, writes ones and reads back the writable bits, expects an error from a
+write to a read-only register and from a read of any unmapped register
+address, and reads both ends of each table window. Status fields are read
+only at their reset value, so their bit ranges rest on the generator alone.
 
 Test
 ----

@@ -12,7 +12,8 @@ repair_design -slew_margin 10 -cap_margin 10
 # Repair setup before the clock tree
 repair_timing -setup
 
-# Legalize
+# Legalize with the room for the engineering changes kept
+pad_eco_room
 detailed_placement
 check_placement
 

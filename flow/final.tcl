@@ -10,8 +10,3 @@ save_stage final
 
 # Write the netlist without fill cells
 write_verilog -remove_cells $fill_cells $results/final.v
-
-# Extract parasitics with the platform's rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $results/final.spef

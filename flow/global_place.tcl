@@ -26,6 +26,9 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     puts "lane $lane: $members port buffers in its column"
 }
 
+# Keep room next to the logic that the engineering changes join
+pad_eco_room
+
 # Spread the cells for wire length
 # Timing-driven placement strings long inverter chains on side paths here, so timing is repaired after it.
 global_placement -density $place_density

@@ -1,15 +1,19 @@
-# Functional mode for the timing views
+# Constraints for the timing views
 
-# This file restates the functional constraints with the clocks propagated and without the
-# input driving cell. A timing model counts that cell's delay into every arc from an input,
-# the clock ports included, and the integrating design times its own drivers.
 set constraints [file join [file dirname [info script]] .. constraints]
 set clk_period 8.0
 set ring_period 50.0
 set scan_delay 2.0
 set crossing_delay 8.0
 set reset_delay 8.0
-set free_test_controls {}
+set control_delay 0.5
+
+# Leave scan_en and test_mode free
+# Case analysis would remove every arc through the scan muxes and the reset bypass, so the view
+# would have no scan_en, test_mode or scan_in checks. The other ports reach the same pins in every
+# mode, so their arcs equal the functional ones. Only rst_n and ring_rst_n gain the recovery arcs
+# of the test-mode bypass.
+set free_test_controls {scan_en test_mode}
 source /opt/signoff/sdc.tcl
 
 # Create the core and ring clocks
@@ -17,20 +21,11 @@ create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_propagated_clock [all_clocks]
 
-# Set margins and derates as the functional mode does
-set_clock_uncertainty -setup 0.24 [all_clocks]
-set_clock_uncertainty -hold 0.05 [all_clocks]
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -early -net_delay 0.95
-set_timing_derate -late -cell_delay 1.05
-set_timing_derate -late -net_delay 1.05
-
-# Load outputs
+# Load outputs only
+# Derates, clock uncertainty and input driving cells are left to the integrating design, which
+# applies its own. A view that held them would count them twice, and a driving cell on the clock
+# ports would add its delay to every arc.
 set_load 0.005 [all_outputs]
-
-# Hold scan and test mode off
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
 
 source $constraints/core_ports.sdc
 source $constraints/ring_ports.sdc

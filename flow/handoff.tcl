@@ -5,15 +5,7 @@ set handoff $results/handoff
 set step $::env(HANDOFF_STEP)
 set ::clock_tree_built 1
 
-# Kit views by corner
-# The SRAMs have no fast view at -40 C, so the fast corner takes their -55 C view as the flow does.
-set corner_libs [dict create \
-    slow_1p08V_125C $slow_libs \
-    typ_1p20V_25C [list \
-        $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-        $kit/sg13g2_sram/lib/${step_table_master}_typ_1p20V_25C.lib \
-        $platform/lib/${page_table_master}_typ_1p20V_25C.lib] \
-    fast_1p32V_m40C $fast_libs]
+source [file join [file dirname [info script]] corners.tcl]
 
 # Read the routed layout with its physical views
 proc read_layout {} {
@@ -128,7 +120,7 @@ if {$step eq "abstract"} {
     set written $handoff/${design}_$mode.sdc
     set slack_file $handoff/logs/slack_$mode.txt
 
-    # Read both corners and the parasitics, as the mode timing does
+    # Read both corners and their parasitics, as the mode timing does
     # The port budgets take their reference register from the extracted clock arrivals.
     read_lef $tech_lef
     read_lef $cell_lef
@@ -138,7 +130,7 @@ if {$step eq "abstract"} {
         foreach lib [set ${corner}_libs] { read_liberty -corner $corner $lib }
     }
     read_db $results/final.odb
-    foreach corner {slow fast} { read_spef -corner $corner $results/final.spef }
+    foreach corner {slow fast} { read_spef -corner $corner $results/final_$corner.spef }
     read_sdc [expr {$step eq "constraints" ? "constraints/$mode.sdc" : $written}]
     set slacks [list \
         [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
@@ -182,7 +174,7 @@ if {$step eq "abstract"} {
     # With several corners loaded, every view gets the slow corner's clock to output delays.
     read_layout
     foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
-    read_spef $results/final.spef
+    read_spef $handoff/${design}_$corner.spef
     read_sdc flow/handoff.sdc
 
     # Write the timing model of the routed block
@@ -192,9 +184,10 @@ if {$step eq "abstract"} {
     puts "wrote $handoff/${design}_$corner.lib"
 
 } elseif {$step eq "check"} {
-    set views [list $design.gds $design.v $design.spef $design.lef]
-    foreach corner [dict keys $corner_libs] { lappend views ${design}_$corner.lib }
+    set views [list $design.gds $design.v $design.lef]
+    foreach corner [dict keys $corner_libs] { lappend views ${design}_$corner.spef ${design}_$corner.lib }
     foreach mode {func shift capture} { lappend views ${design}_$mode.sdc }
+    lappend views ${design}_registers.csv
 
     # Check that every view exists and holds data
     set failed 0

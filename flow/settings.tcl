@@ -61,6 +61,39 @@ set sram_strap_pitch 20.0
 # Placement
 set place_density 0.60
 
+# Room for the engineering changes: unit, register pattern, margin in um, logic cells needed
+# Each round places about a hundred cells next to the logic it changes, with the other cells locked.
+set eco_room_targets {
+    {lane 0 S4} {g_lane\[0\].u_lane.u_codeword_accumulator.*} 20.0 100
+    {lane 1 S4} {g_lane\[1\].u_lane.u_codeword_accumulator.*} 20.0 100
+    {lane 2 S4} {g_lane\[2\].u_lane.u_codeword_accumulator.*} 20.0 100
+    {lane 3 S4} {g_lane\[3\].u_lane.u_codeword_accumulator.*} 20.0 100
+    {valley search} u_valley_search.* 20.0 100
+    {register file} u_register_file.* 20.0 100
+}
+set eco_room_padding 2
+
+# Pad the registers that the engineering changes join, and the cells that drive them
+# Padding in sites on each side spreads these cells at placement, and the gaps stay free for the new cells.
+proc pad_eco_room {} {
+    global eco_room_targets eco_room_padding
+    set padded {}
+    foreach {unit pattern margin needed} $eco_room_targets {
+        set cells [get_cells -quiet $pattern]
+        foreach pin [get_pins -quiet -of_objects $cells -filter "direction == input"] {
+            foreach net [get_nets -quiet -of_objects $pin] {
+                foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                    lappend cells [get_cells -of_objects $driver]
+                }
+            }
+        }
+        set padded [concat $padded $cells]
+    }
+    set padded [lsort -unique $padded]
+    set_placement_padding -instances $padded -left $eco_room_padding -right $eco_room_padding
+    puts "padded [llength $padded] cells by $eco_room_padding sites for the engineering changes"
+}
+
 # Scan
 set scan_chains 24
 set ring_chain 23
@@ -83,14 +116,14 @@ set hold_margin 0.1
 set clock_skew_limit 0.3
 set sram_clock_offset_limit 0.5
 set spare_sink_targets {
-    {register file} u_register_file.* 9
+    {register file} u_register_file.* 12
     {lane 0 S4} {g_lane\[0\].u_lane.u_codeword_accumulator.*} 1
     {lane 1 S4} {g_lane\[1\].u_lane.u_codeword_accumulator.*} 1
     {lane 2 S4} {g_lane\[2\].u_lane.u_codeword_accumulator.*} 1
     {lane 3 S4} {g_lane\[3\].u_lane.u_codeword_accumulator.*} 1
-    {valley search} u_valley_search.* 2
+    {valley search} u_valley_search.* 6
 }
-set register_file_spare_sinks 9
+set register_file_spare_sinks 12
 set register_file_gate u_register_gate.u_cell
 
 # Routing

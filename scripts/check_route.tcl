@@ -36,7 +36,7 @@ foreach corner {slow fast} {
     foreach lib [set ${corner}_libs] { read_liberty -corner $corner $lib }
 }
 read_db $::env(CHECK_ODB)
-foreach corner {slow fast} { read_spef -corner $corner $::env(CHECK_SPEF) }
+foreach corner {slow fast} { read_spef -corner $corner [regsub {\.spef$} $::env(CHECK_SPEF) _$corner.spef] }
 read_sdc $::env(FLOW_SDC)
 
 set block [ord::get_db_block]

@@ -91,6 +91,72 @@ foreach clock [all_clocks] {
     verdict $buffered "clock $name has a tree from its port"
 }
 
+# Find the branch of each register: the root gate that its clock passes, or the free trunk
+# Walk up from the clock pin through buffers, inverters and leaf gates to a root gate or the port.
+set root_gates [list $shared_gate_name $register_file_gate]
+for {set lane 0} {$lane < $lanes} {incr lane} { lappend root_gates [string map {\\ {}} [format $lane_gate_pattern $lane]] }
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+proc clock_branch {net} {
+    global root_gates branch_of
+    set key [$net getName]
+    if {[info exists branch_of($key)]} { return $branch_of($key) }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+        set branch free
+    } elseif {[string map {\\ {}} [$driver getName]] in $root_gates} {
+        set branch [string map {\\ {}} [$driver getName]]
+    } else {
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+        set branch [expr {$input eq "NULL" || [$input getNet] eq "NULL" ? "free" : [clock_branch [$input getNet]]}]
+    }
+    set branch_of($key) $branch
+    return $branch
+}
+
+# Report each branch's insertion at the registers of clk
+# The tree builder balances each gated net on its own, so the branches differ by more than its skew target.
+set core_clock [lindex [all_clocks] 0]
+foreach pin [all_registers -clock $core_clock -clock_pins] {
+    set rise [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$rise eq "" || $early eq ""} continue
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL"} continue
+    lappend branch_latencies([clock_branch [$db_pin getNet]]) [expr {($rise + $early) / 2.0}]
+}
+puts $report "branch\tpins\tmin_ns\tmean_ns\tmax_ns"
+foreach branch [lsort [array names branch_latencies]] {
+    set values $branch_latencies($branch)
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set line [format "%s\t%d\t%.3f\t%.3f\t%.3f" $branch [llength $values] \
+        [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+    puts $report $line
+    puts "branch [string map {\t { }} $line]"
+}
+
+# Report each root gate's enable setup slack at the slow corner
+# A root gate sees the clock early while its enable register is clocked after the whole insertion delay.
+foreach gate $root_gates {
+    set pin [get_pins -quiet "[string map {[ \\[ ] \\]} $gate]/GATE"]
+    if {$pin eq ""} {
+        verdict 0 "root gate $gate has no enable pin in the layout"
+        continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} {
+        verdict 0 "root gate $gate enable is not timed"
+        continue
+    }
+    puts $report [format "enable\t%s\t%.3f" $gate $slack]
+    verdict [expr {$slack >= 0}] [format "root gate %s enable setup slack %.3f ns" $gate $slack]
+}
+
 # Find the leaf nets: every net that reaches a register or SRAM clock pin
 proc clock_pin {iterm} {
     set master [[$iterm getInst] getMaster]

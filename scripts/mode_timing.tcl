@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set mode $::env(TIMING_MODE)
 set ::clock_tree_built 1
 
-# Read the routed layout at both corners with its extracted parasitics
+# Read the routed layout at both corners with each corner's parasitics
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
@@ -13,7 +13,7 @@ foreach corner {slow fast} {
     foreach lib [set ${corner}_libs] { read_liberty -corner $corner $lib }
 }
 read_db $results/final.odb
-foreach corner {slow fast} { read_spef -corner $corner $results/final.spef }
+foreach corner {slow fast} { read_spef -corner $corner $results/final_$corner.spef }
 
 # Read the mode's constraints once the parasitics are in
 # The port budgets pick their reference register from the clock arrivals, which need the parasitics.
