@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, and read
-again later for hazards that the first review missed. Each entry below was
+again later for hazards that the first review missed. Its engineering-change
+sections were reviewed once more before the first round. Each entry below was
 shown with a failing case. The plan was then changed as stated. The last
 column names the test or run that covers the entry. Bench runs are named by
 their ``+test=`` argument.
@@ -163,3 +164,76 @@ Second review
        prepared during the previous page.
      - Reference model self-check of the state balance, run in every bench
        run.
+
+Engineering-change review
+-------------------------
+
+The eco1 and final revisions are those of the specification
+(Engineering-change rounds). ``check-eco-counts`` is the make target that
+counts each round's added and moved instances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Entry
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1
+     - On final with ``MARGIN`` at 0, a margin compare registered after the
+       last sweep result delays the first bisection request from the eighth
+       edge to the ninth on every level, so final no longer behaves as the
+       base.
+     - High
+     - The test compares the last result with bounds registered before it
+       and decides in the same cycle. A widened sweep's first sense takes
+       the place of the first bisection sense on the same edge.
+     - The base bench runs repeated on eco1 and final with both new fields
+       at 0, and bench run ``eco`` on final (``FIGURE retry_cycles`` and
+       ``FIGURE page_cycles`` with margins set).
+   * - ER-2
+     - With the spare-exclusion bit in ``CONTROL[8]``, every start or abort
+       write clears it, software cannot read it back, and a write during a
+       test could reach two lanes of one read on different cycles.
+     - High
+     - The bit is ``LIMIT[16]``, a read-write configuration bit that is
+       refused with an error while a test runs. ``CONTROL`` keeps start and
+       abort only.
+     - Bench run ``eco``: the bit set before a start, kept through start
+       and abort, read back, and written during a test.
+   * - ER-3
+     - A sweep from -64 with stride 8 and 17 steps widens to stride 16 from
+       -128. Its last offset, +128, wraps to -128, so a minimum at the top
+       of the range gets a false upper neighbour and the level is not
+       flagged.
+     - Medium
+     - The widened sweep ends at its last offset at or below +127, and a bin
+       past the range is a missing neighbour.
+     - Reference model self-check and bench run ``eco``: minima at both ends
+       of sweeps whose widened span passes either end of the range.
+   * - ER-4
+     - The base tree left two spare sinks on the valley search's leaves
+       against at least five new flip-flops of final, and the nine on the
+       register file's were all taken by the two rounds' register bits, so
+       a new flip-flop could join the frozen tree only by breaking the
+       fanout limit or adding a buffer. The base's stitching script cuts
+       every chain anew and cannot insert one flip-flop.
+     - High
+     - The base tree keeps at least one spare sink at each lane's S4, six on
+       the valley search's leaves and twelve on the register file's. A
+       round inserts each new flip-flop into the nearest chain on the routed
+       database.
+     - The clock report on the base layout, and each round's frozen check
+       in sign-off and scan shift simulation.
+   * - ER-5
+     - Taking the changed registers' fan-in cones from a new synthesis of
+       eco1 brings each lane's adder, limit compare and worst compare,
+       about 100 cells a lane, so over 400 instances against the limit of
+       300.
+     - High
+     - A round builds only the difference into the database: new
+       flip-flops and the gates that change an existing net.
+     - ``make check-eco-counts`` on each round, and its equivalence proof
+       with the patched RTL in sign-off.

@@ -11,6 +11,34 @@ and registers, and is the reference for the testbench and the reference model.
 All multi-bit fields are unsigned unless marked signed. Signed fields are
 two's complement. Cycle numbers count rising edges of the clock named.
 
+Revisions
+---------
+
+The engine ships in three revisions. Each contains the one before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Adds
+   * - base
+     - The engine as described here without the marked fields
+   * - eco1
+     - Spare exclusion: ``LIMIT[16]`` (``SPARE_EXCLUDE``)
+   * - final
+     - Valley margin: ``MARGIN[7:0]``, ``VALLEYS[26:24]`` and the level
+       flags in page record bits 39:37
+
+A field marked eco1 in the register map or a record exists in eco1 and final,
+and one marked final only in final. In a revision without it, the field reads
+0 and ignores writes. With ``LIMIT[16]`` and ``MARGIN`` at 0, eco1 and final
+behave exactly as the base, cycle for cycle.
+
+``ID`` is the same in every revision. To tell the revisions apart, write
+``LIMIT`` with bit 16 set and ``MARGIN`` with 1 while the engine is idle and
+read both back: bit 16 reads 1 from eco1 on, and ``MARGIN`` reads 1 only in
+final. Restore both afterwards.
+
 Parameters
 ----------
 
@@ -170,9 +198,9 @@ rising edge of its clock after the reset input falls, and ends on the second
 rising edge after it rises. The output registers (``ac_req``, ``ac_cmd``,
 ``ring_out_vld``, ``ring_out_dat``) load their cleared value together on the
 third edge, so the fourth edge is the first to sample them clear. Inputs are
-accepted from the third edge after the reset input rises, so a page word, an ``ac_ack`` or the first byte of a ring
-packet sampled on that edge is taken normally. Both resets may be asserted
-together, in any order and overlap.
+accepted from the third edge after the reset input rises, so a page word, an
+``ac_ack`` or the first byte of a ring packet sampled on that edge is taken
+normally. Both resets may be asserted together, in any order and overlap.
 
 From power-up the state is arbitrary until a reset has taken effect, so the
 outputs of a domain are defined only from the fourth edge after its reset
@@ -285,7 +313,7 @@ Expected pattern
 ~~~~~~~~~~~~~~~~
 
 The expected page is a sequence s[t], t = 0 to 65535, from a linear feedback
-shift register with the primitive trinomial x^521 + x^32 + 1:
+shift register with the primitive trinomial x^521 + x^32 + 1::
 
     s[t + 521] = s[t + 32] XOR s[t]
 
@@ -296,7 +324,7 @@ word order, not column.
 
 The start state is expanded from a 32-bit page key by a mixing function, so
 that pages whose addresses differ in any bits, such as the two pages of one
-cell, get unrelated patterns:
+cell, get unrelated patterns::
 
     key = SEED XOR {11'b0, plane[1:0], block[9:0], wordline[7:0], page}
 
@@ -304,13 +332,34 @@ cell, get unrelated patterns:
 
     s[32i + b] = bit b of w(i), for 32i + b < 521
 
-with the 32-bit finalizer of MurmurHash3:
+with the 32-bit finalizer of MurmurHash3::
 
     fmix32(h): h ^= h >> 16; h *= 32'h85EBCA6B; h ^= h >> 13;
                h *= 32'hC2B2AE35; h ^= h >> 16
 
 Products are modulo 2^32. A lane expands the start state of the next page
 while the current page streams.
+
+Spare exclusion (eco1)
+~~~~~~~~~~~~~~~~~~~~~~
+
+Set ``SPARE_EXCLUDE`` (``LIMIT[16]``) to leave the last 1 KB of each page
+(columns 112 to 127, codeword 7) out of the codeword limit. Each word whose
+column has ``col[6:4]`` = 7 then enters the running sum as a word without
+fails: column 112 still restarts the sum, and the word adds 0.
+Codeword 7 never fails and is never the worst codeword, also when a protocol
+error carries a running sum into a word of columns 113 to 127. So:
+
+- the number of failing codewords is 0 to 7, and a page is uncorrectable, and
+  retried, only for codewords 0 to 6;
+- the worst codeword and its count come from codewords 0 to 6, and are
+  codeword 0 with 0 when these have no fails;
+- the page fail count (page record 15:0, failing-page record 32:17) still
+  counts every fail bit of the page, spare area included.
+
+The exclusion follows the column that arrives with the word, so after a
+protocol error it applies to the words sent as columns 112 to 127. Ones
+counts, and so the valley search, are not affected.
 
 Register ring
 -------------
@@ -410,7 +459,7 @@ apply after a core reset.
      - ``CONTROL``
      - W
      - 0
-     - [0] start, [1] abort, [8] reserved. Reads 0
+     - [0] start, [1] abort. Other bits are ignored. Reads 0
    * - ``0x0002``
      - ``STATUS``
      - RO
@@ -441,7 +490,7 @@ apply after a core reset.
      - ``LIMIT``
      - RW
      - 0
-     - [13:0] codeword correction limit
+     - [13:0] codeword correction limit, [16] ``SPARE_EXCLUDE`` (eco1)
    * - ``0x0008``
      - ``SWEEP``
      - RW
@@ -457,7 +506,7 @@ apply after a core reset.
      - ``MARGIN``
      - RW
      - 0
-     - [7:0] reserved. Reads 0
+     - [7:0] valley margin, 0 to 255 (final)
    * - ``0x000B``
      - ``TIMEOUT``
      - RW
@@ -483,7 +532,8 @@ apply after a core reset.
      - ``VALLEYS``
      - RO
      - 0
-     - [7:0] A, [15:8] B, [23:16] C: the last word line's valley offsets
+     - [7:0] A, [15:8] B, [23:16] C: the last word line's valley offsets.
+       [24] A, [25] B, [26] C: its level flags (final)
    * - ``0x0017``
      - ``LEAST_BIN``
      - RO
@@ -520,8 +570,15 @@ start while the engine is idle clears ``STATUS``, ``PAGE_COUNT``,
 ``LOG_COUNT`` and ``PROGRESS`` and starts a test; while a test runs it is
 ignored. Writing 1 to abort while a test runs stops it: no new command is
 issued, the outstanding pages are taken and dropped, then ``STATUS`` shows
-aborted and done. The reserved bits take the two planned engineering changes
-and read 0 in this revision.
+aborted and done. Neither a start nor an abort changes a configuration
+register.
+
+The configuration registers (``SEED`` to ``TIMEOUT``) can be written only while
+the engine is idle. A write while a test runs is answered with an error and
+changes nothing, so ``SPARE_EXCLUDE`` and ``MARGIN`` hold one value for a
+whole test, in every lane. A write while idle takes effect for the next start.
+Any register can be read at any time. ``VALLEYS`` changes when a word line's
+verify reads are done, and its flags change with its offsets.
 
 A read of a table returns the entry as it is when the read reaches the SRAM.
 The engine's own accesses win the SRAM, and the ring read waits for a free
@@ -566,16 +623,72 @@ For each read level A, B and C in turn:
 
 1. Coarse sweep. Level senses at offsets o(k) = start + k * 2^s, for k = 0 to
    steps - 1, in 8-bit arithmetic. C(k) is the sum of the ones counts over
-   the lane mask. The histogram is h(k) = |C(k) - C(k-1)| for k = 1 to steps
-   - 1, and k* is the smallest k with the least h(k).
+   the lane mask. The histogram is h(k) = ``|C(k) - C(k-1)|`` for k = 1 to
+   steps - 1, and k* is the smallest k with the least h(k).
 2. Bisection, s times. The bracket starts at lo = o(k* - 1), hi = o(k*), with
    their sums. Each time, a level sense at m = (lo + hi) / 2 gives C(m); if
-   |C(m) - C(lo)| <= |C(hi) - C(m)| then hi = m, else lo = m, with its sum.
+   ``|C(m) - C(lo)| <= |C(hi) - C(m)|`` then hi = m, else lo = m, with its sum.
 3. The valley offset of the level is lo.
 
 The search decides from the live sums alone. Each level sense's ones count is
 also written into the lane's step table at {level, step}, with step = k for
 the sweep and 48 + i for bisection sense i (0 to s - 1).
+
+After a test, ``LEAST_BIN``, ``BELOW_BIN`` and ``ABOVE_BIN`` hold the bins
+of its last coarse sweep. While a sweep runs, and after an abort or a
+time-out in a sweep, their value is not defined.
+
+Valley margin (final)
+~~~~~~~~~~~~~~~~~~~~~
+
+A shallow minimum, or one at the end of the sweep, may not be the valley
+between two states. The final revision tests each level's coarse minimum
+against ``MARGIN`` (M) before the bisection, and searches a wider range once
+when the test fails.
+
+1. Margin test. The minimum h(k*) stands when both neighbour bins h(k* - 1)
+   and h(k* + 1) are at least h(k*) + M, compared without overflow. A
+   neighbour that the sweep does not have (below k* = 1, above k* = steps - 1)
+   fails the test unless M is 0. With M = 0 every minimum stands, and the
+   search is the base's, cycle for cycle.
+2. Widened sweep, when the test fails. The level's coarse sweep is repeated
+   with stride exponent s + 1 from
+
+       start' = max(-128, start - floor((steps - 1) * 2^s / 2))
+
+   with start signed. The offsets are o'(k) = start' + k * 2^(s + 1) for
+   k = 0 to steps - 1, but the sweep ends at the last offset at or below
+   +127, so it senses n' offsets (n' <= steps) and never wraps. Its histogram
+   h'(k), k = 1 to n' - 1, and its minimum k*' follow the rules of the first
+   sweep, and the margin test is made again with n' in place of steps. An
+   offset past +127 is a missing neighbour.
+3. Level flag. When the widened minimum fails the test as well, the level is
+   flagged. The bisection still runs, s + 1 times, from lo = o'(k*' - 1),
+   hi = o'(k*'), so the level gets an offset either way.
+
+If fewer than two offsets of the widened sweep would lie at or below +127
+(n' < 2), the search does not widen: the level is flagged at once, and the
+bisection runs on the first sweep's minimum as in the base.
+
+The widened sweep writes its ones counts into the step table at step = k for
+k = 0 to n' - 1, over the first sweep's entries, and entries from n' on keep
+the first sweep's counts. Its bisection senses are steps 48 to 48 + s.
+``LEAST_BIN``, ``BELOW_BIN`` and ``ABOVE_BIN`` then show the widened sweep,
+with ``0x7FFFF`` for a missing neighbour (k*' = 1 or k*' = n' - 1).
+
+The margin test itself adds no cycle. When it fails, the widened sweep's
+first sense takes the place of the command that would otherwise follow the
+last sweep result (the first bisection sense, or for s = 0 the next level's
+first sense or the lower page read). It is first seen high on the edge on
+which that command would be, which is the eighth edge after the last word for
+a bisection sense. The widened sweep's pages then stream back to back like
+the first sweep's, and the first bisection sense after it keeps the
+eighth-edge rule.
+
+Example: start = -64, s = 3 and 17 steps sweep -64 to +64. A failed test
+widens to start' = -128 with stride 16, which senses -128 to +112 (n' = 16),
+since +128 lies past the range. A minimum at k*' = 15 then has no upper
+neighbour, and with M > 0 the level is flagged.
 
 Verify read and retry
 ~~~~~~~~~~~~~~~~~~~~~
@@ -597,14 +710,14 @@ the mask, within the controller's budget of nine.
 Block end
 ~~~~~~~~~
 
-After the last pass of a block, a bad-block mark is issued for the planes
-that had an uncorrectable page in the block, if any, and a block record is
-added to the log. Every block of the range gets a record, also one in which
-no word line was tested (``PLANES`` or the word line count 0); its valley
-fields then hold least ``0x7F`` and greatest ``0x80``. A test ends after the last block, or at an abort or a
-time-out. A time-out is a raised ``ac_req`` without ``ac_ack``, or an
-outstanding page without a word, for ``TIMEOUT`` cycles; the test then stops
-as for an abort and ``STATUS`` also shows timed out.
+After the last pass of a block, a bad-block mark is issued for the planes that
+had an uncorrectable page in the block, if any, and a block record is added to
+the log. Every block of the range gets a record, also one in which no word
+line was tested (``PLANES`` or the word line count 0); its valley fields then
+hold least ``0x7F`` and greatest ``0x80``. A test ends after the last block,
+or at an abort or a time-out. A time-out is a raised ``ac_req`` without
+``ac_ack``, or an outstanding page without a word, for ``TIMEOUT`` cycles; the
+test then stops as for an abort and ``STATUS`` also shows timed out.
 
 Records
 -------
@@ -626,7 +739,7 @@ One per tested page and lane in the mask, appended to the lane's page table.
    * - 47:40
      - Valley C offset
    * - 39:37
-     - Level flags, reserved, 0
+     - Level flags (final): [37] A, [38] B, [39] C. 0 in base and eco1
    * - 36
      - Protocol error in any sense of the word line, in this lane
    * - 35
@@ -660,6 +773,12 @@ Log records
        greatest valley A offset, [31:24] and [23:16] of B, [15:8] and [7:0]
        of C, over the block's word lines and passes, signed
 
+A level flag is set when the word line's search flagged that level (see
+Valley margin). Every page record of the word line and pass carries the same
+flags, in every lane of the mask and whatever the retries. The log records
+carry no flags, and the block record's valley fields include the offsets of
+flagged levels.
+
 Full tables
 ~~~~~~~~~~~
 
@@ -674,3 +793,56 @@ Each lane's clock and the shared datapath's clock stop while the engine is
 idle. A ring read of a table opens its owner's clock for the access and its
 capture edge, and a ring write opens the register file's clock. None of this
 changes a result.
+
+Engineering changes with other functions
+----------------------------------------
+
+The table gives the outcome where the spare exclusion or the valley margin
+meets another function. Both new fields are configuration fields, reset to 0
+by a core reset and kept through a ring reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Write of ``LIMIT`` or ``MARGIN`` while a test runs
+     - Error response. Nothing changes, and the test goes on with the values
+       it started with
+   * - Start or abort write to ``CONTROL``
+     - ``SPARE_EXCLUDE`` and ``MARGIN`` keep their values. A start does not
+       clear them
+   * - Ring read of ``LIMIT`` or ``MARGIN``
+     - The value last written, also while a test runs. 0 in a revision
+       without the field
+   * - Retries of a page
+     - Every attempt is counted with the exclusion, so a page that fails
+       only in codeword 7 is neither retried nor uncorrectable. The level
+       flags are the word line's and do not depend on the attempt
+   * - Page with a protocol error
+     - The exclusion goes by the column received with each word. A sense
+       page with an error still enters the sums, the histogram and the
+       margin test as counted, and bit 36 covers the senses of a widened
+       sweep and its bisection too
+   * - ``MARGIN`` = 0
+     - No level widens or is flagged, and the commands, tables and
+       registers are those of the base
+   * - ``MARGIN`` = 255
+     - A minimum stands only when both neighbours exceed it by at least 255
+   * - Minimum at k* = 1 or k* = steps - 1, ``MARGIN`` > 0
+     - The test fails for the missing neighbour and the level widens. A
+       widened minimum at k*' = 1 or k*' = n' - 1 flags the level
+   * - Widened sweep past either end of the offset range
+     - The start is clipped at -128 and the sweep ends at its last offset
+       at or below +127. No offset wraps
+   * - Full page table
+     - The record, with its flags, is dropped as any other, and ``STATUS``
+       shows the table full. ``VALLEYS`` still shows the flags
+   * - ``N_LANES`` < 4, two passes
+     - Each pass searches its word lines anew, with its own margin tests and
+       flags, and its page records carry its own flags. The exclusion
+       applies in every lane and pass
+   * - Abort or time-out during a widened sweep or its bisection
+     - As for any abort: no new command, the outstanding pages are taken
+       and dropped, and the word line writes no record. ``VALLEYS`` keeps
+       the offsets and flags of the last complete word line

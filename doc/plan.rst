@@ -262,6 +262,12 @@ the full insertion delay. Each enable is therefore a register next to its
 gate, computed one cycle ahead. In idle only the ring node, the core access
 unit, the command port and the synchronizers are clocked.
 
+The base tree keeps spare sinks for the engineering changes, whose flip-flops
+join existing leaves under the fanout limit of 8 and add no buffer. At least
+one spare sink stays free on each lane's S4 leaves, six on the valley
+search's leaves and twelve on the register file's. The clock report counts
+them on the routed base and fails where fewer are free.
+
 Scan
 ----
 
@@ -314,6 +320,12 @@ The SRAMs block Metal1 to Metal4. Signals cross them only on Metal5, which
 the grid shares, so the lane outputs leave each column northward into the top
 band rather than across a strip.
 
+Placement keeps density headroom next to each lane's S4 logic, the valley
+search and the register file, where the engineering changes place their
+cells. Global placement pads the cells of these groups, so that each group
+keeps room for about a hundred new cells within 20 um and a round moves only
+the few cells in its way.
+
 Power grid
 ----------
 
@@ -356,12 +368,13 @@ every mode.
 Engineering-change provisions
 -----------------------------
 
-The register map reserves a control bit (``CONTROL[8]``) and an 8-bit field
-(``MARGIN[7:0]``), both reading zero. The codeword accumulator's single
-enable and the valley search's registers (minimum bin, both neighbours, start
-and stride) keep each change small. Placement keeps local density headroom in
-each lane's S4 region and around the valley search and the registers, so
-that 300 new instances fit while at most 1% of the cells move.
+The register map keeps a configuration bit (``LIMIT[16]``) and an 8-bit
+field (``MARGIN[7:0]``) free, both reading zero in the base. Configuration
+registers are written only while the engine is idle, so a new field never
+changes during a test. The codeword accumulator's single enable and the
+valley search's registers (minimum bin, both neighbours, start and stride)
+keep each change small. The spare clock sinks and the placement headroom are
+described with the clock gating and the floorplan.
 
 RTL freeze
 ----------
@@ -371,6 +384,65 @@ whole sign-off) had run and the testbench covered more than 90% of the RTL's
 lines and branches. From the freeze on, the outline above stays fixed and a
 functional change comes only as an engineering-change patch on the frozen
 design.
+
+Engineering-change rounds
+-------------------------
+
+Three revisions ship: base, eco1 (base with the spare exclusion) and final
+(eco1 with the valley margin), whose function the interface document gives
+(Lampung-BIST interface, Revisions). The directory ``rtl/`` always holds the
+base. Each round's RTL change is a patch in ``eco/`` on the revision before
+it, and make applies it to a copy in the revision's build folder
+(``build/eco1/rtl``, ``build/final/rtl``), so one checkout builds all three.
+The reference model and the testbench are single sources that take the
+revision as a define (``REVISION_ECO1``, and for final also
+``REVISION_FINAL``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Change
+     - Cells placed next to
+     - Flip-flops join
+   * - eco1
+     - ``SPARE_EXCLUDE`` register bit, a copy of it in each lane
+       (``spare_copy``), and the accumulator enable, which leaves out
+       columns 112 to 127 while the copy is set
+     - Each lane's S4 codeword accumulator, the register file
+     - Register-file leaves (1), each lane's S4 leaves (1 a lane)
+   * - final
+     - ``MARGIN`` register, the margin test, one widened sweep and the level
+       flags in the record and ``VALLEYS``
+     - The valley search, the register file, each lane's record writer
+     - Register-file leaves (8), valley search leaves
+
+The lane copy sits next to S4, so the long wire from the register file stays
+out of the accumulator's one-cycle loop. It loads every cycle, like the
+lane's copy of the limit, and the bit changes only while the engine is idle.
+The margin test compares the live bin with bounds registered before the last
+sweep result, so the first command after the sweep keeps its edge.
+
+Each round starts from the routed and filled database of the revision before
+it, which the flow rebuilds exactly from committed files. A new synthesis of
+the patched RTL would bring whole fan-in cones, about 100 cells a lane for
+the accumulator alone, past the instance limit. The round therefore builds
+only the difference into the database: the new flip-flops and the few gates
+that change an existing net. New cells are placed by query next to the logic
+they serve and legalized with all other cells locked. New flip-flops join
+spare sinks of existing clock leaves and enter the nearest existing scan
+chain of their domain, which stays under 800 flip-flops. Fill is removed
+around the change, the touched nets are routed incrementally, antennas are
+repaired and fill is put back. Macros, pins, the outline and the clock tree
+do not change.
+
+A round adds at most 300 instances and moves at most 1% of the instances of
+its start database. ``make check-eco-counts`` counts both against the start
+database and fails above either limit, and the round's sign-off configuration
+bounds the same counts and holds ports, pins, pin order, outline and clock
+tree frozen. Each round's netlist is proved equivalent to its patched RTL,
+signed off whole and checked for the idle limit. Base and final each get the
+hand-off views.
 
 Size
 ----

@@ -10,6 +10,21 @@ package lampung_bist_model_pkg;
   localparam int LOG_DEPTH = 1024;
   localparam int BISECT_STEP = 48;
 
+  // Revision under test
+`ifdef REVISION_FINAL
+  localparam string REVISION = "final";
+  localparam bit HAS_SPARE_EXCLUDE = 1;
+  localparam bit HAS_MARGIN = 1;
+`elsif REVISION_ECO1
+  localparam string REVISION = "eco1";
+  localparam bit HAS_SPARE_EXCLUDE = 1;
+  localparam bit HAS_MARGIN = 0;
+`else
+  localparam string REVISION = "base";
+  localparam bit HAS_SPARE_EXCLUDE = 0;
+  localparam bit HAS_MARGIN = 0;
+`endif
+
   localparam bit [3:0] OP_SENSE = 4'd1;
   localparam bit [3:0] OP_READ = 4'd2;
   localparam bit [3:0] OP_MARK = 4'd3;
@@ -43,6 +58,8 @@ package lampung_bist_model_pkg;
     int retry_max;
     bit [7:0] retry_step;
     int timeout;
+    bit spare_exclude;
+    int margin;
   } test_config_t;
 
   typedef struct {
@@ -147,12 +164,15 @@ package lampung_bist_model_pkg;
     return $countones(value);
   endfunction
 
-  function automatic page_count_t count_page(page_data data, page_pattern pattern, int limit, bit with_fails);
+  // A spare word adds nothing to its running sum and never flags or becomes the worst codeword
+  function automatic page_count_t count_page(page_data data, page_pattern pattern, int limit, bit with_fails,
+                                             bit spare_exclude = 0);
     page_count_t result;
     int running;
     int word_fails;
     int index;
     bit [6:0] previous;
+    bit spare_word;
 
     result = '{default: 0};
     running = 0;
@@ -170,14 +190,15 @@ package lampung_bist_model_pkg;
       if (with_fails) begin
         word_fails = count_ones(data.word[j] ^ pattern.word(j));
         result.fails += word_fails;
+        spare_word = spare_exclude && data.column[j][6:4] == 3'd7;
         if (data.column[j][3:0] == 0)
-          running = word_fails;
+          running = spare_word ? 0 : word_fails;
         else
-          running += word_fails;
+          running += spare_word ? 0 : word_fails;
         index = data.column[j][6:4];
-        if (running > limit)
+        if (running > limit && !spare_word)
           result.codeword_fail[index] = 1;
-        if (running > result.worst_value) begin
+        if (running > result.worst_value && !spare_word) begin
           result.worst_value = running;
           result.worst_index = index;
         end
@@ -217,13 +238,14 @@ package lampung_bist_model_pkg;
 
   // Records
 
+  // Level flags: bit 0 level A, bit 1 B, bit 2 C
   function automatic bit [63:0] page_record(bit [23:0] valleys, bit protocol, bit uncorrectable,
-                                            int retries, page_count_t count);
+                                            int retries, page_count_t count, bit [2:0] flags = 3'b0);
     bit [12:0] worst;
     bit [15:0] fails;
     worst = count.worst_value > 8191 ? 13'd8191 : 13'(count.worst_value);
     fails = count.fails > 65535 ? 16'hFFFF : 16'(count.fails);
-    return {valleys, 3'b0, protocol, uncorrectable, 3'(retries), 3'(count.worst_index), worst, fails};
+    return {valleys, flags, protocol, uncorrectable, 3'(retries), 3'(count.worst_index), worst, fails};
   endfunction
 
   function automatic bit [63:0] failing_page_record(int plane, int block, int wordline, bit page,
@@ -238,6 +260,24 @@ package lampung_bist_model_pkg;
                                              bit [7:0] greatest[3]);
     return {2'd1, bad_planes, 10'(block), least[0], greatest[0], least[1], greatest[1],
             least[2], greatest[2]};
+  endfunction
+
+  // Fields as this revision keeps them
+
+  function automatic bit spare_exclude_of(test_config_t settings);
+    return HAS_SPARE_EXCLUDE && settings.spare_exclude;
+  endfunction
+
+  function automatic int margin_of(test_config_t settings);
+    return HAS_MARGIN ? settings.margin & 255 : 0;
+  endfunction
+
+  function automatic bit [31:0] limit_register(test_config_t settings);
+    return {15'b0, spare_exclude_of(settings), 2'b0, 14'(settings.limit)};
+  endfunction
+
+  function automatic bit [31:0] margin_register(test_config_t settings);
+    return {24'b0, 8'(margin_of(settings))};
   endfunction
 
   // Plane each lane takes in a pass, -1 where it takes none
@@ -304,14 +344,26 @@ package lampung_bist_model_pkg;
     bit log_full;
     step_write step_history[4][256][$];
     bit [23:0] valleys;
+    bit [2:0] level_flags;
+    bit [2:0] wordline_flags;
     bit [18:0] least_bin;
     bit [18:0] below_bin;
     bit [18:0] above_bin;
     bit [19:0] progress;
     bit protocol_seen;
     int sweep_minimum[3][$];
+    int widened_minimum[3][$];
+    int widened_levels;
+    int flagged_levels;
     int negative_differences;
     int verbose;
+
+    // The coarse sweep in progress
+    bit [7:0] sweep_offset[48];
+    longint sweep_sum[48];
+    longint sweep_bin[48];
+    int sweep_length;
+    int sweep_best;
 
     page_pattern pattern_cache[bit [31:0]];
     page_source source;
@@ -374,7 +426,8 @@ package lampung_bist_model_pkg;
           pattern = null;
           if (kind == KIND_READ)
             pattern = pattern_of(page_key(config_value.seed, plane, command.block, command.wordline, command.page));
-          item.count[lane] = count_page(item.data[plane], pattern, config_value.limit, kind == KIND_READ);
+          item.count[lane] = count_page(item.data[plane], pattern, config_value.limit, kind == KIND_READ,
+                                        spare_exclude_of(config_value));
           item.ones[lane] = item.count[lane].ones;
           item.ones_sum += item.count[lane].ones;
           if (item.count[lane].protocol)
@@ -432,16 +485,51 @@ package lampung_bist_model_pkg;
       return command;
     endfunction
 
-    // Coarse sweep and bisection of one read level, giving its valley offset
+    // Sense the offsets of one coarse sweep and find its least bin
+    function void run_sweep(int pass, int block, int wordline, int level, bit [3:0] mask, int plane_of_lane[4],
+                            bit first_decided);
+      transcript_entry item;
+      bit [3:0] planes;
+
+      planes = plane_set(mask, plane_of_lane);
+      for (int k = 0; k < sweep_length; k++) begin
+        item = issue(sense_command(planes, block, wordline, level, sweep_offset[k]), KIND_SWEEP,
+                     k == 0 && first_decided, level, k, pass, mask, plane_of_lane);
+        sweep_sum[k] = item.ones_sum;
+      end
+
+      // least histogram bin, the first of equals
+      sweep_best = 1;
+      for (int k = 1; k < sweep_length; k++) begin
+        if (sweep_sum[k] < sweep_sum[k - 1])
+          negative_differences++;
+        sweep_bin[k] = magnitude(sweep_sum[k] - sweep_sum[k - 1]);
+        if (sweep_bin[k] < sweep_bin[sweep_best])
+          sweep_best = k;
+      end
+
+      // bins around the least one, all ones where the sweep has no such bin
+      least_bin = 19'(sweep_bin[sweep_best]);
+      below_bin = sweep_best == 1 ? 19'h7FFFF : 19'(sweep_bin[sweep_best - 1]);
+      above_bin = sweep_best == sweep_length - 1 ? 19'h7FFFF : 19'(sweep_bin[sweep_best + 1]);
+    endfunction
+
+    // A missing neighbour fails unless the margin is 0
+    function bit valley_stands(int margin);
+      longint floor_bin;
+      if (margin == 0)
+        return 1;
+      if (sweep_best == 1 || sweep_best == sweep_length - 1)
+        return 0;
+      floor_bin = sweep_bin[sweep_best] + margin;
+      return sweep_bin[sweep_best - 1] >= floor_bin && sweep_bin[sweep_best + 1] >= floor_bin;
+    endfunction
+
+    // Coarse sweep, margin test and bisection of one read level, giving its valley offset
     function bit [7:0] search_level(int pass, int block, int wordline, int level, bit [3:0] mask,
                                     int plane_of_lane[4]);
-      bit [7:0] offset[48];
-      longint sum[48];
       bit [3:0] planes;
       transcript_entry item;
-      int best;
-      int best_height;
-      int height;
       bit [7:0] low;
       bit [7:0] high;
       bit [7:0] middle;
@@ -450,43 +538,55 @@ package lampung_bist_model_pkg;
       longint sum_middle;
       int steps;
       int stride_exp;
+      int margin;
+      int wide_start;
+      int wide_length;
 
       planes = plane_set(mask, plane_of_lane);
       steps = config_value.steps;
       stride_exp = config_value.stride_exp;
+      margin = margin_of(config_value);
 
-      // coarse sweep
-      for (int k = 0; k < steps; k++) begin
-        offset[k] = 8'(config_value.sweep_start + (k << stride_exp));
-        item = issue(sense_command(planes, block, wordline, level, offset[k]), KIND_SWEEP, 0, level, k,
-                     pass, mask, plane_of_lane);
-        sum[k] = item.ones_sum;
-      end
+      // coarse sweep in 8-bit arithmetic
+      sweep_length = steps;
+      for (int k = 0; k < steps; k++)
+        sweep_offset[k] = 8'(config_value.sweep_start + (k << stride_exp));
+      run_sweep(pass, block, wordline, level, mask, plane_of_lane, 0);
+      sweep_minimum[level].push_back(sweep_best);
 
-      // least histogram bin
-      best = 1;
-      best_height = magnitude(sum[1] - sum[0]);
-      for (int k = 1; k < steps; k++) begin
-        if (sum[k] < sum[k - 1])
-          negative_differences++;
-        height = magnitude(sum[k] - sum[k - 1]);
-        if (height < best_height) begin
-          best = k;
-          best_height = height;
+      // widen once when the minimum fails the margin test
+      if (!valley_stands(margin)) begin
+        wide_start = int'(signed'(config_value.sweep_start)) - (((steps - 1) << stride_exp) >> 1);
+        if (wide_start < -128)
+          wide_start = -128;
+        wide_length = 0;
+        while (wide_length < steps && wide_start + (wide_length << (stride_exp + 1)) <= 127)
+          wide_length++;
+
+        // too few offsets in range for a histogram: flag and keep the first sweep
+        if (wide_length < 2) begin
+          wordline_flags[level] = 1;
+          flagged_levels++;
+        end else begin
+          sweep_length = wide_length;
+          for (int k = 0; k < wide_length; k++)
+            sweep_offset[k] = 8'(wide_start + (k << (stride_exp + 1)));
+          run_sweep(pass, block, wordline, level, mask, plane_of_lane, stride_exp > 0);
+          stride_exp++;
+          widened_levels++;
+          widened_minimum[level].push_back(sweep_best);
+          if (!valley_stands(margin)) begin
+            wordline_flags[level] = 1;
+            flagged_levels++;
+          end
         end
       end
-      sweep_minimum[level].push_back(best);
-
-      // bins around the least one, all ones where the sweep has no such bin
-      least_bin = 19'(best_height);
-      below_bin = best == 1 ? 19'h7FFFF : 19'(magnitude(sum[best - 1] - sum[best - 2]));
-      above_bin = best == steps - 1 ? 19'h7FFFF : 19'(magnitude(sum[best + 1] - sum[best]));
 
       // bisection from the live sums
-      low = offset[best - 1];
-      high = offset[best];
-      sum_low = sum[best - 1];
-      sum_high = sum[best];
+      low = sweep_offset[sweep_best - 1];
+      high = sweep_offset[sweep_best];
+      sum_low = sweep_sum[sweep_best - 1];
+      sum_high = sweep_sum[sweep_best];
       for (int i = 0; i < stride_exp; i++) begin
         middle = midpoint(low, high);
         item = issue(sense_command(planes, block, wordline, level, middle), KIND_BISECT, 1, level,
@@ -501,8 +601,8 @@ package lampung_bist_model_pkg;
         end
       end
       if (verbose > 0)
-        $display("model: block %0d wordline %0d level %0d least bin %0d valley %0d", block, wordline, level,
-                 best, signed'(low));
+        $display("model: block %0d wordline %0d level %0d least bin %0d valley %0d flag %0d", block, wordline,
+                 level, sweep_best, signed'(low), wordline_flags[level]);
       return low;
     endfunction
 
@@ -544,7 +644,8 @@ package lampung_bist_model_pkg;
           for (int lane = 0; lane < 4; lane++)
             if (mask[lane])
               add_page_record(lane, page_record({valley[0], valley[1], valley[2]}, protocol_wordline[lane],
-                                                uncorrectable[lane], attempt, item.count[lane]), index);
+                                                uncorrectable[lane], attempt, item.count[lane], wordline_flags),
+                              index);
           for (int lane = 0; lane < 4; lane++)
             if (uncorrectable[lane]) begin
               add_log_record(failing_page_record(plane_of_lane[lane], block, wordline, page, attempt,
@@ -593,6 +694,7 @@ package lampung_bist_model_pkg;
           for (int w = 0; w < config_value.wordline_count; w++) begin
             wordline = (config_value.first_wordline + w) % 256;
             first_of_wordline = entry.size();
+            wordline_flags = 0;
             for (int level = 0; level < 3; level++)
               valley[level] = search_level(pass, block, wordline, level, mask, plane_of_lane);
 
@@ -614,6 +716,7 @@ package lampung_bist_model_pkg;
                 greatest[level] = valley[level];
             end
             valleys = {valley[2], valley[1], valley[0]};
+            level_flags = wordline_flags;
             progress = {2'(pass), 8'(wordline), 10'(block)};
           end
         end
@@ -637,6 +740,10 @@ package lampung_bist_model_pkg;
     endfunction
 
     // Expected table contents after the test
+
+    function bit [31:0] valleys_register();
+      return {5'b0, level_flags, valleys};
+    endfunction
 
     function int page_count(int lane);
       return page_table[lane].size();

@@ -6,6 +6,37 @@ module model_check;
 
   int errors = 0;
 
+  // Level senses with set ones counts, for sweeps of a chosen shape
+  class shaped_source extends page_source;
+    int ones_at[256];
+
+    // Give the counts by the number of ones added at each offset
+    function void set_slope(int slope[256]);
+      int total;
+      total = 0;
+      for (int i = 0; i < 256; i++) begin
+        total += slope[i];
+        ones_at[i] = total;
+      end
+    endfunction
+
+    virtual function page_data read(command_t command, int plane, int index);
+      page_data data;
+      word_t value;
+      int ones;
+      int share;
+      data = new();
+      ones = command.opcode == OP_SENSE ? ones_at[int'(signed'(command.offset0)) + 128] : 32768;
+      for (int j = 0; j < PAGE_WORDS; j++) begin
+        share = ones / PAGE_WORDS + (j < ones % PAGE_WORDS ? 1 : 0);
+        value = '1;
+        value = share == 0 ? '0 : value >> (512 - share);
+        data.push(value, 7'(j));
+      end
+      return data;
+    endfunction
+  endclass
+
   task automatic expect_value(string what, longint seen, longint expected);
     if (seen !== expected) begin
       $display("model_check: %s is %h, expected %h", what, seen, expected);
@@ -116,6 +147,146 @@ module model_check;
     expect_value("midpoint", midpoint(8'hF8, 8'h00), 8'hFC);
   endtask
 
+  // Spare exclusion on a hand-made page
+  task automatic check_spare();
+    page_data data;
+    page_pattern pattern;
+    page_count_t count;
+    word_t value;
+    bit [63:0] record;
+
+    pattern = new(32'h00000002);
+    data = new();
+    for (int j = 0; j < 128; j++) begin
+      value = pattern.word(j);
+      if (j == 20)
+        value[39:0] = ~value[39:0];
+      if (j >= 112)
+        value[5:0] = ~value[5:0];
+      data.push(value, 7'(j));
+    end
+    count = count_page(data, pattern, 30, 1, 0);
+    expect_value("spare kept fails", count.fails, 40 + 16 * 6);
+    expect_value("spare kept codewords", count.codeword_fail, 8'h82);
+    expect_value("spare kept worst index", count.worst_index, 7);
+    expect_value("spare kept worst value", count.worst_value, 96);
+    count = count_page(data, pattern, 30, 1, 1);
+    expect_value("spare left fails", count.fails, 40 + 16 * 6);
+    expect_value("spare left codewords", count.codeword_fail, 8'h02);
+    expect_value("spare left worst index", count.worst_index, 1);
+    expect_value("spare left worst value", count.worst_value, 40);
+
+    // only the spare area fails: nothing flags, worst codeword 0 with 0
+    data = new();
+    for (int j = 0; j < 128; j++) begin
+      value = pattern.word(j);
+      if (j >= 112)
+        value[5:0] = ~value[5:0];
+      data.push(value, 7'(j));
+    end
+    count = count_page(data, pattern, 0, 1, 1);
+    expect_value("spare only codewords", count.failing_codewords, 0);
+    expect_value("spare only worst", {count.worst_index, count.worst_value}, 0);
+    expect_value("spare only fails", count.fails, 96);
+
+    // a protocol error carries codeword 3's sum into column 113
+    data = new();
+    for (int j = 0; j < 60; j++) begin
+      value = pattern.word(j);
+      if (j >= 48)
+        value[3:0] = ~value[3:0];
+      data.push(value, 7'(j));
+    end
+    for (int j = 60; j < 64; j++)
+      data.push(pattern.word(j), 7'(j + 53));
+    count = count_page(data, pattern, 40, 1, 1);
+    expect_value("carried codewords", count.codeword_fail, 8'h08);
+    expect_value("carried worst", {count.worst_index, count.worst_value}, {3'd3, 32'd48});
+    expect_value("carried protocol", count.protocol, 1);
+    count = count_page(data, pattern, 40, 1, 0);
+    expect_value("carried codewords kept", count.codeword_fail, 8'h88);
+
+    // the record holds the level flags in bits 39:37
+    record = page_record(24'h010203, 0, 0, 0, count, 3'b101);
+    expect_value("record flags", record[39:37], 3'b101);
+    record = page_record(24'h010203, 0, 0, 0, count);
+    expect_value("record without flags", record[39:37], 0);
+  endtask
+
+  // Run one word line with a shaped sweep and check the margin rules
+  task automatic check_margin(string name, int start, int stride_exp, int steps, int margin, int slope[256],
+                              int first_expected, int wide_expected, bit flag_expected, int wide_start);
+    shaped_source source;
+    test_model model;
+    test_config_t settings;
+    int wide_steps;
+    int per_level;
+    bit [31:0] valleys;
+
+    source = new();
+    source.set_slope(slope);
+    settings = '{seed: 32'h5EED0001, first_block: 4, block_count: 1, first_wordline: 9, wordline_count: 1,
+                 planes: 4'h1, limit: 16000, sweep_start: 8'(start), stride_exp: stride_exp, steps: steps,
+                 retry_max: 0, retry_step: 8'd0, timeout: 65535, spare_exclude: 0, margin: margin};
+    model = new(4, settings, source);
+    model.run();
+
+    // without the valley margin the revision searches as the base
+    if (!HAS_MARGIN) begin
+      wide_expected = 0;
+      flag_expected = 0;
+    end
+    wide_steps = wide_expected;
+    per_level = steps + wide_steps + stride_exp + (wide_steps > 0 ? 1 : 0);
+    expect_value({name, " commands"}, model.entry.size(), 3 * per_level + 2);
+    expect_value({name, " flags"}, model.level_flags, {3{flag_expected}});
+    expect_value({name, " record flags"}, model.page_table[0][0].value[39:37], {3{flag_expected}});
+    valleys = model.valleys_register();
+    expect_value({name, " VALLEYS flags"}, valleys[26:24], {3{flag_expected}});
+    expect_value({name, " first minimum"}, model.sweep_minimum[0][0], first_expected);
+    if (wide_steps > 0) begin
+      expect_value({name, " widened start"}, signed'(model.entry[steps].command.offset0), wide_start);
+      expect_value({name, " widened stride"},
+                   8'(model.entry[steps + 1].command.offset0 - model.entry[steps].command.offset0),
+                   8'(1 << (stride_exp + 1)));
+      expect_value({name, " widened last"}, signed'(model.entry[steps + wide_steps - 1].command.offset0),
+                   wide_start + (wide_steps - 1) * (1 << (stride_exp + 1)));
+      expect_value({name, " widened first decided"}, model.entry[steps].decided, stride_exp > 0);
+      expect_value({name, " widened step"}, model.entry[steps + wide_steps - 1].step, wide_steps - 1);
+      expect_value({name, " bisection steps"}, model.entry[steps + wide_steps + stride_exp].step,
+                   BISECT_STEP + stride_exp);
+    end
+    $display("model_check: %s (%s) commands %0d widened %0d flagged %0d valleys %h least %0d below %h above %h",
+             name, REVISION, model.entry.size(), model.widened_levels, model.flagged_levels,
+             model.valleys_register(), model.least_bin, model.below_bin, model.above_bin);
+  endtask
+
+  task automatic check_margins();
+    int slope[256];
+
+    // a falling slope puts the minimum at the top of the sweep and, widened, past +127
+    for (int i = 0; i < 256; i++)
+      slope[i] = 200 - (i - 128) / 2;
+    check_margin("top end", -64, 3, 17, 1, slope, 16, 16, 1, -128);
+    check_margin("top end margin 0", -64, 3, 17, 0, slope, 16, 0, 0, 0);
+    check_margin("stride 1", -10, 0, 6, 1, slope, 5, 6, 1, -12);
+
+    // a rising slope puts it at the bottom, and the widened start is clipped
+    for (int i = 0; i < 256; i++)
+      slope[i] = 100 + (i - 128) / 2;
+    check_margin("bottom end", -120, 2, 10, 1, slope, 1, 10, 1, -128);
+
+    // a valley at 0: its upper neighbour exceeds it by 8
+    for (int i = 0; i < 256; i++)
+      slope[i] = 20 + (i < 128 ? 128 - i : i - 128);
+    check_margin("margin 8", -64, 3, 17, 8, slope, 8, 0, 0, 0);
+    check_margin("margin 9", -64, 3, 17, 9, slope, 8, 16, 0, -128);
+    check_margin("margin 255", -64, 3, 17, 255, slope, 8, 16, 1, -128);
+
+    // no widened sweep fits below +127, so the level is flagged at once
+    check_margin("range end", 127, 0, 2, 5, slope, 1, 0, HAS_MARGIN, 0);
+  endtask
+
   // Run a search over the array model and show its figures
   task automatic check_search(string name, test_config_t settings, bit flat, bit invert);
     nand_array array;
@@ -163,10 +334,13 @@ module model_check;
     check_pattern();
     check_states();
     check_counts();
+    check_spare();
+    check_margins();
+    $display("model_check: revision %s", REVISION);
 
     settings = '{seed: 32'h5EED0001, first_block: 20, block_count: 2, first_wordline: 3, wordline_count: 4,
                  planes: 4'hF, limit: 48, sweep_start: 8'hC0, stride_exp: 3, steps: 12, retry_max: 4,
-                 retry_step: 8'd6, timeout: 65535};
+                 retry_step: 8'd6, timeout: 65535, spare_exclude: 0, margin: 0};
     check_search("normal", settings, 0, 0);
     settings.stride_exp = 0;
     settings.sweep_start = 8'hFC;
