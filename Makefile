@@ -16,7 +16,7 @@ export FLOW_RESULTS := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/$(DESIGN).v
 export FLOW_SDC := $(SDC)
 
-.PHONY: signoff ci bench regress xcheck check-targets-bad all synth floorplan place cts global-route route final timing gds route-checks equiv checks check-utilization check-tm2 check-clocks check-scan check-eco-room early check-targets picture clean FORCE
+.PHONY: signoff ci bench regress xcheck check-targets-bad all synth floorplan place cts global-route route final timing gds route-checks equiv checks check-utilization check-tm2 check-clocks check-scan check-eco-room check-mutant-proofs early check-targets picture clean FORCE
 all: gds
 
 # Record the content of a stage's inputs; the file changes only when they do
@@ -292,6 +292,14 @@ check-eco-room: $(BUILD)/final.def scripts/check_eco_room.tcl
 	  grep -E "^(PASS|FAIL|mean)" $(CHECKS)/eco_room.log; exit $$status
 	$(call expect_failure,eco_room,tests/cases/eco_room_bad_settings.tcl,CHECK_SETTINGS=tests/cases/eco_room_bad_settings.tcl CHECK_DEF=$< $(OPENROAD) scripts/check_eco_room.tcl,^FAIL ECO room)
 
+# Proofs of what the surviving mutants change, on their units
+check-mutant-proofs: scripts/mutant_proofs/prove.tcl scripts/mutant_proofs/cases.tcl
+	$(PIN) tclsh scripts/mutant_proofs/prove.tcl -out $(BUILD)/mutant-proofs -threads $(THREADS)
+	@echo "expecting the mutant proofs to fail on tests/cases/mutant_proof_wrong_claim.tcl"
+	@if $(PIN) tclsh scripts/mutant_proofs/prove.tcl -out $(BUILD)/mutant-proofs-bad -threads $(THREADS) \
+	  -cases tests/cases/mutant_proof_wrong_claim.tcl > $(BUILD)/mutant-proofs-bad.log 2>&1; then \
+	  echo "FAIL the mutant proofs passed a wrong claim"; exit 1; fi
+
 checks: check-utilization check-tm2 check-clocks check-scan check-eco-room
 	@echo "all project checks passed"
 
@@ -358,3 +366,4 @@ clean:
 	rm -rf $(BUILD)
 
 include tools/power.mk
+include eco/rounds.mk

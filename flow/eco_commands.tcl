@@ -1,0 +1,721 @@
+# Netlist edits on a routed database
+
+set eco_buffer_masters {sg13g2_buf_* sg13g2_dlygate*}
+set eco_new_instances {}
+set eco_touched_nets {}
+
+# Tell the cell kinds apart
+proc eco_is_buffer {inst} {
+    global eco_buffer_masters
+    set master [[$inst getMaster] getName]
+    foreach pattern $eco_buffer_masters {
+        if {[string match $pattern $master]} { return 1 }
+    }
+    return 0
+}
+
+proc eco_is_register {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} { return 1 }
+    return [expr {[$master findMTerm CLK] ne "NULL" || [$master findMTerm GATE] ne "NULL"}]
+}
+
+proc eco_is_fill {inst} {
+    global fill_cells
+    return [expr {[[$inst getMaster] getName] in $fill_cells}]
+}
+
+# Find a net by its plain name
+proc eco_net {name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        foreach candidate [$block getNets] {
+            if {[string map {\\ {}} [$candidate getName]] eq $name} { return $candidate }
+        }
+        error "no net $name"
+    }
+    return $net
+}
+
+proc eco_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# Count the input pins on a net
+proc eco_fanout {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
+proc eco_is_inverter {inst} {
+    return [string match sg13g2_inv_* [[$inst getMaster] getName]]
+}
+
+# Follow a signal back through buffers and inverters to the net of its first other driver
+# Repair builds buffer trees from inverters as well, so a signal is known by its source and the
+# count of inverters on the way (its parity).
+proc eco_source {net} {
+    set parity 0
+    while {1} {
+        set driver [eco_driver $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {[eco_is_inverter $inst]} {
+            set parity [expr {!$parity}]
+        } elseif {![eco_is_buffer $inst]} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return [list $net $parity]
+}
+
+# List the nets of a signal's tree with their parities, the source first
+proc eco_tree {net} {
+    set tree [list [list [lindex [eco_source $net] 0] 0]]
+    for {set index 0} {$index < [llength $tree]} {incr index} {
+        lassign [lindex $tree $index] member parity
+        foreach iterm [$member getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal]} continue
+            if {[eco_is_buffer $inst]} {
+                lappend tree [list [eco_output $inst] $parity]
+            } elseif {[eco_is_inverter $inst]} {
+                lappend tree [list [eco_output $inst] [expr {!$parity}]]
+            }
+        }
+    }
+    return $tree
+}
+
+# List the nets that carry a signal unchanged: its source and every copy of the same parity
+proc eco_copies {net} {
+    set parity [lindex [eco_source $net] 1]
+    set copies {}
+    foreach member [eco_tree $net] {
+        if {[lindex $member 1] == $parity} { lappend copies [lindex $member 0] }
+    }
+    return $copies
+}
+
+# List the pins that a signal's tree reaches, each with its parity, without antenna diodes
+proc eco_tree_loads {net} {
+    global antenna_cell
+    set loads {}
+    foreach member [eco_tree $net] {
+        lassign $member copy parity
+        foreach iterm [$copy getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [eco_is_buffer $inst] || [eco_is_inverter $inst]} continue
+            if {[[$inst getMaster] getName] eq $antenna_cell} continue
+            lappend loads [list $iterm $parity]
+        }
+    }
+    return $loads
+}
+
+# List the pins that see a signal unchanged
+proc eco_loads {net} {
+    set parity [lindex [eco_source $net] 1]
+    set loads {}
+    foreach load [eco_tree_loads $net] {
+        if {[lindex $load 1] == $parity} { lappend loads [lindex $load 0] }
+    }
+    return $loads
+}
+
+# Find the registers and output ports that a pin reaches through logic
+# Scan inputs carry no function, so they reach nothing.
+proc eco_reach {iterm} {
+    global eco_reach_memo
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] in {SCD SCE}} { return {} }
+    if {[eco_is_register $inst]} { return [list [$inst getName]] }
+    set key [$inst getName]
+    if {[info exists eco_reach_memo($key)]} { return $eco_reach_memo($key) }
+    set eco_reach_memo($key) {}
+    set found {}
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal]} { lappend found {*}[eco_reach $load] }
+        }
+        foreach port [[$output getNet] getBTerms] { lappend found "port [$port getName]" }
+    }
+    set eco_reach_memo($key) [lsort -unique $found]
+    return $eco_reach_memo($key)
+}
+
+proc eco_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Pick the copy of a signal with a free input nearest to a point
+proc eco_spare_copy {net x y} {
+    global leaf_fanout_limit
+    set best ""
+    foreach copy [eco_copies $net] {
+        if {[eco_fanout $copy] >= $leaf_fanout_limit} continue
+        set driver [eco_driver $copy]
+        if {$driver eq ""} {
+            set distance 0
+        } else {
+            lassign [eco_center [$driver getInst]] cx cy
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        }
+        if {$best eq "" || $distance < $best_distance} {
+            set best $copy
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "every copy of [[lindex [eco_source $net] 0] getName] has $leaf_fanout_limit loads" }
+    return $best
+}
+
+# Mark a net whose pins change, so that its wires are routed anew
+proc eco_touch {net} {
+    global eco_touched_nets
+    if {$net ne "NULL" && [lsearch -exact $eco_touched_nets $net] < 0} { lappend eco_touched_nets $net }
+}
+
+proc eco_connect {iterm net} {
+    eco_touch [$iterm getNet]
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect $net
+    eco_touch $net
+}
+
+# Add a cell with its connections; an output pin gets a new net of the given name
+proc eco_cell {name master connections} {
+    global eco_new_instances
+    set block [ord::get_db_block]
+    set cell_master [[ord::get_db] findMaster $master]
+    if {$cell_master eq "NULL"} { error "no cell $master" }
+    set inst [odb::dbInst_create $block $cell_master $name]
+    if {$inst eq "NULL"} { error "cannot add $name" }
+    lappend eco_new_instances $inst
+    dict for {pin target} $connections {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} { error "no pin $pin on $master" }
+        if {[$iterm isOutputSignal]} {
+            # Netlist readers refuse a net that bears the name of a cell
+            if {$target eq $name} { error "net $target would bear the name of its cell" }
+            set net [odb::dbNet_create $block $target]
+            if {$net eq "NULL"} { error "cannot add net $target" }
+        } else {
+            set net $target
+        }
+        eco_connect $iterm $net
+    }
+    return $inst
+}
+
+# Move load pins from their net to another
+proc eco_move_loads {iterms net} {
+    foreach iterm $iterms { eco_connect $iterm $net }
+}
+
+# Find the flop of an RTL register bit, named as synthesis names it
+proc eco_register {name} {
+    set found {}
+    foreach inst [find_instances "$name\$_*"] {
+        if {[eco_is_register $inst]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} { error "[llength $found] registers match $name, not one" }
+    return [lindex $found 0]
+}
+
+proc eco_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    error "[$inst getName] drives no net"
+}
+
+# Find the one cell that a net feeds, past buffers
+proc eco_next {net} {
+    set loads [eco_loads $net]
+    if {[llength $loads] != 1} { error "[$net getName] feeds [llength $loads] pins, not one" }
+    return [[lindex $loads 0] getInst]
+}
+
+# Find the pin of a signal whose logic reaches a register of the given pattern
+proc eco_load_reaching {net pattern} {
+    set found {}
+    foreach iterm [eco_loads $net] {
+        foreach register [eco_reach $iterm] {
+            if {[string match $pattern [string map {\\ {}} $register]]} {
+                lappend found $iterm
+                break
+            }
+        }
+    }
+    if {[llength $found] != 1} { error "[llength $found] loads of [$net getName] reach $pattern, not one" }
+    return [lindex $found 0]
+}
+
+# Check a cell's kind (a pattern, so that any drive strength will do) and the signals on some of
+# its pins before editing around it
+proc eco_expect {inst master pins} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match $master [[$inst getMaster] getName]]} { error "$name is [[$inst getMaster] getName], not $master" }
+    dict for {pin signal} $pins {
+        lassign [eco_source [[$inst findITerm $pin] getNet]] source_net parity
+        set source [string map {\\ {}} [$source_net getName]]
+        if {$parity} { set source "!$source" }
+        if {$source ne $signal} { error "$name/$pin carries $source, not $signal" }
+    }
+}
+
+# Take the middle of a group of instances as a place
+proc eco_anchor {pattern} {
+    set insts [find_instances $pattern]
+    if {![llength $insts]} { error "no instance matches $pattern" }
+    set x 0
+    set y 0
+    foreach inst $insts {
+        lassign [eco_center $inst] cx cy
+        incr x $cx
+        incr y $cy
+    }
+    return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# Find the clock gate or port at the head of a clock pin's branch
+proc eco_clock_head {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [eco_driver $net]
+        if {$driver eq ""} {
+            foreach bterm [$net getBTerms] { return [$bterm getName] }
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} { return [$inst getName] }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Find the clock port behind every gate and buffer
+proc eco_clock_root {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [eco_driver $net]
+        if {$driver eq ""} {
+            foreach bterm [$net getBTerms] { return [$bterm getName] }
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} { set input [$inst findITerm A] }
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Choose the leaf net with a free sink nearest to a point, under the same gate as a reference clock pin
+# Only leaves whose first gate is the reference's own qualify, so a new register gets its gating.
+proc eco_clock_leaf {reference x y} {
+    global leaf_fanout_limit
+    set head [eco_clock_head $reference]
+    set best ""
+    foreach net [[ord::get_db_block] getNets] {
+        if {[eco_fanout $net] >= $leaf_fanout_limit} continue
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [eco_is_register [$iterm getInst]]
+                && [[[$iterm getInst] getMaster] findMTerm GCLK] eq "NULL"} { incr sinks }
+        }
+        if {!$sinks || [eco_clock_head [lindex [$net getITerms] 0]] ne $head} continue
+        set driver [eco_driver $net]
+        if {$driver eq ""} continue
+        lassign [eco_center [$driver getInst]] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "no leaf under $head has a free sink" }
+    return $best
+}
+
+# Pick a net of the same kind as a reference pin's with a free input near a point
+# Tie cells serve only their neighbours, so any tie net of the same cell will do.
+proc eco_spare_like {reference x y} {
+    global leaf_fanout_limit
+    set net [$reference getNet]
+    set driver [eco_driver $net]
+    if {$driver eq "" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        return [eco_spare_copy $net $x $y]
+    }
+    set master [[$driver getInst] getMaster]
+    set best ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getMaster] ne $master} continue
+        set tie_net [eco_output $inst]
+        if {[eco_fanout $tie_net] >= $leaf_fanout_limit} continue
+        lassign [eco_center $inst] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $tie_net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "no [$master getName] has a free output" }
+    return $best
+}
+
+# Add a scan flop that is clocked, reset and scan-enabled like a reference register
+# A place may be given; without one the flop goes beside the cells that its output feeds. Clock,
+# reset and scan enable are joined once it stands (eco_join_flops), and scan input by eco_insert_scan.
+proc eco_flop {name master reference place data} {
+    global eco_flops eco_flop_references
+    set q_name [regsub {\$_[A-Z0-9_]*$} $name {}]
+    set flop [eco_cell $name $master [list Q $q_name]]
+    if {$data ne ""} { eco_connect [$flop findITerm D] $data }
+    if {$place ne ""} {
+        $flop setLocation {*}$place
+        $flop setPlacementStatus PLACED
+    }
+    lappend eco_flops $flop
+    set eco_flop_references($name) $reference
+    return $flop
+}
+
+# Join each new flop to a spare sink of a clock leaf and to reset and scan enable nets nearby
+proc eco_join_flops {} {
+    global eco_flops eco_flop_references
+    foreach flop $eco_flops {
+        set reference $eco_flop_references([$flop getName])
+        lassign [eco_center $flop] x y
+        set clock [eco_clock_leaf [$reference findITerm CLK] $x $y]
+        eco_connect [$flop findITerm CLK] $clock
+        eco_connect [$flop findITerm RESET_B] [eco_spare_like [$reference findITerm RESET_B] $x $y]
+        eco_connect [$flop findITerm SCE] [eco_spare_like [$reference findITerm SCE] $x $y]
+        puts "new flop [string map {\\ {}} [$flop getName]] on leaf [$clock getName]"
+    }
+}
+
+# Trace every scan chain from its input port, past buffers, to its output port
+proc eco_chains {} {
+    set block [ord::get_db_block]
+    set chains [dict create]
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
+        set members {}
+        set net [$bterm getNet]
+        while {1} {
+            set next ""
+            foreach load [eco_tree_loads $net] {
+                set iterm [lindex $load 0]
+                if {[[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst] }
+            }
+            if {$next eq ""} break
+            lappend members $next
+            set net [[$next findITerm Q] getNet]
+        }
+        dict set chains $chain $members
+    }
+    return $chains
+}
+
+# Insert each new flop into the nearest chain of its clock that has room, ahead of the nearest member
+proc eco_insert_scan {flops limit} {
+    set chains [eco_chains]
+    foreach flop $flops {
+        set root [eco_clock_root [$flop findITerm CLK]]
+        lassign [eco_center $flop] x y
+        set best ""
+        dict for {chain members} $chains {
+            if {[llength $members] + 1 >= $limit} continue
+            if {[eco_clock_root [[lindex $members 0] findITerm CLK]] ne $root} continue
+            foreach member $members {
+                lassign [eco_center $member] cx cy
+                set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $member
+                    set best_chain $chain
+                    set best_distance $distance
+                }
+            }
+        }
+        if {$best eq ""} { error "no chain on $root has room for [$flop getName]" }
+        eco_connect [$flop findITerm SCD] [[$best findITerm SCD] getNet]
+        eco_connect [$best findITerm SCD] [[$flop findITerm Q] getNet]
+        set members [dict get $chains $best_chain]
+        set index [lsearch -exact $members $best]
+        dict set chains $best_chain [linsert $members $index $flop]
+        puts "scan: [string map {\\ {}} [$flop getName]] joins chain $best_chain ahead of [string map {\\ {}} [$best getName]],\
+            [llength [dict get $chains $best_chain]] flops"
+    }
+}
+
+# Write the chain order as the scan stitching does: chain, length, clock, first and last flop
+proc eco_write_chains {file} {
+    set report [open $file w]
+    dict for {chain members} [eco_chains] {
+        set root [eco_clock_root [[lindex $members 0] findITerm CLK]]
+        puts $report "chain $chain [llength $members] $root [[lindex $members 0] getName] [[lindex $members end] getName]"
+    }
+    close $report
+}
+
+# Place each new cell next to what it serves: a flop by the cells that its output feeds, a gate
+# between the drivers of its inputs and the loads of its output. Cells that touch only new cells
+# follow once those stand.
+proc eco_place_new {insts} {
+    set waiting {}
+    foreach inst $insts {
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} { lappend waiting $inst }
+    }
+    while {[llength $waiting]} {
+        set left {}
+        foreach inst $waiting {
+            set x 0
+            set y 0
+            set count 0
+            set flop [eco_is_register $inst]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                if {[$iterm isOutputSignal]} {
+                    set neighbours {}
+                    foreach other [$net getITerms] {
+                        if {[$other isInputSignal]} { lappend neighbours [$other getInst] }
+                    }
+                } elseif {$flop} {
+                    continue
+                } else {
+                    set driver [eco_driver $net]
+                    set neighbours [expr {$driver eq "" ? {} : [list [$driver getInst]]}]
+                }
+                foreach neighbour $neighbours {
+                    if {[$neighbour getPlacementStatus] in {NONE UNPLACED}} continue
+                    lassign [eco_center $neighbour] cx cy
+                    incr x $cx
+                    incr y $cy
+                    incr count
+                }
+            }
+            if {!$count} {
+                lappend left $inst
+                continue
+            }
+            $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+            $inst setPlacementStatus PLACED
+        }
+        if {[llength $left] == [llength $waiting]} { error "[llength $left] new cells touch nothing placed" }
+        set waiting $left
+    }
+}
+
+# Move new loads off nets past the fanout limit onto a copy of the same signal nearby
+proc eco_spread_loads {insts} {
+    global leaf_fanout_limit
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[eco_fanout $net] <= $leaf_fanout_limit} continue
+            lassign [eco_center $inst] x y
+            if {[catch {eco_spare_copy $net $x $y} copy]} continue
+            eco_connect $iterm $copy
+        }
+    }
+}
+
+# Put each cell on the nearest free sites of a row, where only fill cells stand, and remove that fill
+# Every other cell stays where it is, and the cells land on legal sites.
+proc eco_place_free {insts} {
+    set block [ord::get_db_block]
+
+    # Note each row piece: rows that a macro cuts come in several pieces at one height
+    set rows [dict create]
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] x y
+        set site [[$row getSite] getWidth]
+        dict lappend rows $y [list $x [expr {$x + [$row getSiteCount] * $site}] $site [$row getOrient] \
+            [[$row getSite] getHeight]]
+    }
+    set height [lindex [dict get $rows [lindex [dict keys $rows] 0]] 0 4]
+
+    # Note what stands in each row, the fill apart, and what blocks several rows: macros, their
+    # halos and placement blockages
+    set blocked [dict create]
+    set fill [dict create]
+    set areas {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $insts $inst] >= 0} continue
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        set box [$inst getBBox]
+        if {[eco_is_fill $inst]} {
+            dict lappend fill [$box yMin] [list [$box xMin] [$box xMax] $inst]
+            continue
+        }
+        if {[$box yMax] - [$box yMin] == $height && [dict exists $rows [$box yMin]]} {
+            dict lappend blocked [$box yMin] [list [$box xMin] [$box xMax]]
+            continue
+        }
+        lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set halo [$inst getHalo]
+        if {$halo ne "NULL"} {
+            lappend areas [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+                [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach area $areas {
+        lassign $area x0 y0 x1 y1
+        dict for {row_y pieces} $rows {
+            if {$row_y < $y1 && $row_y + $height > $y0} { dict lappend blocked $row_y [list $x0 $x1] }
+        }
+    }
+
+    # Find the free runs of each row piece, each with the piece's origin, site and orientation
+    set free [dict create]
+    dict for {row_y pieces} $rows {
+        set cells [expr {[dict exists $blocked $row_y] ? [lsort -integer -index 0 [dict get $blocked $row_y]] : {}}]
+        set runs {}
+        foreach piece $pieces {
+            lassign $piece row_x0 row_x1 site orient
+            set at $row_x0
+            foreach cell $cells {
+                lassign $cell x0 x1
+                if {$x1 <= $at || $x0 >= $row_x1} continue
+                if {$x0 > $at} { lappend runs [list $at $x0 $row_x0 $site $orient] }
+                set at [expr {max($at, $x1)}]
+            }
+            if {$at < $row_x1} { lappend runs [list $at $row_x1 $row_x0 $site $orient] }
+        }
+        dict set free $row_y $runs
+    }
+
+    set removed 0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        set nearest [lsort -integer -index 1 [lmap row_y [dict keys $free] { list $row_y [expr {abs($row_y - $y)}] }]]
+        set best ""
+        foreach candidate $nearest {
+            lassign $candidate row_y row_distance
+            if {$best ne "" && $row_distance >= $best_distance} break
+            foreach run [dict get $free $row_y] {
+                lassign $run run_x0 run_x1 origin site orient
+                set place [expr {min(max($x, $run_x0), $run_x1 - $width)}]
+                set place [expr {$origin + (($place - $origin) / $site) * $site}]
+                if {$place < $run_x0} { incr place $site }
+                if {$place + $width > $run_x1} continue
+                set distance [expr {abs($place - $x) + $row_distance}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best [list $row_y $place $orient]
+                    set best_distance $distance
+                }
+            }
+        }
+        if {$best eq ""} { error "no free sites take [$inst getName]" }
+        lassign $best row_y place orient
+
+        # Take the sites from the free run and from the fill on them
+        set runs {}
+        foreach run [dict get $free $row_y] {
+            lassign $run run_x0 run_x1 origin site run_orient
+            if {$place >= $run_x0 && $place + $width <= $run_x1} {
+                if {$place > $run_x0} { lappend runs [list $run_x0 $place $origin $site $run_orient] }
+                if {$place + $width < $run_x1} {
+                    lappend runs [list [expr {$place + $width}] $run_x1 $origin $site $run_orient]
+                }
+            } else {
+                lappend runs $run
+            }
+        }
+        dict set free $row_y $runs
+        if {[dict exists $fill $row_y]} {
+            set kept {}
+            foreach cell [dict get $fill $row_y] {
+                lassign $cell x0 x1 filler
+                if {$x1 > $place && $x0 < $place + $width} {
+                    odb::dbInst_destroy $filler
+                    incr removed
+                } else {
+                    lappend kept $cell
+                }
+            }
+            dict set fill $row_y $kept
+        }
+        $inst setOrient $orient
+        $inst setLocation $place $row_y
+        $inst setPlacementStatus PLACED
+    }
+    puts "placed [llength $insts] cells on free sites, removing $removed fill cells"
+}
+
+# List the instances whose names a dictionary does not hold
+proc eco_added {names} {
+    set added {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $names [$inst getName]]} { lappend added $inst }
+    }
+    return $added
+}
+
+# Gate a signal with an enable on its way into one group of registers only
+# A load that reaches registers both in and out of the group must be an AND gate, whose output
+# is then gated instead; its output is low whenever this input is, so gating after it is the same.
+# Loads behind an odd count of inverters get the inverted gated signal.
+proc eco_gate_loads {net enable pattern name} {
+    global eco_reach_memo
+    array unset eco_reach_memo
+    set parity [lindex [eco_source $net] 1]
+    set inside {0 {} 1 {}}
+    set mixed {}
+    foreach load [eco_tree_loads $net] {
+        lassign $load iterm load_parity
+        set inverted [expr {$load_parity != $parity}]
+        set registers [eco_reach $iterm]
+        set in 0
+        foreach register $registers {
+            if {[string match $pattern [string map {\\ {}} $register]]} { incr in }
+        }
+        if {!$in} continue
+        if {$in == [llength $registers]} {
+            dict lappend inside $inverted $iterm
+        } elseif {!$inverted} {
+            lappend mixed $iterm
+        } else {
+            error "[[$iterm getInst] getName] takes [$net getName] inverted into registers in and out of $pattern"
+        }
+    }
+    foreach inverted {0 1} master {sg13g2_and2_1 sg13g2_nand2_1} pin {X Y} suffix {{} _inverted} {
+        set loads [dict get $inside $inverted]
+        if {![llength $loads]} continue
+        eco_cell ${name}${suffix}_gate $master [list A $net B $enable $pin $name$suffix]
+        eco_move_loads $loads [eco_net $name$suffix]
+    }
+    set index 0
+    foreach iterm $mixed {
+        set gate [$iterm getInst]
+        if {![string match sg13g2_and* [[$gate getMaster] getName]]} {
+            error "[$gate getName] feeds registers in and out of $pattern and is no AND gate"
+        }
+        eco_gate_loads [eco_output $gate] $enable $pattern ${name}_[incr index]
+    }
+    puts "gated [string map {\\ {}} [$net getName]]: [llength [dict get $inside 0]] loads,\
+        [llength [dict get $inside 1]] inverted, [llength $mixed] gates that feed both"
+}
