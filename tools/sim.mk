@@ -15,7 +15,7 @@ SIM_MODEL := model/lampung_bist_model_pkg.sv tb/lampung_bist_array_pkg.sv
 SIM_BENCH := tb/lampung_bist_tb.sv tb/lampung_bist_bench.svh tb/lampung_bist_tests.svh
 
 # Runs of the sign-off bench, one test each, as design.json lists them; reset_minimum starts from random state
-SIM_RUNS := workload idle retry valley full ring abort resets reset_minimum clock_stop protocol
+SIM_RUNS := workload idle retry valley full ring abort resets reset_minimum clock_stop protocol eco
 
 VERILATOR ?= verilator
 VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
