@@ -74,7 +74,8 @@
       "+test=resets",
       "+verilator+rand+reset+2 +test=reset_minimum",
       "+test=clock_stop",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=eco"
     ]
   },
   "spec": "doc/interface.rst",

@@ -34,11 +34,6 @@ module idle_power_window;
     if (counting && bench.ring_in_vld)
       ring_bytes++;
 
-  function automatic bit workload_done();
-    return bench.expected != null && bench.issued.size() == bench.expected.entry.size() &&
-           bench.outstanding_data == 0;
-  endfunction
-
   task automatic stop(string verdict);
     $display("POWER %s", verdict);
     $finish;
@@ -50,9 +45,10 @@ module idle_power_window;
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
 
     // Open the window
-    // The workload window starts at the first sense request, the idle one once the resets have settled.
+    // The workload window is the bench's full-load window, in which every stream carries back-to-back sweep
+    // pages; sign-off's power figure takes the same one. The idle window opens once the resets have settled.
     if (test_name == "workload") begin
-      @(posedge bench.ac_req);
+      @(posedge bench.full_load);
     end else if (test_name == "idle") begin
       @(posedge bench.rst_n);
       repeat (settle_cycles) @(posedge bench.clk);
@@ -67,10 +63,8 @@ module idle_power_window;
     $dumpvars(0, bench.dut);
 
     // Close the window
-    // The workload window ends when every command has been issued and its pages delivered.
     if (test_name == "workload") begin
-      while (!workload_done())
-        @(posedge bench.clk);
+      @(negedge bench.full_load);
     end else begin
       repeat (idle_cycles) @(posedge bench.clk);
       if (!bench.foreign_on)
@@ -85,7 +79,7 @@ module idle_power_window;
     if (bench.errors != 0)
       stop("FAIL the bench reported errors before the window closed");
     if (test_name == "workload" && requests == 0)
-      stop("FAIL no sense request in the workload window");
+      stop("FAIL no sense request in the full-load window");
     if (test_name == "idle" && requests != 0)
       stop("FAIL the engine issued requests in the idle window");
     if (test_name == "idle" && (customer_words == 0 || ring_bytes == 0))

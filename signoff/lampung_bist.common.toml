@@ -95,3 +95,8 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["capture"]
 reason = "test mode bypasses the reset synchronizers, and the tester holds both resets still while it captures"
+
+# Power at the workload's full load, the bench's window in which every stream carries back-to-back sweep pages
+[power]
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"

@@ -30,6 +30,14 @@ package lampung_bist_array_pkg;
     int invert_plane[$];
     int cells_built;
 
+    // Level senses by a set ones count per level and offset, summed over the planes of the command
+    bit use_profile;
+    int profile[3][256];
+
+    // Page reads of the programmed page with set fail bits per plane and column
+    bit exact_reads;
+    int read_fails[4][PAGE_WORDS];
+
     wordline_cells cache[bit [19:0]];
 
     function new(bit [31:0] pattern_seed);
@@ -44,6 +52,66 @@ package lampung_bist_array_pkg;
       spread_terms = 3;
       flip_exponent = 0;
       cells_built = 0;
+      use_profile = 0;
+      exact_reads = 0;
+      foreach (read_fails[p, j])
+        read_fails[p][j] = 0;
+    endfunction
+
+    // Ones counts that start at total at offset -128 and grow by density per offset, or by a zone's own
+    function void shape_level(int level, int total, int density, int zone_low[$], int zone_high[$],
+                              int zone_density[$]);
+      int step;
+      for (int offset = -128; offset < 128; offset++) begin
+        if (offset > -128) begin
+          step = density;
+          foreach (zone_low[z])
+            if (offset >= zone_low[z] && offset <= zone_high[z])
+              step = zone_density[z];
+          total += step;
+        end
+        profile[level][offset & 255] = total;
+      end
+      use_profile = 1;
+    endfunction
+
+    static function word_t low_ones(int count);
+      word_t value;
+      value = '1;
+      if (count <= 0)
+        return '0;
+      if (count >= 512)
+        return value;
+      return ~(value << count);
+    endfunction
+
+    // Share the profile count so that the planes of the mask add up to it exactly
+    function page_data profile_page(command_t command, int plane);
+      page_data data;
+      int planes;
+      int rank;
+      int ones;
+      data = new();
+      planes = $countones(command.planes);
+      rank = 0;
+      for (int p = 0; p < plane; p++)
+        rank += command.planes[p];
+      ones = (profile[command.level][command.offset0] + rank) / planes;
+      for (int j = 0; j < PAGE_WORDS; j++)
+        data.push(low_ones(ones - 512 * j), 7'(j));
+      return data;
+    endfunction
+
+    function page_data exact_page(command_t command, int plane);
+      page_data data;
+      page_pattern pattern;
+      bit [31:0] key;
+      data = new();
+      key = page_key(seed, plane, command.block, command.wordline, command.page);
+      pattern = new(key);
+      for (int j = 0; j < PAGE_WORDS; j++)
+        data.push(pattern.word(j) ^ low_ones(read_fails[plane][j]), 7'(j));
+      return data;
     endfunction
 
     // Deterministic random words
@@ -223,6 +291,10 @@ package lampung_bist_array_pkg;
       int threshold1;
       bit [63:0] noise_key;
 
+      if (command.opcode == OP_SENSE && use_profile)
+        return profile_page(command, plane);
+      if (command.opcode == OP_READ && exact_reads)
+        return exact_page(command, plane);
       data = new();
 
       // a page read that returns the complement of the programmed page, so every bit fails

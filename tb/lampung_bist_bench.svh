@@ -6,6 +6,21 @@ import lampung_bist_array_pkg::*;
 localparam bit [3:0] NODE = 4'h5;
 localparam int CHAINS = 24;
 
+// Revision under test, final containing eco1
+`ifdef REVISION_FINAL
+localparam string REVISION_NAME = "final";
+localparam bit HAS_SPARE_FIELD = 1;
+localparam bit HAS_MARGIN_FIELD = 1;
+`elsif REVISION_ECO1
+localparam string REVISION_NAME = "eco1";
+localparam bit HAS_SPARE_FIELD = 1;
+localparam bit HAS_MARGIN_FIELD = 0;
+`else
+localparam string REVISION_NAME = "base";
+localparam bit HAS_SPARE_FIELD = 0;
+localparam bit HAS_MARGIN_FIELD = 0;
+`endif
+
 localparam bit [15:0] ADDRESS_ID = 16'h0000;
 localparam bit [15:0] ADDRESS_CONTROL = 16'h0001;
 localparam bit [15:0] ADDRESS_STATUS = 16'h0002;
@@ -141,6 +156,7 @@ issued_command issued[$];
 stream_page stream_queue[4][$];
 bit plane_reserved[4];
 int outstanding_data = 0;
+bit [63:0] command_digest = 0;
 
 int ack_delay_min = 0;
 int ack_delay_max = 3;
@@ -202,6 +218,7 @@ task automatic accept_command(bit [47:0] bits, longint tick);
   end
   if (verbose)
     $display("%0t: command %0d %h", $time, index, bits);
+  command_digest = nand_array::mix64(command_digest ^ {bits, 16'(tick)});
 
   if (command.opcode == OP_SENSE || command.opcode == OP_READ) begin
     if (outstanding_data >= 2)
@@ -316,6 +333,56 @@ always @(posedge clk) begin
   drive_streams();
 end
 
+// Full-load window of the workload run
+// The window covers the first coarse sweep from its second page to its last, while every stream carries
+// back-to-back pages. The idle power check and sign-off's power figure take the same window.
+bit full_load = 0;
+bit full_load_done = 0;
+realtime full_load_start = 0;
+realtime full_load_end = 0;
+int full_load_command = -1;
+bit [3:0] full_load_planes = 0;
+
+function automatic bit sweep_page(int index, int step);
+  return expected != null && index < expected.entry.size() && expected.entry[index].kind == KIND_SWEEP &&
+         expected.entry[index].step == step;
+endfunction
+
+// Open the window once every stream starts a sweep's second page
+task automatic open_full_load(int index, int plane);
+  if (full_load || full_load_done || !sweep_page(index, 1))
+    return;
+  if (index != full_load_command) begin
+    full_load_command = index;
+    full_load_planes = 0;
+  end
+  full_load_planes[plane] = 1;
+  if (full_load_planes == 4'hF) begin
+    full_load = 1;
+    full_load_start = $realtime;
+    $display("%0t: full-load window opens at command %0d", $time, index);
+  end
+endtask
+
+// Close it once every stream ends the sweep's last page
+task automatic close_full_load(int index, int plane);
+  if (!full_load || expected == null || index >= expected.entry.size() || expected.entry[index].kind != KIND_SWEEP)
+    return;
+  if (sweep_page(index + 1, expected.entry[index].step + 1))
+    return;
+  if (index != full_load_command) begin
+    full_load_command = index;
+    full_load_planes = 0;
+  end
+  full_load_planes[plane] = 1;
+  if (full_load_planes == 4'hF) begin
+    full_load = 0;
+    full_load_done = 1;
+    full_load_end = $realtime;
+    $display("%0t: full-load window closes at command %0d", $time, index);
+  end
+endtask
+
 // Drive the four page streams. A word driven here is sampled on edge cycle + 2.
 task automatic drive_streams();
   stream_page page;
@@ -323,8 +390,10 @@ task automatic drive_streams();
   for (int p = 0; p < 4; p++) begin
     if (!core_reset_active && stream_queue[p].size() > 0 && cycle + 2 >= stream_queue[p][0].earliest) begin
       page = stream_queue[p][0];
-      if (page.position == 0)
+      if (page.position == 0) begin
         issued[page.command_index].first_word_edge[p] = cycle + 2;
+        open_full_load(page.command_index, p);
+      end
       pg_vld[p] <= 1;
       pg_col[p] <= page.data.column[page.position];
       pg_dat[p] <= page.data.word[page.position];
@@ -337,6 +406,7 @@ task automatic drive_streams();
         item.pages_left--;
         if (item.pages_left == 0)
           outstanding_data--;
+        close_full_load(page.command_index, p);
         void'(stream_queue[p].pop_front());
       end
     end else if (customer_reads && !plane_busy(p)) begin
@@ -735,6 +805,8 @@ function automatic test_config_t base_config();
   settings.retry_max = 4;
   settings.retry_step = 8'd6;
   settings.timeout = 65535;
+  settings.spare_exclude = 0;
+  settings.margin = 0;
   return settings;
 endfunction
 
@@ -743,7 +815,7 @@ task automatic configure(test_config_t settings);
   write_register(ADDRESS_BLOCKS, {5'b0, 11'(settings.block_count), 6'b0, 10'(settings.first_block)});
   write_register(ADDRESS_WORDLINES, {15'b0, 9'(settings.wordline_count), 8'(settings.first_wordline)});
   write_register(ADDRESS_PLANES, {28'b0, settings.planes});
-  write_register(ADDRESS_LIMIT, {18'b0, 14'(settings.limit)});
+  write_register(ADDRESS_LIMIT, {15'b0, settings.spare_exclude, 2'b0, 14'(settings.limit)});
   write_register(ADDRESS_SWEEP, {10'b0, 6'(settings.steps), 5'b0, 3'(settings.stride_exp), settings.sweep_start});
   write_register(ADDRESS_RETRY, {16'b0, settings.retry_step, 5'b0, 3'(settings.retry_max)});
   write_register(ADDRESS_TIMEOUT, {16'b0, 16'(settings.timeout)});
@@ -791,7 +863,7 @@ task automatic check_results(bit [31:0] status, bit read_all = 1);
     fail($sformatf("%0d commands issued, expected %0d", issued.size(), expected.entry.size()));
   if (status != expected.status_word())
     fail($sformatf("STATUS %h, expected %h", status, expected.status_word()));
-  expect_register(ADDRESS_VALLEYS, {8'b0, expected.valleys}, "VALLEYS");
+  expect_register(ADDRESS_VALLEYS, expected.valleys_register(), "VALLEYS");
   expect_register(ADDRESS_LEAST_BIN, {13'b0, expected.least_bin}, "LEAST_BIN");
   expect_register(ADDRESS_BELOW_BIN, {13'b0, expected.below_bin}, "BELOW_BIN");
   expect_register(ADDRESS_ABOVE_BIN, {13'b0, expected.above_bin}, "ABOVE_BIN");
@@ -1069,9 +1141,17 @@ initial begin
   if (figures_measured && test_name == "workload") begin
     $display("FIGURE page_cycles %0d", figure_page_cycles);
     $display("FIGURE retry_cycles %0d", figure_retry_cycles);
+    if (full_load_done) begin
+      $display("FIGURE full_load_start_ns %0d", longint'(full_load_start));
+      $display("FIGURE full_load_end_ns %0d", longint'(full_load_end));
+    end else begin
+      $display("%0t: ERROR no full-load window in the workload", $time);
+      errors++;
+    end
   end
   $display("%0t: %s: %0d cycles, %0d ring packets passed, %0d customer words, %0d level senses with page 1",
            $time, test_name, cycle, ring_passed, customer_words, sense_page_ones);
+  $display("%0t: %s: commands and their edges digest to %h", $time, test_name, command_digest);
   if (errors == 0)
     $display("BENCH PASS");
   else

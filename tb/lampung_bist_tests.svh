@@ -117,7 +117,40 @@ task automatic test_retry();
   settings.wordline_count = 0;
   test_name = "retry no word lines";
   untested_blocks(settings);
+
+  // the same, aborted while the blocks go by, at four abort times one cycle apart in the block step
+  settings = base_config();
+  settings.first_block = 300;
+  settings.block_count = 400;
+  settings.wordline_count = 0;
+  test_name = "retry no word lines, aborted";
+  for (int shift = 0; shift < 4; shift++)
+    aborted_blocks(settings, 25 * shift);
   test_name = "retry";
+endtask
+
+// Abort a test that tests no word line while its blocks go by
+task automatic aborted_blocks(test_config_t settings, int delay_cycles);
+  bit [31:0] status;
+  bit [31:0] count;
+
+  prepare(settings, new_array(settings));
+  configure(settings);
+  start_test();
+  repeat (delay_cycles) @(posedge clk);
+  write_register(ADDRESS_CONTROL, 32'h2);
+  wait_done(20000, status);
+  if (status[3:0] != 4'b0110)
+    fail($sformatf("STATUS %h after an abort", status));
+  read_register(ADDRESS_LOG_COUNT, count);
+  if (count == 0 || count >= settings.block_count)
+    fail($sformatf("LOG_COUNT %0d after an abort among %0d blocks", count, settings.block_count));
+  for (int e = 0; e < count; e++)
+    check_log_record(e);
+  if (issued.size() != 0)
+    fail($sformatf("%0d commands in a test without a tested word line", issued.size()));
+  $display("%0t: %s: abort %0d cycles after the start, %0d block records, STATUS %h", $time, test_name,
+           delay_cycles, count, status);
 endtask
 
 // Run a test that tests no word line. Every block still gets a block record with the empty valley fields, and
@@ -316,7 +349,7 @@ task automatic test_ring();
   write_register(ADDRESS_PLANES, 32'hFFFFFFF5);
   expect_register(ADDRESS_PLANES, 32'h5, "PLANES");
   write_register(ADDRESS_LIMIT, 32'hFFFFFFFF);
-  expect_register(ADDRESS_LIMIT, 32'h3FFF, "LIMIT");
+  expect_register(ADDRESS_LIMIT, HAS_SPARE_FIELD ? 32'h13FFF : 32'h3FFF, "LIMIT");
   write_register(ADDRESS_SWEEP, 32'hFFF0FDFF);
   expect_register(ADDRESS_SWEEP, 32'h003005FF, "SWEEP");
   write_register(ADDRESS_RETRY, 32'hFFFFFFFF);
@@ -324,7 +357,8 @@ task automatic test_ring();
   write_register(ADDRESS_TIMEOUT, 32'hFFFFFFFF);
   expect_register(ADDRESS_TIMEOUT, 32'hFFFF, "TIMEOUT");
   write_register(ADDRESS_MARGIN, 32'hFFFFFFFF);
-  expect_register(ADDRESS_MARGIN, 0, "MARGIN");
+  expect_register(ADDRESS_MARGIN, HAS_MARGIN_FIELD ? 32'hFF : 0, "MARGIN");
+  write_register(ADDRESS_MARGIN, 0);
   write_register(ADDRESS_SEED, 32'hA5A5F00F);
   expect_register(ADDRESS_SEED, 32'hA5A5F00F, "SEED");
   write_register(ADDRESS_CONTROL, 32'h100);
@@ -835,8 +869,427 @@ task automatic test_lanes();
   full_test(settings, new_array(settings), 80000);
 endtask
 
+// Spare exclusion and valley margin, checked against each revision's own rules. On a revision without a field
+// the same writes must read back 0 and change nothing.
+
+// Expected counts of a page from its fail bits per column, by the codeword rules of the revision
+function automatic page_count_t expected_counts(int fails[PAGE_WORDS], int limit, bit spare_exclude);
+  page_count_t result;
+  int sum[8];
+  result = '{default: 0};
+  sum = '{default: 0};
+  foreach (fails[j]) begin
+    result.fails += fails[j];
+    sum[j / 16] += fails[j];
+  end
+
+  // the first codeword to reach the largest sum is the worst, since sums only grow
+  for (int c = 0; c < 8; c++) begin
+    if (c == 7 && spare_exclude && HAS_SPARE_FIELD)
+      continue;
+    if (sum[c] > limit)
+      result.codeword_fail[c] = 1;
+    if (sum[c] > result.worst_value) begin
+      result.worst_value = sum[c];
+      result.worst_index = c;
+    end
+  end
+  result.failing_codewords = $countones(result.codeword_fail);
+  return result;
+endfunction
+
+// Page and log records of a test whose page reads carry the array's set fails, lane L on plane L
+task automatic check_fail_records(test_config_t settings, nand_array pages);
+  page_count_t want;
+  bit [63:0] record;
+  int failing_pages;
+
+  for (int lane = 0; lane < LANES; lane++) begin
+    want = expected_counts(pages.read_fails[lane], settings.limit, settings.spare_exclude);
+    for (int e = 0; e < expected.page_count(lane); e++) begin
+      read_record(16'h2000 + 16'(1024 * lane) + 16'(2 * e), record);
+      if (record[35] != (want.failing_codewords != 0) || record[31:29] != want.worst_index ||
+          record[28:16] != want.worst_value || record[15:0] != want.fails)
+        fail($sformatf("lane %0d page record %0d is %h: uncorrectable %0d, worst codeword %0d with %0d, %0d fails, expected %0d, %0d with %0d, %0d",
+                       lane, e, record, record[35], record[31:29], record[28:16], record[15:0],
+                       want.failing_codewords != 0, want.worst_index, want.worst_value, want.fails));
+    end
+    $display("%0t: %s: lane %0d: %0d fails, worst codeword %0d with %0d, %0d failing codewords", $time, test_name,
+             lane, want.fails, want.worst_index, want.worst_value, want.failing_codewords);
+  end
+
+  // failing codewords and fail count in the log
+  failing_pages = 0;
+  for (int e = 0; e < expected.log_table.size(); e++) begin
+    read_record(16'h3000 + 16'(2 * e), record);
+    if (record[63:62] != 2)
+      continue;
+    failing_pages++;
+    want = expected_counts(pages.read_fails[record[61:60]], settings.limit, settings.spare_exclude);
+    if (record[40:37] != want.failing_codewords || record[32:17] != want.fails)
+      fail($sformatf("log record %0d of plane %0d has %0d failing codewords and %0d fails, expected %0d and %0d", e,
+                     record[61:60], record[40:37], record[32:17], want.failing_codewords, want.fails));
+  end
+  $display("%0t: %s: %0d failing-page records", $time, test_name, failing_pages);
+endtask
+
+// Outcome of one level's search by the valley rules, with the offsets it senses in order
+class level_outcome;
+  bit widened;
+  bit flagged;
+  int first_least;
+  int least;
+  bit [7:0] valley;
+  bit [18:0] least_bin;
+  bit [18:0] below_bin;
+  bit [18:0] above_bin;
+  bit [7:0] senses[$];
+endclass
+
+function automatic level_outcome search_outcome(test_config_t settings, nand_array pages, int level, int margin);
+  level_outcome outcome;
+  bit [7:0] offset[48];
+  int count[48];
+  int bin[48];
+  int length;
+  int stride_exp;
+  int start;
+  bit [7:0] low;
+  bit [7:0] high;
+  bit [7:0] middle;
+  int count_low;
+  int count_high;
+  int count_middle;
+
+  outcome = new();
+  stride_exp = settings.stride_exp;
+  length = settings.steps;
+  for (int k = 0; k < length; k++)
+    offset[k] = 8'(settings.sweep_start + (k << stride_exp));
+
+  for (int sweep = 0; sweep < 2; sweep++) begin
+    // sense the sweep and find the first least bin
+    outcome.least = 1;
+    for (int k = 0; k < length; k++) begin
+      outcome.senses.push_back(offset[k]);
+      count[k] = pages.profile[level][offset[k]];
+      if (k > 0)
+        bin[k] = count[k] > count[k - 1] ? count[k] - count[k - 1] : count[k - 1] - count[k];
+      if (k > 1 && bin[k] < bin[outcome.least])
+        outcome.least = k;
+    end
+    outcome.least_bin = 19'(bin[outcome.least]);
+    outcome.below_bin = outcome.least == 1 ? 19'h7FFFF : 19'(bin[outcome.least - 1]);
+    outcome.above_bin = outcome.least == length - 1 ? 19'h7FFFF : 19'(bin[outcome.least + 1]);
+    if (sweep == 0)
+      outcome.first_least = outcome.least;
+
+    // a missing neighbour fails the margin test
+    if (margin == 0 || (outcome.least > 1 && outcome.least < length - 1 &&
+                        bin[outcome.least - 1] >= bin[outcome.least] + margin &&
+                        bin[outcome.least + 1] >= bin[outcome.least] + margin))
+      break;
+    if (sweep == 1) begin
+      outcome.flagged = 1;
+      break;
+    end
+
+    // widen once: double the stride, start half the span lower, and stop at the top of the range
+    start = int'(signed'(settings.sweep_start)) - ((settings.steps - 1) * (1 << stride_exp)) / 2;
+    if (start < -128)
+      start = -128;
+    length = 1;
+    while (length < settings.steps && start + length * (1 << (stride_exp + 1)) <= 127)
+      length++;
+
+    // flag at once and keep the first sweep when fewer than two offsets fit
+    if (length < 2) begin
+      outcome.flagged = 1;
+      break;
+    end
+    outcome.widened = 1;
+    stride_exp++;
+    for (int k = 0; k < length; k++)
+      offset[k] = 8'(start + k * (1 << stride_exp));
+  end
+
+  // bisection of the last sweep's bracket
+  low = offset[outcome.least - 1];
+  high = offset[outcome.least];
+  count_low = count[outcome.least - 1];
+  count_high = count[outcome.least];
+  for (int i = 0; i < stride_exp; i++) begin
+    middle = midpoint(low, high);
+    outcome.senses.push_back(middle);
+    count_middle = pages.profile[level][middle];
+    if (magnitude(count_middle - count_low) <= magnitude(count_high - count_middle)) begin
+      high = middle;
+      count_high = count_middle;
+    end else begin
+      low = middle;
+      count_low = count_middle;
+    end
+  end
+  outcome.valley = low;
+  return outcome;
+endfunction
+
+// Run one valley test of a single word line and hold its senses, records and registers to the search rules.
+// The cases are first held to their intent at a margin of 255, so that a case that no longer widens or flags
+// as named is reported.
+task automatic margin_test(test_config_t settings, nand_array pages, bit intent_widened[3], bit intent_flagged[3],
+                           bit write_during = 0);
+  level_outcome outcome[3];
+  level_outcome intent;
+  bit [2:0] flags;
+  bit [31:0] status;
+  bit [63:0] record;
+  bit [7:0] sensed[$];
+  command_t command;
+  string widening;
+
+  for (int level = 0; level < 3; level++) begin
+    intent = search_outcome(settings, pages, level, 255);
+    if (intent.widened != intent_widened[level] || intent.flagged != intent_flagged[level])
+      fail($sformatf("level %0d of the case widens %0d and flags %0d at margin 255, intended %0d and %0d", level,
+                     intent.widened, intent.flagged, intent_widened[level], intent_flagged[level]));
+    outcome[level] = search_outcome(settings, pages, level, HAS_MARGIN_FIELD ? settings.margin : 0);
+    flags[level] = outcome[level].flagged;
+    widening = "";
+    if (outcome[level].widened)
+      widening = $sformatf(", widened to %0d", outcome[level].least);
+    $display("%0t: %s: level %0d least bin %0d%s, %0d senses, valley %0d, flag %0d", $time, test_name, level,
+             outcome[level].first_least, widening, outcome[level].senses.size(), signed'(outcome[level].valley),
+             outcome[level].flagged);
+  end
+
+  // hold the model to the same rules first
+  prepare(settings, pages);
+  for (int level = 0; level < 3; level++) begin
+    sensed.delete();
+    foreach (expected.entry[i])
+      if (expected.entry[i].command.opcode == OP_SENSE && expected.entry[i].command.level == level)
+        sensed.push_back(expected.entry[i].command.offset0);
+    if (sensed != outcome[level].senses)
+      fail($sformatf("model senses level %0d at %p, the search rules at %p", level, sensed, outcome[level].senses));
+  end
+  if (expected.valleys_register() != {5'b0, flags, outcome[2].valley, outcome[1].valley, outcome[0].valley})
+    fail($sformatf("model ends with VALLEYS %h, the search rules with %h", expected.valleys_register(),
+                   {5'b0, flags, outcome[2].valley, outcome[1].valley, outcome[0].valley}));
+  if ({expected.least_bin, expected.below_bin, expected.above_bin} !=
+      {outcome[2].least_bin, outcome[2].below_bin, outcome[2].above_bin})
+    fail($sformatf("model ends with bins %0d %0d %0d, the search rules with %0d %0d %0d", expected.least_bin,
+                   expected.below_bin, expected.above_bin, outcome[2].least_bin, outcome[2].below_bin,
+                   outcome[2].above_bin));
+
+  configure(settings);
+  write_register(ADDRESS_MARGIN, 32'(settings.margin));
+  start_test();
+  if (write_during) begin
+    expect_code(1, ADDRESS_MARGIN, 32'h0, CODE_ERROR, "write of MARGIN while running");
+    expect_code(1, ADDRESS_LIMIT, 32'h10000, CODE_ERROR, "write of LIMIT while running");
+    expect_register(ADDRESS_MARGIN, HAS_MARGIN_FIELD ? 32'(settings.margin) : 0, "MARGIN after the refused write");
+  end
+  wait_done(80000, status);
+  check_results(status, 1);
+
+  // level senses in order, per level
+  for (int level = 0; level < 3; level++) begin
+    sensed.delete();
+    foreach (issued[i]) begin
+      command = issued[i].command;
+      if (command.opcode == OP_SENSE && command.level == level)
+        sensed.push_back(command.offset0);
+    end
+    if (sensed != outcome[level].senses)
+      fail($sformatf("level %0d sensed at %p, expected %p", level, sensed, outcome[level].senses));
+  end
+
+  // valleys and level flags in every record and in VALLEYS
+  for (int lane = 0; lane < LANES; lane++)
+    for (int e = 0; e < expected.page_count(lane); e++) begin
+      read_record(16'h2000 + 16'(1024 * lane) + 16'(2 * e), record);
+      if (record[63:37] != {outcome[0].valley, outcome[1].valley, outcome[2].valley, flags})
+        fail($sformatf("lane %0d page record %0d holds valleys %h and flags %b, expected %h and %b", lane, e,
+                       record[63:40], record[39:37], {outcome[0].valley, outcome[1].valley, outcome[2].valley},
+                       flags));
+    end
+  expect_register(ADDRESS_VALLEYS, {5'b0, flags, outcome[2].valley, outcome[1].valley, outcome[0].valley},
+                  "VALLEYS by the search rules");
+  expect_register(ADDRESS_LEAST_BIN, {13'b0, outcome[2].least_bin}, "LEAST_BIN by the search rules");
+  expect_register(ADDRESS_BELOW_BIN, {13'b0, outcome[2].below_bin}, "BELOW_BIN by the search rules");
+  expect_register(ADDRESS_ABOVE_BIN, {13'b0, outcome[2].above_bin}, "ABOVE_BIN by the search rules");
+endtask
+
+function automatic nand_array shaped_array(test_config_t settings);
+  nand_array pages;
+  pages = new_array(settings);
+  pages.exact_reads = 1;
+  pages.shape_level(0, 40000, 100, '{-35}, '{-34}, '{0});
+  pages.shape_level(1, 90000, 100, '{-33}, '{-32}, '{0});
+  pages.shape_level(2, 140000, 100, '{-37}, '{-36}, '{0});
+  return pages;
+endfunction
+
+// LIMIT as this revision reads it back
+function automatic bit [31:0] limit_readback(test_config_t settings);
+  return {15'b0, settings.spare_exclude && HAS_SPARE_FIELD, 2'b0, 14'(settings.limit)};
+endfunction
+
+task automatic test_eco();
+  test_config_t settings;
+  nand_array pages;
+  bit [31:0] status;
+  bit [31:0] margin_set;
+  bit intent_widened[3];
+  bit intent_flagged[3];
+
+  // both fields read back, in this revision's width
+  write_register(ADDRESS_LIMIT, 32'hFFFFFFFF);
+  expect_register(ADDRESS_LIMIT, HAS_SPARE_FIELD ? 32'h13FFF : 32'h3FFF, "LIMIT");
+  write_register(ADDRESS_LIMIT, 32'h10000);
+  expect_register(ADDRESS_LIMIT, HAS_SPARE_FIELD ? 32'h10000 : 32'h0, "LIMIT");
+  write_register(ADDRESS_MARGIN, 32'hFFFFFFFF);
+  expect_register(ADDRESS_MARGIN, HAS_MARGIN_FIELD ? 32'hFF : 32'h0, "MARGIN");
+  write_register(ADDRESS_MARGIN, 32'hFFFFFF5A);
+  expect_register(ADDRESS_MARGIN, HAS_MARGIN_FIELD ? 32'h5A : 32'h0, "MARGIN");
+
+  // spare exclusion set: fails in codeword 7 alone, with lighter ones elsewhere, with a heavier one elsewhere,
+  // and with ties at the limit
+  settings = base_config();
+  settings.first_wordline = 12;
+  settings.limit = 20;
+  settings.sweep_start = 8'hD8;
+  settings.stride_exp = 1;
+  settings.steps = 6;
+  settings.retry_max = 1;
+  settings.spare_exclude = 1;
+  pages = shaped_array(settings);
+  pages.read_fails[0][112] = 12;
+  pages.read_fails[0][120] = 15;
+  pages.read_fails[0][127] = 3;
+  pages.read_fails[1][33] = 10;
+  pages.read_fails[1][80] = 9;
+  pages.read_fails[1][95] = 6;
+  pages.read_fails[1][115] = 40;
+  pages.read_fails[2][100] = 25;
+  pages.read_fails[2][126] = 50;
+  pages.read_fails[3][5] = 20;
+  pages.read_fails[3][111] = 20;
+  pages.read_fails[3][112] = 21;
+  test_name = "eco spare set";
+  prepare(settings, pages);
+  configure(settings);
+  write_register(ADDRESS_MARGIN, 0);
+  start_test();
+
+  // start does not clear the bit, and a write while running is refused
+  expect_register(ADDRESS_LIMIT, limit_readback(settings), "LIMIT after start");
+  expect_code(1, ADDRESS_LIMIT, 32'h14, CODE_ERROR, "write of LIMIT while running");
+  write_register(ADDRESS_CONTROL, 32'h1);
+  expect_register(ADDRESS_LIMIT, limit_readback(settings), "LIMIT after the refused write");
+  wait_done(40000, status);
+  check_results(status, 1);
+  check_fail_records(settings, pages);
+  expect_register(ADDRESS_LIMIT, limit_readback(settings), "LIMIT after the test");
+
+  // the same pages with the bit clear
+  settings.spare_exclude = 0;
+  settings.first_wordline = 13;
+  test_name = "eco spare clear";
+  prepare(settings, pages);
+  configure(settings);
+  expect_register(ADDRESS_LIMIT, limit_readback(settings), "LIMIT");
+  start_test();
+  wait_done(40000, status);
+  check_results(status, 1);
+  check_fail_records(settings, pages);
+
+  // margin 255 and then 0 on one set of levels: a minimum at the low end that stands after widening, one at
+  // the high end that is still too shallow after widening, and one whose neighbours stand exactly 255 higher
+  settings = base_config();
+  settings.first_wordline = 14;
+  settings.sweep_start = 8'hD8;
+  settings.stride_exp = 2;
+  settings.steps = 8;
+  settings.retry_max = 0;
+  pages = new_array(settings);
+  pages.exact_reads = 1;
+  pages.shape_level(0, 20000, 100, '{-47}, '{-37}, '{0});
+  pages.shape_level(1, 20000, 100, '{-15}, '{-12}, '{0});
+  pages.shape_level(2, 20000, 100, '{-35, -34, -31, -27, -26}, '{-35, -32, -28, -27, -24}, '{88, 89, 25, 88, 89});
+  intent_widened = '{1, 1, 0};
+  intent_flagged = '{0, 1, 0};
+  settings.margin = 255;
+  test_name = "eco margin 255";
+  margin_test(settings, pages, intent_widened, intent_flagged, 1);
+  margin_set = HAS_MARGIN_FIELD ? 32'hFF : 32'h0;
+  expect_register(ADDRESS_MARGIN, margin_set, "MARGIN after the test");
+  settings.margin = 0;
+  settings.first_wordline = 15;
+  test_name = "eco margin 0";
+  margin_test(settings, pages, intent_widened, intent_flagged);
+
+  // a sweep too near the top to widen, so every level is flagged at once and bisects its first sweep
+  settings.first_wordline = 16;
+  settings.sweep_start = 8'd80;
+  settings.stride_exp = 5;
+  settings.steps = 2;
+  settings.margin = 255;
+  intent_widened = '{0, 0, 0};
+  intent_flagged = '{1, 1, 1};
+  test_name = "eco margin narrow";
+  margin_test(settings, pages, intent_widened, intent_flagged);
+
+  // a sweep whose widened start clips at -128 and whose widened end would pass +127: minima at the low and
+  // high end that stay at the end after widening, and one that misses the margin by 1 and stands after
+  settings = base_config();
+  settings.first_wordline = 17;
+  settings.sweep_start = 8'hB8;
+  settings.stride_exp = 3;
+  settings.steps = 17;
+  settings.retry_max = 0;
+  settings.margin = 255;
+  pages = new_array(settings);
+  pages.exact_reads = 1;
+  pages.shape_level(0, 20000, 100, '{-127, -71}, '{-112, -64}, '{10, 5});
+  pages.shape_level(1, 20000, 100, '{97, 49}, '{112, 56}, '{10, 5});
+  pages.shape_level(2, 20000, 100, '{-15, -11, -7, -1}, '{-12, -8, -2, 0}, '{12, 13, 44, 45});
+  intent_widened = '{1, 1, 1};
+  intent_flagged = '{1, 1, 0};
+  test_name = "eco margin range ends";
+  margin_test(settings, pages, intent_widened, intent_flagged);
+
+  // an abort leaves both fields as they were
+  settings.spare_exclude = 1;
+  settings.first_wordline = 18;
+  test_name = "eco abort";
+  prepare(settings, pages);
+  configure(settings);
+  start_test();
+  repeat (3000) @(posedge clk);
+  write_register(ADDRESS_CONTROL, 32'h2);
+  wait_done(20000, status);
+  if (status[3:0] != 4'b0110)
+    fail($sformatf("STATUS %h after an abort", status));
+  expect_register(ADDRESS_LIMIT, limit_readback(settings), "LIMIT after the abort");
+  expect_register(ADDRESS_MARGIN, margin_set, "MARGIN after the abort");
+  $display("%0t: %s: abort after %0d of %0d commands", $time, test_name, issued.size(), expected.entry.size());
+
+  // a ring reset keeps both, a core reset clears them
+  test_name = "eco reset";
+  repeat (2000) @(posedge clk);
+  pulse_ring_reset(200.0);
+  expect_register(ADDRESS_LIMIT, limit_readback(settings), "LIMIT after a ring reset");
+  expect_register(ADDRESS_MARGIN, margin_set, "MARGIN after a ring reset");
+  pulse_core_reset(200.0);
+  expected = null;
+  check_reset_values();
+  test_name = "eco";
+endtask
+
 task automatic run_named_test();
-  $display("%0t: %s: seed %0d, %0d lanes", $time, test_name, seed, LANES);
+  $display("%0t: %s: seed %0d, %0d lanes, revision %s", $time, test_name, seed, LANES, REVISION_NAME);
   check_pattern_states();
   power_up(test_name == "reset_minimum" ? 200.0 : 300.0);
   case (test_name)
@@ -852,6 +1305,7 @@ task automatic run_named_test();
     "clock_stop": test_clock_stop();
     "protocol": test_protocol();
     "lanes": test_lanes();
+    "eco": test_eco();
     default: fail($sformatf("no test named %s", test_name));
   endcase
 endtask
