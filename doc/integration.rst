@@ -220,9 +220,25 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V. Its grid ends
 in TopMetal1 (vertical) and TopMetal2 (horizontal) straps across the whole
-core, and the die's grid joins it on TopMetal2. The block's static IR drop is
-at most 3% per rail, measured with the die's feed on the TopMetal2 straps, so
-the die's own drop adds to that figure.
+core. Each rail has 20 horizontal TopMetal2 straps, 4 um wide, with a pitch
+of 75.6 um, and ``VDD`` and ``VSS`` straps alternate 37.8 um apart. The
+straps are the block's supply pins and run from the west edge of the core to
+its east edge.
+
+The block uses both top metals, so the die's grid cannot cross it. The die's
+grid must join each rail at both ends of every TopMetal2 strap, on the west
+and east edges: continue the straps in TopMetal2 to the die's vertical
+trunks beside the block, or land the die's TopMetal1 trunks on the strap
+ends with TopVia2 arrays. Nothing feeds the block from above or from the
+north and south edges.
+
+The sign-off of the block takes exactly these 80 points as its supply sources
+(2 um inside each strap end, listed in ``signoff/feed_points.toml``, which
+``make signoff/feed_points.toml`` writes from the routed layout). The power
+comes from the workload's full-load window, in which all four page streams
+carry back-to-back sweep pages. The block's static drop is at most 3% per
+rail under these conditions. The die's own drop up to the strap ends adds to
+it, so the die must budget its share of the supply tolerance apart.
 
 Idle power
 ----------

@@ -128,7 +128,15 @@ foreach pin [all_registers -clock $core_clock -clock_pins] {
     if {$rise eq "" || $early eq ""} continue
     set db_pin [sta::sta_to_db_pin $pin]
     if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL"} continue
-    lappend branch_latencies([clock_branch [$db_pin getNet]]) [expr {($rise + $early) / 2.0}]
+    set branch [clock_branch [$db_pin getNet]]
+    set latency [expr {($rise + $early) / 2.0}]
+    lappend branch_latencies($branch) $latency
+    if {![info exists earliest($branch)] || $latency < [lindex $earliest($branch) 0]} {
+        set earliest($branch) [list $latency [get_full_name $pin]]
+    }
+    if {![info exists latest($branch)] || $latency > [lindex $latest($branch) 0]} {
+        set latest($branch) [list $latency [get_full_name $pin]]
+    }
 }
 puts $report "branch\tpins\tmin_ns\tmean_ns\tmax_ns"
 foreach branch [lsort [array names branch_latencies]] {
@@ -138,6 +146,7 @@ foreach branch [lsort [array names branch_latencies]] {
         [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
     puts $report $line
     puts "branch [string map {\t { }} $line]"
+    puts [format "  earliest %.3f ns at %s, latest %.3f ns at %s" {*}$earliest($branch) {*}$latest($branch)]
 }
 
 # Report each root gate's enable setup slack at the slow corner
