@@ -136,6 +136,7 @@ bit ring_reset_active = 1;
 class stream_page;
   page_data data;
   longint earliest;
+  longint last_edge;
   int command_index;
   int position;
 endclass
@@ -387,9 +388,15 @@ endtask
 task automatic drive_streams();
   stream_page page;
   issued_command item;
+  bit ready;
   for (int p = 0; p < 4; p++) begin
+    // a page may be held before its last word
+    ready = 0;
     if (!core_reset_active && stream_queue[p].size() > 0 && cycle + 2 >= stream_queue[p][0].earliest) begin
       page = stream_queue[p][0];
+      ready = page.position < page.data.word.size() - 1 || cycle + 2 >= page.last_edge;
+    end
+    if (ready) begin
       if (page.position == 0) begin
         issued[page.command_index].first_word_edge[p] = cycle + 2;
         open_full_load(page.command_index, p);
@@ -1055,6 +1062,146 @@ task automatic remember_steps();
     for (int address = 0; address < 256; address++)
       foreach (expected.step_history[lane][address][k])
         step_seen[lane][address][expected.step_history[lane][address][k].value] = 1;
+endtask
+
+// Page-table reads next to record writes
+
+// At each record write, read one half of an entry that the lane wrote before, for one writing lane in turn. The
+// half read differs from the same half of the lane's previous read, so a read that returns stale data shows.
+// The read is posted 40 edges before the triggering page ends, and the page's last word is then held until an
+// edge counted from the read's first ring byte. On the base design the read reaches the table about 48 edges
+// after that byte and the record is written 9 edges after the last word, so 39 edges put the read right after
+// the write. The interface does not give either latency to the cycle, so the held edge steps through the nine
+// edges around that one.
+task automatic read_pages_at_records(longint limit_cycles);
+  bit written_at[int];
+  int entry_at[4][int];
+  bit [63:0] previous[4];
+  bit previous_known[4];
+  bit [63:0] record;
+  bit [31:0] value;
+  transcript_entry item;
+  int turn;
+  int lane;
+  int chosen;
+  int entry;
+  int half;
+  int plane;
+  int candidates[$];
+  int step;
+  longint deadline;
+  longint natural_end;
+  longint held_end;
+  realtime first_byte;
+  bit started;
+  int reads[4];
+  int late;
+
+  reads = '{0, 0, 0, 0};
+  late = 0;
+  for (lane = 0; lane < LANES; lane++) begin
+    previous_known[lane] = 0;
+    foreach (expected.page_table[lane][e]) begin
+      written_at[expected.page_table[lane][e].trigger] = 1;
+      entry_at[lane][expected.page_table[lane][e].trigger] = e;
+    end
+  end
+  deadline = cycle + limit_cycles;
+  turn = 0;
+  step = 0;
+
+  foreach (written_at[trigger]) begin
+    // take the next writing lane that has an earlier entry
+    chosen = -1;
+    for (int k = 0; k < LANES && chosen < 0; k++) begin
+      lane = (turn + k) % LANES;
+      if (entry_at[lane].exists(trigger) && entry_at[lane][trigger] > 0)
+        chosen = lane;
+    end
+    if (chosen < 0)
+      continue;
+    turn = chosen + 1;
+
+    // pick a half and an entry whose half differs from the previous read
+    half = reads[chosen] % 2;
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      candidates.delete();
+      for (int e = 0; e < entry_at[chosen][trigger]; e++) begin
+        record = expected.page_table[chosen][e].value;
+        if (!previous_known[chosen] || record[32 * half +: 32] != previous[chosen][32 * half +: 32])
+          candidates.push_back(e);
+      end
+      if (candidates.size() > 0)
+        break;
+      half = 1 - half;
+    end
+    if (candidates.size() == 0)
+      continue;
+    entry = candidates[random_range(0, candidates.size() - 1)];
+    record = expected.page_table[chosen][entry].value;
+
+    // wait until the trigger's pages stream on every plane of the mask
+    item = expected.entry[trigger];
+    do begin
+      @(posedge clk);
+      started = issued.size() > trigger;
+      for (int k = 0; k < LANES && started; k++)
+        if (item.lane_mask[k] && issued[trigger].first_word_edge[item.plane_of_lane[k]] < 0)
+          started = 0;
+      if (cycle > deadline) begin
+        fail($sformatf("page %0d of the record writes never streamed", trigger));
+        return;
+      end
+    end while (!started);
+    natural_end = 0;
+    for (int k = 0; k < LANES; k++) begin
+      plane = item.plane_of_lane[k];
+      if (item.lane_mask[k] && issued[trigger].first_word_edge[plane] + item.data[plane].word.size() - 1 > natural_end)
+        natural_end = issued[trigger].first_word_edge[plane] + item.data[plane].word.size() - 1;
+    end
+
+    // post the read 40 edges before the pages end
+    if (cycle + 40 > natural_end) begin
+      late++;
+      continue;
+    end
+    while (cycle + 40 < natural_end)
+      @(posedge clk);
+    first_byte = access_first_time;
+    held_end = 0;
+    fork
+      read_register(16'h2000 + 16'(1024 * chosen) + 16'(2 * entry + half), value);
+      begin
+        // hold the last words from the edge that samples the first byte
+        while (access_first_time == first_byte)
+          @(posedge clk);
+        while ($realtime < access_first_time)
+          @(posedge clk);
+        held_end = cycle + 1 + 39 + (step * 5) % 9 - 4;
+        if (held_end < natural_end) begin
+          late++;
+        end else begin
+          for (int k = 0; k < LANES; k++)
+            if (item.lane_mask[k])
+              foreach (stream_queue[item.plane_of_lane[k]][i])
+                if (stream_queue[item.plane_of_lane[k]][i].command_index == trigger)
+                  stream_queue[item.plane_of_lane[k]][i].last_edge = held_end;
+        end
+      end
+    join
+    step++;
+    if (verbose)
+      $display("%0t: lane %0d entry %0d half %0d read next to page %0d, last word held from edge %0d to %0d", $time,
+               chosen, entry, half, trigger, natural_end, held_end);
+    if (value != record[32 * half +: 32])
+      fail($sformatf("page table %0d record %0d half %0d read %h next to a record write, expected %h", chosen,
+                     entry, half, value, record[32 * half +: 32]));
+    previous[chosen] = record;
+    previous_known[chosen] = 1;
+    reads[chosen]++;
+  end
+  $display("%0t: %s: page-table reads next to record writes %0d %0d %0d %0d by lane, %0d posted too late", $time,
+           test_name, reads[0], reads[1], reads[2], reads[3], late);
 endtask
 
 // Run one test from configuration to checked results

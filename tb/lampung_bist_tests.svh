@@ -280,7 +280,8 @@ task automatic test_valley();
   test_name = "valley";
 endtask
 
-// Fill both page tables of a two-plane test and the log past their ends
+// Fill both page tables of a two-plane test and the log past their ends, reading the page tables next to the
+// record writes
 task automatic test_full();
   test_config_t settings;
   bit [31:0] status;
@@ -301,6 +302,7 @@ task automatic test_full();
   prepare(settings, new_array(settings));
   configure(settings);
   start_test();
+  read_pages_at_records(400000);
   wait_done(400000, status);
   check_results(status, 0);
 
@@ -313,6 +315,20 @@ task automatic test_full();
   foreach (samples[i])
     check_log_record(samples[i]);
   check_step_tables();
+
+  // the same reads while all four lanes write
+  settings.first_block = 310;
+  settings.block_count = 1;
+  settings.wordline_count = 48;
+  settings.planes = 4'hF;
+  test_name = "full four lanes";
+  prepare(settings, new_array(settings));
+  configure(settings);
+  start_test();
+  read_pages_at_records(200000);
+  wait_done(200000, status);
+  check_results(status, 0);
+  test_name = "full";
 endtask
 
 // Ring access rules, then reads of every table during and after a test
