@@ -197,11 +197,30 @@ lines wrapped::
    PASS mutant 999 rerun: same port trace in all 12 runs
    MUTANT PROOFS PASS: 10 cases as expected
 
+Page table reads next to record writes
+--------------------------------------
+
+The ``full`` run now reads page-table entries that are already written, in
+every lane, aimed at the cycle after each record write: each read is posted
+40 edges before the page that triggers the write ends, and the stream holds
+that page's last word for 35 to 43 edges after the read's first ring byte.
+Each half read differs from the lane's previous read, so stale data shows as
+a mismatch. In a traced run 208 of 606 aimed reads met a write exactly. The
+run takes about 1.3 s more.
+
+A copy of the page-table wrapper with the read-tracking condition inverted
+(``read_first <= !enable && !write``), on one lane's table at a time, fails
+``full`` in every lane (lane 2: 7 errors, first ``page table 2 record 8 half 0
+read 002400e6 next to a record write, expected 00350166``), and the other
+eleven runs pass. The wrapper's own assertion (``read_first |-> !enable``)
+fires first on that copy, so the copy was run without it; sign-off's mutant
+runs leave assertions out. The sign-off mutants check was not run again
+with this test.
+
 Not checked
 -----------
 
 * The sign-off mutants check was not run again with the new retry case.
-* Mutant 16 still needs the page table read test described above.
 * The page order behind mutant 12 rests on reading the RTL and the interface.
 * The clock-gate comparisons cover the testbench's runs, not every input.
 * The port comparisons used the testbench as it stood in the checkout,
