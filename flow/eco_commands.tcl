@@ -164,13 +164,12 @@ proc eco_spare_copy {net x y} {
     set best ""
     foreach copy [eco_copies $net] {
         if {[eco_fanout $copy] >= $leaf_fanout_limit} continue
+
+        # Skip the port's own net, whose only load must stay its port buffer
         set driver [eco_driver $copy]
-        if {$driver eq ""} {
-            set distance 0
-        } else {
-            lassign [eco_center [$driver getInst]] cx cy
-            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-        }
+        if {$driver eq ""} continue
+        lassign [eco_center [$driver getInst]] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $copy
             set best_distance $distance
