@@ -354,13 +354,15 @@ check-targets-bad: $(BUILD)/6_place.def
 # The whole sign-off of the final layout, then the project's own checks and the idle power
 signoff: final gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
-	$(MAKE) checks check-idle-power
+	$(MAKE) checks check-idle-power check-mutant-proofs handoff
+	$(MAKE) signoff-round REVISION=eco1
 
 # Everything that continuous integration runs
 ci:
 	$(MAKE) bench
 	$(MAKE) final route-checks timing equiv
 	$(MAKE) early check-targets check-targets-bad checks regress xcheck
+	$(MAKE) ci-round REVISION=eco1
 
 clean:
 	rm -rf $(BUILD)

@@ -18,7 +18,8 @@ ECO_RTL := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(ECO_BASE_RTL))
 ECO_EDITS := eco/$(REVISION).tcl
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)-$(REVISION).toml
 
-.PHONY: eco-rtl eco-synth eco eco-equiv eco-timing eco-gds check-eco-counts eco-frozen eco-route-checks eco-scan
+.PHONY: eco-rtl eco-synth eco eco-equiv eco-timing eco-gds check-eco-counts eco-frozen eco-route-checks eco-scan \
+        eco-idle-power ci-round signoff-round
 
 # Define the round's rules only outside its own folder
 # The base's equivalence and scan checks run on a round's folder with BUILD set to it, and then need
@@ -110,5 +111,22 @@ eco-route-checks: $(ECO_BUILD)/final.spef scripts/check_route.tcl
 	  grep -E "^(PASS|FAIL|routed slack|  )" $(ECO_BUILD)/route_checks.log; exit $$status
 eco-scan: $(ECO_BUILD)/final.def
 	$(MAKE) check-scan BUILD=$(ECO_BUILD)
+
+# Idle power of the round's layout against its full load
+# The round's layout has no flow stamps, so its files are marked as made for the base's power rules.
+eco-idle-power: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.spef
+	$(MAKE) check-idle-power BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/final.def -o $(ECO_BUILD)/final.spef
+
+# The round as continuous integration runs it: the edit, its counts, proof, timing and routing, and the
+# revision's bench and frozen items
+ci-round:
+	$(MAKE) eco check-eco-counts eco-equiv eco-timing eco-route-checks REVISION=$(REVISION)
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,frozen --out $(ECO_BUILD)/signoff-ci -D start=$(ECO_START)
+
+# The round's whole sign-off and the project's checks on its layout
+signoff-round:
+	$(MAKE) eco eco-equiv check-eco-counts eco-scan REVISION=$(REVISION)
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D start=$(ECO_START)
+	$(MAKE) eco-idle-power REVISION=$(REVISION)
 
 endif
