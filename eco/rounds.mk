@@ -53,8 +53,19 @@ $(ECO_BUILD)/registers.txt: $(ECO_BUILD)/$(DESIGN).v $(ECO_START)/final.v
 	@echo "registers: $$(grep -c '^new' $@) new, $$(grep -c '^removed' $@) removed"; cat $@
 eco-synth: $(ECO_BUILD)/registers.txt
 
+# Synthesize the new logic of a round alone, where the round keeps it as a delta module
+# Its inputs are nets of the start's database, so the edits import its cells rather than copy cones
+# of a whole new synthesis.
+ECO_DELTA_SOURCE := $(wildcard eco/$(REVISION)_delta.sv)
+ECO_DELTA := $(if $(ECO_DELTA_SOURCE),$(ECO_BUILD)/delta/$(REVISION)_delta.v)
+ECO_SYNTHESIZE_DELTA = $(subst tools/synth.tcl,tools/synth_delta.tcl,$(SYNTHESIZE))
+$(ECO_BUILD)/delta/%_delta.v: eco/%_delta.sv tools/synth_delta.tcl tools/flow.mk
+	@mkdir -p $(@D)
+	$(ECO_SYNTHESIZE_DELTA) $@ $$(sed -n 's/^module \([a-z_]*\).*/\1/p' $<) $< > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	@grep -E "^(cells|area)" $(@D)/synth.log
+
 # Build the difference into the start's routed database, then route and fill
-$(ECO_BUILD)/final.def: $(ECO_BUILD)/registers.txt $(ECO_START)/final.odb $(ECO_EDITS) flow/eco_round.tcl \
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/registers.txt $(ECO_START)/final.odb $(ECO_EDITS) $(ECO_DELTA) flow/eco_round.tcl \
                         flow/eco_commands.tcl flow/settings.tcl $(CONSTRAINTS)
 	ECO_START=$(ECO_START) ECO_EDITS=$(ECO_EDITS) FLOW_RESULTS=$(ECO_BUILD) \
 	  $(LAYOUT) flow/eco_round.tcl > $(ECO_BUILD)/eco_round.log 2>&1 || (tail -20 $(ECO_BUILD)/eco_round.log; false)

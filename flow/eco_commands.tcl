@@ -718,3 +718,102 @@ proc eco_gate_loads {net enable pattern name} {
     puts "gated [string map {\\ {}} [$net getName]]: [llength [dict get $inside 0]] loads,\
         [llength [dict get $inside 1]] inverted, [llength $mixed] gates that feed both"
 }
+
+# Import the cells of a flat netlist of one module, as synthesis writes it, with a prefix on every
+# name. Inputs join the nets that a dictionary gives by port bit (name[bit]); every output bit
+# becomes a new net named prefix_port[bit], which the dictionary returned gives by port bit.
+# Buffers are left out and their loads join the buffer's input, since the round's repair buffers
+# the new nets by their real loads.
+proc eco_import_netlist {file prefix inputs} {
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    regsub -all {/\*.*?\*/} $text {} text
+
+    # Read the port directions and widths
+    set directions [dict create]
+    foreach {all direction range names} [regexp -all -inline {\m(input|output)\s+(\[\d+:\d+\])?\s*([^;]+);} $text] {
+        foreach port [split [string map {, " "} $names]] {
+            if {$port eq ""} continue
+            set bits [list $port]
+            if {[regexp {\[(\d+):(\d+)\]} $range -> high low]} {
+                set bits {}
+                for {set bit $low} {$bit <= $high} {incr bit} { lappend bits "$port\[$bit\]" }
+            }
+            foreach bit $bits { dict set directions $bit $direction }
+        }
+    }
+
+    # Read the cells: master, name and pin connections
+    set cells {}
+    foreach {all master name pins} [regexp -all -inline {\m(sg13g2_\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
+        set connections [dict create]
+        foreach {match pin net} [regexp -all -inline {\.(\w+)\(\s*([^()]*?)\s*\)} $pins] {
+            dict set connections $pin [string map {\\ {}} $net]
+        }
+        lappend cells [list $master [string map {\\ {}} $name] $connections]
+    }
+    if {[regexp {\massign\M} $text]} { error "$file joins nets by assign, which the import does not take" }
+
+    # Follow buffers back to their inputs
+    set alias [dict create]
+    foreach cell $cells {
+        lassign $cell master name connections
+        if {[string match sg13g2_buf_* $master]} { dict set alias [dict get $connections X] [dict get $connections A] }
+    }
+    set resolve {{alias net} {
+        while {[dict exists $alias $net]} { set net [dict get $alias $net] }
+        return $net
+    }}
+
+    # Make a net for every output bit and every internal net
+    set block [ord::get_db_block]
+    set nets [dict create]
+    dict for {bit direction} $directions {
+        if {$direction eq "input"} {
+            if {![dict exists $inputs $bit]} { error "no net is given for input $bit" }
+            dict set nets $bit [dict get $inputs $bit]
+        }
+    }
+    set outputs [dict create]
+    foreach cell $cells {
+        lassign $cell master name connections
+        if {[string match sg13g2_buf_* $master]} continue
+        dict for {pin net} $connections {
+            set net [apply $resolve $alias $net]
+            if {[dict exists $nets $net]} continue
+            if {[dict exists $directions $net]} {
+                set new_name "${prefix}_$net"
+            } else {
+                set new_name "${prefix}_net[string trim $net _]"
+            }
+            set new_net [odb::dbNet_create $block $new_name]
+            if {$new_net eq "NULL"} { error "cannot add net $new_name" }
+            dict set nets $net $new_net
+        }
+    }
+
+    # Add the cells
+    foreach cell $cells {
+        lassign $cell master name connections
+        if {[string match sg13g2_buf_* $master]} continue
+        set cell_master [[ord::get_db] findMaster $master]
+        set inst [odb::dbInst_create $block $cell_master "${prefix}_inst[string trim $name _]"]
+        if {$inst eq "NULL"} { error "cannot add cell $name" }
+        global eco_new_instances
+        lappend eco_new_instances $inst
+        dict for {pin net} $connections {
+            eco_connect [$inst findITerm $pin] [dict get $nets [apply $resolve $alias $net]]
+        }
+    }
+
+    # Hand back the output nets; an output that only repeats an input is that input's net
+    dict for {bit direction} $directions {
+        if {$direction ne "output"} continue
+        set net [apply $resolve $alias $bit]
+        if {![dict exists $nets $net]} { error "output $bit of $file is driven by no cell" }
+        dict set outputs $bit [dict get $nets $net]
+    }
+    puts "imported [expr {[llength $cells] - [dict size $alias]}] cells of $file, [dict size $alias] buffers left out"
+    return $outputs
+}

@@ -96,8 +96,11 @@ foreach inst $added {
     foreach iterm [$inst getITerms] { eco_touch [$iterm getNet] }
 }
 set rerouted 0
+# Repair removes some of the buffers it was given, and their nets with them, so a net that no
+# longer exists is passed over.
 foreach net $eco_touched_nets {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    if {[catch {$net getSigType} type]} continue
+    if {$type ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr rerouted
     }
