@@ -356,6 +356,10 @@ signoff: final gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
 	$(MAKE) checks check-idle-power check-mutant-proofs handoff
 	$(MAKE) signoff-round REVISION=eco1
+	$(MAKE) eco REVISION=final
+	$(MAKE) handoff BUILD=build/final HANDOFF_RTL=build/final/rtl -o build/final/final.def -o build/final/final.gds \
+	  -o build/final/final.spef
+	$(MAKE) signoff-round REVISION=final
 
 # Everything that continuous integration runs
 ci:
