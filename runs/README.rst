@@ -119,8 +119,29 @@ and fix of each change.
      - 0
      - 2,688,758
      - `second sign-off <2026-12-25-second-signoff.rst>`_
+   * - Route 5, ECO headroom padding, RCX extraction by corner
+     - detailed route
+     - +0.804
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 2,687,030
+     - `closure <2026-12-25-closure.rst>`_
+   * - Round eco1, spare exclusion on the routed base
+     - ECO, routed
+     - +0.803
+     - 0
+     - +0.060
+     - 0
+     - 0
+     -
+     - `ECO rounds <2026-12-25-eco-rounds.rst>`_
 
-The whole sign-off runs are recorded apart: `first sign-off
+From Route 5 on, routed slack is read from RCX parasitics with the corners'
+capacitance scale, as sign-off reads it; the rows before read one nominal
+extraction of the layout tool and are about 0.38 ns optimistic against
+sign-off. The whole sign-off runs are recorded apart: `first sign-off
 <2026-12-25-first-signoff.rst>`_ (three misses) and `second sign-off
 <2026-12-25-second-signoff.rst>`_ (SIGNOFF PASS). The testbench's coverage
 and mutants are in `verification <2026-12-25-verification.rst>`_.

@@ -17,3 +17,21 @@ lampung_bist,setup_slack_ns,0.805261
 lampung_bist,synth_cells,80520
 lampung_bist,timed_endpoints,90279
 lampung_bist,wire_length_um,5.53596e+06
+lampung_bist-eco1,bench_full_load_end_ns,22228
+lampung_bist-eco1,bench_full_load_start_ns,10972
+lampung_bist-eco1,bench_page_cycles,128
+lampung_bist-eco1,bench_retry_cycles,8
+lampung_bist-eco1,cell_area_um2,1.58934e+06
+lampung_bist-eco1,core_area_um2,4.64168e+06
+lampung_bist-eco1,die_area_um2,4.74195e+06
+lampung_bist-eco1,excepted_endpoints,8568
+lampung_bist-eco1,exceptions,13
+lampung_bist-eco1,hold_slack_ns,0.060036
+lampung_bist-eco1,max_delays_ns,68
+lampung_bist-eco1,multicycles,3
+lampung_bist-eco1,period_ns,8
+lampung_bist-eco1,power_mw,129.45
+lampung_bist-eco1,setup_slack_ns,0.804867
+lampung_bist-eco1,synth_cells,80545
+lampung_bist-eco1,timed_endpoints,90317
+lampung_bist-eco1,wire_length_um,5.54248e+06
