@@ -169,11 +169,12 @@ $(HANDOFF)/$(DESIGN)_registers.csv: scripts/register_map.py $(addprefix $(HANDOF
 	python3 scripts/register_map.py $(HANDOFF_RTL) $@
 
 # Each view present and filled, the abstract against the netlist and the die, the timing views read back
-.PHONY: handoff check-handoff-timing check-register-map
-handoff: $(HANDOFF_VIEWS)
+.PHONY: handoff handoff-views check-handoff-timing check-register-map
+# The checks run in this make, not a recursive one, so that -o on a round's layout files holds for them too
+handoff: handoff-views check-handoff-timing check-register-map
+handoff-views: $(HANDOFF_VIEWS)
 	HANDOFF_STEP=check $(OPENROAD) flow/handoff.tcl > $(HANDOFF_LOGS)/check.log 2>&1; status=$$?; \
 	  grep -E "^(view|netlist|abstract|$(DESIGN)_|PASS|FAIL|Error)" $(HANDOFF_LOGS)/check.log; exit $$status
-	$(MAKE) check-handoff-timing check-register-map
 
 # Timing views against flat timing of the hand-off netlist and parasitics, corner by corner
 HANDOFF_CHECKS := $(BUILD)/checks/handoff
