@@ -190,5 +190,32 @@ The failing path runs from the step-count compare through the widen decision
 and the bound operand select into the 20-bit bound adders in one cycle. The
 delta was synthesized for area without a clock. Registering the "next result
 is the last" condition a cycle ahead would take this path off the adders, but
-it is a change of the patch and was not made. Both misses stand in
-``signoff/pending`` with these figures.
+it is a change of the patch and was not made.
+
+The whole sign-off of the final round (``signoff run
+signoff/lampung_bist-final.toml -D start=build/eco1 --record``, 40 minutes)
+failed::
+
+   FAIL  parasitics   0 of 3 items passed, 538 s
+         55 of 99070 loaded nets have no or partial parasitics (unrouted or open?):
+         clknet_leaf_4__00609_, clknet_leaf_51__00610_, ... and 50 more
+   ERROR power        0 of 1 items passed, 1079 s
+         the parasitics do not fit the layout (net u_register_file.margin\[5\]$_DFFE_PP0P_ not found)
+   OPEN  slack        47 of 57 items passed, 546 s
+         setup/func/slow: -2.2374 ns, u_register_file.sweep_steps[3] to u_valley_search.bound_high[20]
+         hold/func/slow: -0.25851 ns, u_valley_search.level_flags[0] to g_lane[2].u_lane.u_page_table.u_macro/A_DIN[37]
+   FAIL  clocks       21 of 24 items passed, 1531 s
+         slew/func/typ: 238.17 ps (at most 150), u_valley_search.valley_stored/CLK; 8 of 12264 pins over
+   OPEN  goals        4 of 5 items passed, 0 s
+         cells_added: 595 (at most 300)
+   SIGNOFF FAIL lampung_bist-final (not signed off): 24 passed; failed: power, ir, parasitics, clocks; open: slack, goals
+
+Equivalence, the RTL check, frozen, routing, DRC, LVS, bench, coverage
+(99.8% of lines) and mutants (27 of 30, 19 of 20) passed. ``make
+check-idle-power`` on the round's layout passes at 3.60% (4.652 of 129.130
+mW), and its hand-off views build and pass their checks. The hold miss comes
+from the flags, which the round wires straight from the valley search to the
+page tables' record bits without hold repair; the slew miss from the leaves
+that the new flip-flops joined. The partial parasitics and the net name that
+stops the power run were not traced further. Each miss stands in
+``signoff/pending`` with its figure.
