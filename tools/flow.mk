@@ -7,6 +7,9 @@ PIN := taskset -c $(CPUS)
 # Synthesis: netlist, report folder, constraints, then the sources
 SYNTHESIZE = THREADS=$(THREADS) $(PIN) gatesyn tools/synth.tcl
 
+# Synthesis of an engineering change's delta module alone: netlist, top module, then the sources
+SYNTHESIZE_DELTA = THREADS=$(THREADS) $(PIN) gatesyn tools/synth_delta.tcl
+
 # Layout stages, one Tcl script each
 LAYOUT = $(PIN) laypnr -threads $(THREADS) -exit
 
