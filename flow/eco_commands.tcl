@@ -797,11 +797,7 @@ proc eco_import_netlist {file prefix inputs} {
     foreach cell $cells {
         lassign $cell master name connections
         if {[string match sg13g2_buf_* $master]} continue
-        set cell_master [[ord::get_db] findMaster $master]
-        set inst [odb::dbInst_create $block $cell_master "${prefix}_inst[string trim $name _]"]
-        if {$inst eq "NULL"} { error "cannot add cell $name" }
-        global eco_new_instances
-        lappend eco_new_instances $inst
+        set inst [eco_cell "${prefix}_inst[string trim $name _]" $master {}]
         dict for {pin net} $connections {
             eco_connect [$inst findITerm $pin] [dict get $nets [apply $resolve $alias $net]]
         }
