@@ -58,10 +58,9 @@ eco-synth: $(ECO_BUILD)/registers.txt
 # of a whole new synthesis.
 ECO_DELTA_SOURCE := $(wildcard eco/$(REVISION)_delta.sv)
 ECO_DELTA := $(if $(ECO_DELTA_SOURCE),$(ECO_BUILD)/delta/$(REVISION)_delta.v)
-ECO_SYNTHESIZE_DELTA = $(subst tools/synth.tcl,tools/synth_delta.tcl,$(SYNTHESIZE))
 $(ECO_BUILD)/delta/%_delta.v: eco/%_delta.sv tools/synth_delta.tcl tools/flow.mk
 	@mkdir -p $(@D)
-	$(ECO_SYNTHESIZE_DELTA) $@ $$(sed -n 's/^module \([a-z_]*\).*/\1/p' $<) $< > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	$(SYNTHESIZE_DELTA) $@ $$(sed -n 's/^module \([a-z_]*\).*/\1/p' $<) $< > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
 	@grep -E "^(cells|area)" $(@D)/synth.log
 
 # Build the difference into the start's routed database, then route and fill
