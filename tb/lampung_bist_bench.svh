@@ -349,16 +349,21 @@ function automatic bit sweep_page(int index, int step);
          expected.entry[index].step == step;
 endfunction
 
-// Open the window once every stream starts a sweep's second page
-task automatic open_full_load(int index, int plane);
-  if (full_load || full_load_done || !sweep_page(index, 1))
-    return;
+// Mark a stream's page of a command, and tell whether every stream has one
+function automatic bit every_stream(int index, int plane);
   if (index != full_load_command) begin
     full_load_command = index;
     full_load_planes = 0;
   end
   full_load_planes[plane] = 1;
-  if (full_load_planes == 4'hF) begin
+  return full_load_planes == 4'hF;
+endfunction
+
+// Open the window once every stream starts a sweep's second page
+task automatic open_full_load(int index, int plane);
+  if (full_load || full_load_done || !sweep_page(index, 1))
+    return;
+  if (every_stream(index, plane)) begin
     full_load = 1;
     full_load_start = $realtime;
     $display("%0t: full-load window opens at command %0d", $time, index);
@@ -371,12 +376,7 @@ task automatic close_full_load(int index, int plane);
     return;
   if (sweep_page(index + 1, expected.entry[index].step + 1))
     return;
-  if (index != full_load_command) begin
-    full_load_command = index;
-    full_load_planes = 0;
-  end
-  full_load_planes[plane] = 1;
-  if (full_load_planes == 4'hF) begin
+  if (every_stream(index, plane)) begin
     full_load = 0;
     full_load_done = 1;
     full_load_end = $realtime;
