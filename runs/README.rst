@@ -137,6 +137,15 @@ and fix of each change.
      - 0
      -
      - `ECO rounds <2026-12-25-eco-rounds.rst>`_
+   * - Round final, valley margin on eco1 (595 instances added)
+     - ECO, routed
+     - -2.238
+     - -23.72
+     - -0.259
+     - 0
+     - 0
+     -
+     - `ECO rounds <2026-12-25-eco-rounds.rst>`_
 
 From Route 5 on, routed slack is read from RCX parasitics with the corners'
 capacitance scale, as sign-off reads it; the rows before read one nominal
