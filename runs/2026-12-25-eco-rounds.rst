@@ -215,7 +215,9 @@ Equivalence, the RTL check, frozen, routing, DRC, LVS, bench, coverage
 check-idle-power`` on the round's layout passes at 3.60% (4.652 of 129.130
 mW), and its hand-off views build and pass their checks. The hold miss comes
 from the flags, which the round wires straight from the valley search to the
-page tables' record bits without hold repair; the slew miss from the leaves
+page tables' record bits without hold repair; the round's own timing report
+read +0.180 ns of hold at the slow corner there, so for this round the flow
+and sign-off disagree, and the cause was not traced; the slew miss from the leaves
 that the new flip-flops joined. The partial parasitics and the net name that
 stops the power run were not traced further. Each miss stands in
 ``signoff/pending`` with its figure.
