@@ -84,6 +84,9 @@ standard cells only.
   that would address the setup path. Its routed netlist is proved equal to its RTL, its
   bench, scan chains and frozen items pass, and its hand-off views build and
   pass their checks.
+- For the final round, the flow's own timing read +0.180 ns of hold at the
+  slow corner where sign-off reads -0.259 ns; the agreement within 50 ps is
+  shown for the base and eco1 only, and the cause is not traced.
 - Continuous integration runs the eco1 round but not the final one, whose
   instance count and setup slack would fail it; `make signoff` runs both.
 - `signoff run --release` was not run on any revision, so release 1.0 is
