@@ -69,11 +69,16 @@ $(SIM_BUILD)/lanes%/Vlane_count_tb: $(SIM_RTL) $(SIM_MODEL) $(SIM_BENCH) tests/l
 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module lane_count_tb -GLANES=$* -Mdir $(SIM_BUILD)/lanes$* \
 	  $(SIM_CELLS) $(SIM_MACROS) $(SIM_RTL) $(SIM_MODEL) tests/lane_count_tb.sv > $(SIM_BUILD)/lanes$*.build.log 2>&1 \
 	  || (grep -A3 "%Error" $(SIM_BUILD)/lanes$*.build.log | head -30; false)
+
+# Runs as lanes:test, the full run at two lanes for its two passes into one page table
+SIM_LANE_RUNS := 2:lanes 3:lanes 2:full
 sim-lanes: $(SIM_BUILD)/lanes2/Vlane_count_tb $(SIM_BUILD)/lanes3/Vlane_count_tb
-	@status=0; for lanes in 2 3; do \
-	  $(SIM_BUILD)/lanes$$lanes/Vlane_count_tb +test=lanes +period_ns=8 > $(SIM_BUILD)/lanes$$lanes.log 2>&1; \
-	  printf "%s lanes: %s\n" $$lanes "$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/lanes$$lanes.log | tail -1)"; \
-	  grep -q "^BENCH PASS" $(SIM_BUILD)/lanes$$lanes.log || status=1; \
+	@status=0; for run in $(SIM_LANE_RUNS); do \
+	  lanes=$${run%%:*}; test=$${run#*:}; log=$(SIM_BUILD)/lanes$$lanes.$$test.log; \
+	  $(SIM_BUILD)/lanes$$lanes/Vlane_count_tb +test=$$test +period_ns=8 > $$log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  printf "%s lanes, %s: %s\n" $$lanes $$test "$${verdict:-no verdict}"; \
+	  grep -q "^BENCH PASS" $$log || status=1; \
 	done; exit $$status
 
 # Four-state check of the control outputs after reset

@@ -1,8 +1,8 @@
 # Synthesis of an engineering change delta
-# Arguments: netlist, top module, then the RTL files.
+# Arguments: netlist, top module, constraints, then the RTL files.
 
-lassign $argv netlist top
-set sources [lrange $argv 2 end]
+lassign $argv netlist top constraints
+set sources [lrange $argv 3 end]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -13,10 +13,16 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_tie*}
 set_design_rules -same_polarity
 
+# Keep each part of the delta apart, so that its cells can be counted by part
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set_keep_hierarchy -all
 read_rtl -top $top {*}$sources
 
-# Build for area alone: the delta has no clock, and its paths are timed in the layout
-synthesize -goal area -effort high
+# Build against the core clock at the slow corner, with the delta's share of the period
+read_sdc $constraints
+synthesize -effort high
 report_results
+
+# Write the parts for the count, and the flat netlist that the round imports
+write_netlist [file rootname $netlist]_parts.v
 write_netlist -flat $netlist
