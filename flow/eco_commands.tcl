@@ -3,6 +3,7 @@
 set eco_buffer_masters {sg13g2_buf_* sg13g2_dlygate*}
 set eco_new_instances {}
 set eco_touched_nets {}
+set eco_leaf_new_sinks 8
 
 # Tell the cell kinds apart
 proc eco_is_buffer {inst} {
@@ -25,10 +26,19 @@ proc eco_is_fill {inst} {
     return [expr {[[$inst getMaster] getName] in $fill_cells}]
 }
 
+# Spell a design name as the database holds the base's names
+# A flat database keeps the hierarchy's bus brackets escaped (u_register_file.limit\[0\]), and the
+# extraction writes every bracket escaped. A name with bare brackets therefore comes back from the
+# parasitics as a name that the layout does not have, so new names are escaped the same way.
+proc eco_name {name} {
+    return [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]
+}
+
 # Find a net by its plain name
 proc eco_net {name} {
     set block [ord::get_db_block]
-    set net [$block findNet $name]
+    set net [$block findNet [eco_name $name]]
+    if {$net eq "NULL"} { set net [$block findNet $name] }
     if {$net eq "NULL"} {
         foreach candidate [$block getNets] {
             if {[string map {\\ {}} [$candidate getName]] eq $name} { return $candidate }
@@ -196,6 +206,7 @@ proc eco_connect {iterm net} {
 proc eco_cell {name master connections} {
     global eco_new_instances
     set block [ord::get_db_block]
+    set name [eco_name $name]
     set cell_master [[ord::get_db] findMaster $master]
     if {$cell_master eq "NULL"} { error "no cell $master" }
     set inst [odb::dbInst_create $block $cell_master $name]
@@ -206,6 +217,7 @@ proc eco_cell {name master connections} {
         if {$iterm eq "NULL"} { error "no pin $pin on $master" }
         if {[$iterm isOutputSignal]} {
             # Netlist readers refuse a net that bears the name of a cell
+            set target [eco_name $target]
             if {$target eq $name} { error "net $target would bear the name of its cell" }
             set net [odb::dbNet_create $block $target]
             if {$net eq "NULL"} { error "cannot add net $target" }
@@ -326,10 +338,10 @@ proc eco_clock_root {iterm} {
 
 # Choose the leaf net with a free sink nearest to a point, under the same gate as a reference clock pin
 # Only leaves whose first gate is the reference's own qualify, so a new register gets its gating.
-proc eco_clock_leaf {reference x y} {
+proc eco_clock_leaves {reference x y} {
     global leaf_fanout_limit
     set head [eco_clock_head $reference]
-    set best ""
+    set found {}
     foreach net [[ord::get_db_block] getNets] {
         if {[eco_fanout $net] >= $leaf_fanout_limit} continue
         set sinks 0
@@ -341,14 +353,13 @@ proc eco_clock_leaf {reference x y} {
         set driver [eco_driver $net]
         if {$driver eq ""} continue
         lassign [eco_center [$driver getInst]] cx cy
-        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
+        lappend found [list $net [expr {abs($cx - $x) + abs($cy - $y)}]]
     }
-    if {$best eq ""} { error "no leaf under $head has a free sink" }
-    return $best
+    if {![llength $found]} { error "no leaf under $head has a free sink" }
+    return [lmap leaf [lsort -integer -index 1 $found] { lindex $leaf 0 }]
+}
+proc eco_clock_leaf {reference x y} {
+    return [lindex [eco_clock_leaves $reference $x $y] 0]
 }
 
 # Pick a net of the same kind as a reference pin's with a free input near a point
@@ -382,6 +393,7 @@ proc eco_spare_like {reference x y} {
 # reset and scan enable are joined once it stands (eco_join_flops), and scan input by eco_insert_scan.
 proc eco_flop {name master reference place data} {
     global eco_flops eco_flop_references
+    set name [eco_name $name]
     set q_name [regsub {\$_[A-Z0-9_]*$} $name {}]
     set flop [eco_cell $name $master [list Q $q_name]]
     if {$data ne ""} { eco_connect [$flop findITerm D] $data }
@@ -394,13 +406,98 @@ proc eco_flop {name master reference place data} {
     return $flop
 }
 
+# Find the box that a leaf's buffer and its sinks from before the round span, grown by half the tree's
+# leaf diameter, so that a sink added inside it keeps the leaf's wire as short as the tree built it
+proc eco_leaf_box {leaf} {
+    global clock_leaf_diameter eco_new_instances
+    set driver [eco_driver $leaf]
+    if {$driver eq ""} { error "leaf [$leaf getName] has no driver" }
+    lassign [eco_center [$driver getInst]] x0 y0
+    set x1 $x0
+    set y1 $y0
+    foreach iterm [$leaf getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [lsearch -exact $eco_new_instances $inst] >= 0} continue
+        lassign [eco_center $inst] cx cy
+        set x0 [expr {min($x0, $cx)}]
+        set y0 [expr {min($y0, $cy)}]
+        set x1 [expr {max($x1, $cx)}]
+        set y1 [expr {max($y1, $cy)}]
+    }
+    set margin [expr {round($clock_leaf_diameter / 2.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+
+# Measure how far a cell's middle stands outside a box, in database units
+proc eco_outside {inst box} {
+    lassign [eco_center $inst] x y
+    lassign $box x0 y0 x1 y1
+    return [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+}
+
 # Join each new flop to a spare sink of a clock leaf and to reset and scan enable nets nearby
+# A flop that its data would place away from the leaf is pulled into the leaf's box first: the leaf
+# buffer is sized for the wire that the tree built, and a long branch to one far sink slows every edge
+# on the leaf.
 proc eco_join_flops {} {
-    global eco_flops eco_flop_references
+    global eco_flops eco_flop_references eco_new_instances clock_leaf_diameter
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    # Keep a fifth of the reach in hand, since repair may yet resize a flop and shift it on its sites
+    set reach [expr {round($clock_leaf_diameter / 2.0 * 0.8 * $units)}]
+    lassign [eco_free_sites $eco_new_instances] free fill
+
+    # Share the new flops out over the leaves, at most eco_leaf_new_sinks on each, since a leaf's
+    # driver was sized for the sinks it had
+    global eco_leaf_new_sinks
+    set taken [dict create]
     foreach flop $eco_flops {
         set reference $eco_flop_references([$flop getName])
         lassign [eco_center $flop] x y
-        set clock [eco_clock_leaf [$reference findITerm CLK] $x $y]
+        lassign [$flop getLocation] left bottom
+        set width [[$flop getMaster] getWidth]
+        set height [[$flop getMaster] getHeight]
+
+        # Take the nearest leaf whose box has free sites within reach, trying the next leaves where the
+        # sites near the first are all taken
+        set chosen ""
+        set leaves [lrange [eco_clock_leaves [$reference findITerm CLK] $x $y] 0 11]
+        foreach clock $leaves {
+            if {[dict exists $taken $clock] && [dict get $taken $clock] >= $eco_leaf_new_sinks} continue
+            set box [eco_leaf_box $clock]
+            lassign $box x0 y0 x1 y1
+            set inside_x [expr {min(max($x, $x0), $x1)}]
+            set inside_y [expr {min(max($y, $y0), $y1)}]
+            set site [eco_nearest_site $free $width [expr {$left + $inside_x - $x}] [expr {$bottom + $inside_y - $y}]]
+            if {$site eq ""} continue
+            lassign $site row_y place
+            set site_x [expr {$place + $width / 2}]
+            set site_y [expr {$row_y + $height / 2}]
+            set outside [expr {max($x0 - $site_x, 0, $site_x - $x1) + max($y0 - $site_y, 0, $site_y - $y1)}]
+            if {$outside > $reach} continue
+            set chosen $clock
+            break
+        }
+        if {$chosen eq ""} { error "no clock leaf near [$flop getName] has free sites within reach" }
+        set free [eco_take_sites $free $row_y $place $width]
+        set clock $chosen
+        dict incr taken $clock
+
+        # Stand on the leaf's box, or on the free sites found when the nearest leaf had none
+        if {$clock eq [lindex $leaves 0]} {
+            set to_x $inside_x
+            set to_y $inside_y
+        } else {
+            set to_x [expr {$x + $place - [[$flop getBBox] xMin]}]
+            set to_y [expr {$y + $row_y - [[$flop getBBox] yMin]}]
+            puts "new flop [string map {\\ {}} [$flop getName]] takes leaf [$clock getName], since the nearest has no free sites"
+        }
+        if {$to_x != $x || $to_y != $y} {
+            $flop setLocation [expr {$left + $to_x - $x}] [expr {$bottom + $to_y - $y}]
+            puts [format "new flop %s pulled %.1f um to its clock leaf" [string map {\\ {}} [$flop getName]] \
+                [expr {(abs($to_x - $x) + abs($to_y - $y)) / double($units)}]]
+            set x $to_x
+            set y $to_y
+        }
         eco_connect [$flop findITerm CLK] $clock
         eco_connect [$flop findITerm RESET_B] [eco_spare_like [$reference findITerm RESET_B] $x $y]
         eco_connect [$flop findITerm SCE] [eco_spare_like [$reference findITerm SCE] $x $y]
@@ -536,9 +633,9 @@ proc eco_spread_loads {insts} {
     }
 }
 
-# Put each cell on the nearest free sites of a row, where only fill cells stand, and remove that fill
-# Every other cell stays where it is, and the cells land on legal sites.
-proc eco_place_free {insts} {
+# List the free runs of sites in each row, and the fill cells, with the given cells taken out
+# Every other cell stays where it is.
+proc eco_free_sites {insts} {
     set block [ord::get_db_block]
 
     # Note each row piece: rows that a macro cuts come in several pieces at one height
@@ -606,45 +703,56 @@ proc eco_place_free {insts} {
         dict set free $row_y $runs
     }
 
+    return [list $free $fill]
+}
+
+# Find the nearest free sites for a cell at a point: row, place, orientation and distance
+proc eco_nearest_site {free width x y} {
+    set nearest [lsort -integer -index 1 [lmap row_y [dict keys $free] { list $row_y [expr {abs($row_y - $y)}] }]]
+    set best ""
+    foreach candidate $nearest {
+        lassign $candidate row_y row_distance
+        if {$best ne "" && $row_distance >= [lindex $best 3]} break
+        foreach run [dict get $free $row_y] {
+            lassign $run run_x0 run_x1 origin site orient
+            set place [expr {min(max($x, $run_x0), $run_x1 - $width)}]
+            set place [expr {$origin + (($place - $origin) / $site) * $site}]
+            if {$place < $run_x0} { incr place $site }
+            if {$place + $width > $run_x1} continue
+            set distance [expr {abs($place - $x) + $row_distance}]
+            if {$best eq "" || $distance < [lindex $best 3]} { set best [list $row_y $place $orient $distance] }
+        }
+    }
+    return $best
+}
+
+# Take a cell's sites out of the free runs of its row
+proc eco_take_sites {free row_y place width} {
+    set runs {}
+    foreach run [dict get $free $row_y] {
+        lassign $run run_x0 run_x1 origin site run_orient
+        if {$place >= $run_x0 && $place + $width <= $run_x1} {
+            if {$place > $run_x0} { lappend runs [list $run_x0 $place $origin $site $run_orient] }
+            if {$place + $width < $run_x1} { lappend runs [list [expr {$place + $width}] $run_x1 $origin $site $run_orient] }
+        } else {
+            lappend runs $run
+        }
+    }
+    dict set free $row_y $runs
+    return $free
+}
+
+# Put each cell on the nearest free sites of a row, where only fill cells stand, and remove that fill
+proc eco_place_free {insts} {
+    lassign [eco_free_sites $insts] free fill
     set removed 0
     foreach inst $insts {
         lassign [$inst getLocation] x y
         set width [[$inst getMaster] getWidth]
-        set nearest [lsort -integer -index 1 [lmap row_y [dict keys $free] { list $row_y [expr {abs($row_y - $y)}] }]]
-        set best ""
-        foreach candidate $nearest {
-            lassign $candidate row_y row_distance
-            if {$best ne "" && $row_distance >= $best_distance} break
-            foreach run [dict get $free $row_y] {
-                lassign $run run_x0 run_x1 origin site orient
-                set place [expr {min(max($x, $run_x0), $run_x1 - $width)}]
-                set place [expr {$origin + (($place - $origin) / $site) * $site}]
-                if {$place < $run_x0} { incr place $site }
-                if {$place + $width > $run_x1} continue
-                set distance [expr {abs($place - $x) + $row_distance}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best [list $row_y $place $orient]
-                    set best_distance $distance
-                }
-            }
-        }
+        set best [eco_nearest_site $free $width $x $y]
         if {$best eq ""} { error "no free sites take [$inst getName]" }
         lassign $best row_y place orient
-
-        # Take the sites from the free run and from the fill on them
-        set runs {}
-        foreach run [dict get $free $row_y] {
-            lassign $run run_x0 run_x1 origin site run_orient
-            if {$place >= $run_x0 && $place + $width <= $run_x1} {
-                if {$place > $run_x0} { lappend runs [list $run_x0 $place $origin $site $run_orient] }
-                if {$place + $width < $run_x1} {
-                    lappend runs [list [expr {$place + $width}] $run_x1 $origin $site $run_orient]
-                }
-            } else {
-                lappend runs $run
-            }
-        }
-        dict set free $row_y $runs
+        set free [eco_take_sites $free $row_y $place $width]
         if {[dict exists $fill $row_y]} {
             set kept {}
             foreach cell [dict get $fill $row_y] {
@@ -783,9 +891,9 @@ proc eco_import_netlist {file prefix inputs} {
             set net [apply $resolve $alias $net]
             if {[dict exists $nets $net]} continue
             if {[dict exists $directions $net]} {
-                set new_name "${prefix}_$net"
+                set new_name [eco_name "${prefix}_$net"]
             } else {
-                set new_name "${prefix}_net[string trim $net _]"
+                set new_name [eco_name "${prefix}_net[string trim $net _]"]
             }
             set new_net [odb::dbNet_create $block $new_name]
             if {$new_net eq "NULL"} { error "cannot add net $new_name" }

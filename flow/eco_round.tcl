@@ -26,7 +26,9 @@ dict for {layer adjustment} $layer_adjustments {
 global_route -start_incremental
 
 # Edit the netlist
+# The edits may narrow the first repair to the changed nets that break a limit (eco_repair_scope).
 set eco_flops {}
+set eco_repair_scope all
 source $::env(ECO_EDITS)
 
 # Hold the new and removed flops to the registers that synthesis of the new RTL added and dropped
@@ -71,6 +73,13 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# The new flops keep their sites by their clock leaves too, so repair neither resizes nor moves them.
+foreach flop $eco_flops {
+    if {![$flop isDoNotTouch]} {
+        $flop setDoNotTouch 1
+        lappend held $flop
+    }
+}
 foreach net [$block getNets] {
     if {[lsearch -exact $eco_touched_nets $net] < 0 && ![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
         $net setDoNotTouch 1
@@ -78,17 +87,55 @@ foreach net [$block getNets] {
     }
 }
 estimate_parasitics -placement
+
+# Hold the changed nets that break no limit of slew, capacitance or fanout, where the edits ask for it
+# The buffer repair otherwise also splits nets that only gained a load, a buffer each.
+set repair_held {}
+if {$eco_repair_scope eq "violators"} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/eco_limits.rpt
+    set report [open $results/eco_limits.rpt]
+    set violating {}
+    foreach line [split [read $report] \n] {
+        if {![regexp {^(\S+)/([^/\s]+)\s.*\(VIOLATED\)} $line -> inst_name pin_name]} continue
+        set inst [$block findInst [eco_name $inst_name]]
+        if {$inst eq "NULL"} { error "limit report names $inst_name, which the layout does not hold" }
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend violating [$iterm getNet] }
+    }
+    close $report
+    foreach net $eco_touched_nets {
+        if {[catch {$net getSigType} type] || $type ne "SIGNAL" || [$net isDoNotTouch]} continue
+        if {[lsearch -exact $violating $net] >= 0} continue
+        $net setDoNotTouch 1
+        lappend repair_held $net
+    }
+    puts "repair of limits: [llength [lsort -unique $violating]] nets break a limit, [llength $repair_held] changed nets held"
+}
 repair_design
+foreach net $repair_held { $net setDoNotTouch 0 }
 repair_timing -setup -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 foreach object $held { $object setDoNotTouch 0 }
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # Place again every new cell, since repair adds buffers and may resize the cells it was given
+# The new flops go first, so that they keep their sites by their clock leaves.
 set added [eco_added $start_names]
-eco_place_free $added
+set others [lmap inst $added { expr {[lsearch -exact $eco_flops $inst] < 0 ? $inst : [continue]} }]
+eco_place_free [concat [lmap inst $added { expr {[lsearch -exact $eco_flops $inst] >= 0 ? $inst : [continue]} }] $others]
 check_placement
 puts "added [llength $added] instances"
+
+# Hold every new flop within reach of its clock leaf once it stands on its site
+# The nearest free site may lie beyond the leaf's box, by at most half a leaf diameter.
+set reach [expr {round($clock_leaf_diameter / 2.0 * [$block getDbUnitsPerMicron])}]
+foreach flop $eco_flops {
+    set leaf [[$flop findITerm CLK] getNet]
+    set outside [eco_outside $flop [eco_leaf_box $leaf]]
+    puts [format "clock reach: %s stands %.1f um outside the box of leaf %s" [string map {\\ {}} [$flop getName]] \
+        [expr {$outside / double([$block getDbUnitsPerMicron])}] [$leaf getName]]
+    if {$outside > $reach} { error "[$flop getName] stands beyond the reach of its clock leaf [$leaf getName]" }
+}
 save_stage eco_place
 
 # Route the nets whose pins changed

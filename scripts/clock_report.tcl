@@ -1,6 +1,9 @@
 # Clock tree report and leaf check
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
+
+# Hold every clock pin to sign-off's slew limit, judged at the slow corner, where the slews are largest
+set clock_slew_limit 0.150
 if {[info exists ::env(CHECK_SETTINGS)]} { source $::env(CHECK_SETTINGS) }
 
 set failures 0
@@ -204,7 +207,54 @@ dict for {net leaf} $leaves {
 puts $report "leaves\t[dict size $leaves]\tlargest fanout\t$worst\tover limit\t$over"
 verdict [expr {$over == 0}] "[dict size $leaves] leaf nets, largest fanout $worst, $over over $leaf_fanout_limit"
 
+# Measure the slew at every register and SRAM clock pin on the extracted wires
+# The new registers of a round (CHECK_NEW_REGISTERS, the round's register list) are reported one by
+# one, since a new sink far from its leaf slows the edges of the whole leaf.
+if {[info exists ::env(CHECK_SPEF)]} {
+    set new_registers {}
+    if {[info exists ::env(CHECK_NEW_REGISTERS)]} {
+        set file [open $::env(CHECK_NEW_REGISTERS)]
+        foreach line [split [read $file] "\n"] {
+            if {[regexp {^new (\S+)$} $line -> name]} { lappend new_registers $name }
+        }
+        close $file
+    }
+    set worst 0
+    set worst_pin ""
+    set over 0
+    set new_sinks [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq ""} continue
+        set name [string map {\\ {}} [get_full_name $pin]]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin $name
+        }
+        if {$slew > $clock_slew_limit} {
+            incr over
+            if {$over <= 10} { puts [format "  %s slew %.3f ns" $name $slew] }
+        }
+        set register [string map {\\ {}} [get_full_name [$pin instance]]]
+        if {$register in $new_registers} { dict set new_sinks $register [list $name $slew] }
+    }
+    foreach register $new_registers {
+        if {![dict exists $new_sinks $register]} {
+            verdict 0 "new register $register has no clock pin in the layout"
+            continue
+        }
+        lassign [dict get $new_sinks $register] name slew
+        puts $report [format "new_sink\t%s\t%.3f" $name $slew]
+        puts [format "new sink %s slew %.3f ns" $name $slew]
+    }
+    puts $report [format "slew\t%.3f\t%s\tover limit\t%d" $worst $worst_pin $over]
+    verdict [expr {$over == 0}] [format "clock pin slew %.3f ns at most %.3f ns (worst %s, %d over)" \
+        $worst $clock_slew_limit $worst_pin $over]
+}
+
 # Count spare sinks on the leaves of each group that engineering changes will join
+# A round's layout has used some of them, so its report leaves them out.
+if {[info exists ::env(CHECK_NEW_REGISTERS)]} { set spare_sink_targets {} }
 foreach {group pattern needed} $spare_sink_targets {
     set spare 0
     set nets 0
