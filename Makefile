@@ -16,7 +16,7 @@ export FLOW_RESULTS := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/$(DESIGN).v
 export FLOW_SDC := $(SDC)
 
-.PHONY: signoff ci bench regress xcheck check-targets-bad all synth floorplan place cts global-route route final timing gds route-checks equiv checks check-utilization check-tm2 check-clocks check-scan check-eco-room check-mutant-proofs early check-targets picture clean FORCE
+.PHONY: signoff release ci bench regress xcheck check-targets-bad all synth floorplan place cts global-route route final timing gds route-checks equiv checks check-utilization check-tm2 check-clocks check-scan check-eco-room check-mutant-proofs early check-targets picture clean FORCE
 all: gds
 
 # Record the content of a stage's inputs; the file changes only when they do
@@ -352,9 +352,10 @@ check-targets-bad: $(BUILD)/6_place.def
 	  echo "the target check passed a bad settings file"; exit 1; fi
 	@grep -c FAIL $(BUILD)/bad_targets.log | sed 's/$$/ targets failed on the bad settings file, as they must/'
 
-# The whole sign-off of the final layout, then the project's own checks and the idle power
+# The whole sign-off of the base and of both rounds, each recorded in runs/signoff.csv, then the project's
+# own checks, the idle power and the hand-off views of base and final
 signoff: final gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --record
 	$(MAKE) checks check-idle-power check-mutant-proofs handoff
 	$(MAKE) signoff-round REVISION=eco1
 	$(MAKE) eco REVISION=final
@@ -362,12 +363,20 @@ signoff: final gds
 	  -o build/final/final.spef
 	$(MAKE) signoff-round REVISION=final
 
+# The release bars on all three revisions, against their recorded figures: nothing may stand open
+release: final gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release
+	$(MAKE) eco REVISION=final
+	$(SIGNOFF) run signoff/$(DESIGN)-eco1.toml --release -D start=$(ECO_BASE)
+	$(SIGNOFF) run signoff/$(DESIGN)-final.toml --release -D start=build/eco1
+
 # Everything that continuous integration runs
 ci:
 	$(MAKE) bench
 	$(MAKE) final route-checks timing equiv
 	$(MAKE) early check-targets check-targets-bad checks regress xcheck
 	$(MAKE) ci-round REVISION=eco1
+	$(MAKE) ci-round REVISION=final
 
 clean:
 	rm -rf $(BUILD)

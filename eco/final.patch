@@ -1,14 +1,15 @@
 --- a/rtl/lampung_bist.sv
 +++ b/rtl/lampung_bist.sv
-@@ -71,6 +71,7 @@
+@@ -71,6 +71,8 @@
    logic [2:0]                  retry_max;
    logic [7:0]                  retry_step;
    logic [15:0]                 timeout;
 +  logic [7:0]                  margin;
++  logic [7:0]                  widen_start;
  
    // ring handshake
    logic                        ring_request;
-@@ -103,6 +104,7 @@
+@@ -103,6 +105,7 @@
    logic [7:0]                  progress_wordline;
    logic [1:0]                  progress_pass;
    logic [23:0]                 valleys;
@@ -16,7 +17,7 @@
    logic [18:0]                 least_bin;
    logic [18:0]                 below_bin;
    logic [18:0]                 above_bin;
-@@ -120,6 +122,7 @@
+@@ -120,6 +123,7 @@
    logic [5:0]                  sense_step;
    logic [N_LANES-1:0]          rec_write;
    logic [23:0]                 rec_valleys;
@@ -24,7 +25,14 @@
    logic [2:0]                  rec_retries;
  
    // lane results
-@@ -164,6 +167,7 @@
+@@ -160,10 +164,14 @@
+   logic [5:0]                  search_step;
+   logic                        result_decides;
+   logic                        result_bisects;
++  logic                        search_release;
++  logic                        search_resume;
++  logic                        one_outstanding;
+   logic [7:0]                  bisect_offset;
    logic [7:0]                  valley_a;
    logic [7:0]                  valley_b;
    logic [7:0]                  valley_c;
@@ -32,7 +40,7 @@
    logic                        log_page_write;
    logic                        log_block_write;
    logic [9:0]                  record_block;
-@@ -310,6 +314,7 @@
+@@ -310,6 +318,7 @@
      .page_count        (lane_rec_count),
      .log_count         (log_count),
      .valleys           (valleys),
@@ -40,15 +48,16 @@
      .least_bin         (least_bin),
      .below_bin         (below_bin),
      .above_bin         (above_bin),
-@@ -326,6 +331,7 @@
+@@ -326,6 +335,8 @@
      .sweep_steps       (sweep_steps),
      .retry_max         (retry_max),
      .retry_step        (retry_step),
 +    .margin            (margin),
++    .widen_start       (widen_start),
      .timeout           (timeout)
    );
  
-@@ -403,6 +409,7 @@
+@@ -403,6 +414,7 @@
        .protocol_seen   (lane_protocol_seen[L]),
        .rec_write       (rec_write[L]),
        .rec_valleys     (rec_valleys),
@@ -56,7 +65,7 @@
        .rec_retries     (rec_retries),
        .rec_count       (lane_rec_count[L]),
        .rec_full        (lane_rec_full[L]),
-@@ -469,6 +476,7 @@
+@@ -469,6 +481,7 @@
      .progress_wordline (progress_wordline),
      .progress_pass     (progress_pass),
      .valleys           (valleys),
@@ -64,7 +73,7 @@
      .lane_plane        (lane_plane),
      .lane_mask         (lane_mask),
      .lane_clear        (lane_clear),
-@@ -481,6 +489,7 @@
+@@ -481,6 +494,7 @@
      .sense_step        (sense_step),
      .rec_write         (rec_write),
      .rec_valleys       (rec_valleys),
@@ -72,7 +81,14 @@
      .rec_retries       (rec_retries),
      .pending           (lane_pending),
      .word_seen         (lane_word_seen),
-@@ -499,6 +508,7 @@
+@@ -495,10 +509,14 @@
+     .search_step       (search_step),
+     .result_decides    (result_decides),
+     .result_bisects    (result_bisects),
++    .search_release    (search_release),
++    .search_resume     (search_resume),
++    .one_outstanding   (one_outstanding),
+     .bisect_offset     (bisect_offset),
      .valley_a          (valley_a),
      .valley_b          (valley_b),
      .valley_c          (valley_c),
@@ -80,15 +96,28 @@
      .log_page_write    (log_page_write),
      .log_block_write   (log_block_write),
      .record_block      (record_block),
-@@ -519,6 +529,7 @@
+@@ -519,23 +537,29 @@
      .sweep_start      (sweep_start),
      .sweep_stride_exp (sweep_stride_exp),
      .sweep_steps      (sweep_steps),
 +    .margin           (margin),
++    .widen_start      (widen_start),
      .level_begin      (level_begin),
      .search_level     (search_level),
      .sense_taken      (sense_taken),
-@@ -535,7 +546,8 @@
+     .search_result    (search_result),
++    .search_resume    (search_resume),
++    .one_outstanding  (one_outstanding),
+     .sum_ones         (sum_ones),
+     .sweep_remaining  (sweep_remaining),
+     .sweep_offset     (sweep_offset),
+     .search_step      (search_step),
+     .result_decides   (result_decides),
+     .result_bisects   (result_bisects),
++    .search_release   (search_release),
+     .bisect_offset    (bisect_offset),
+     .valley_a         (valley_a),
+     .valley_b         (valley_b),
      .valley_c         (valley_c),
      .least_bin        (least_bin),
      .below_bin        (below_bin),
@@ -150,21 +179,24 @@
    input  logic [18:0]              least_bin,
    input  logic [18:0]              below_bin,
    input  logic [18:0]              above_bin,
-@@ -46,6 +47,7 @@
+@@ -46,6 +47,8 @@
    output logic [5:0]               sweep_steps,
    output logic [2:0]               retry_max,
    output logic [7:0]               retry_step,
 +  output logic [7:0]               margin,
++  output logic [7:0]               widen_start,
    output logic [15:0]              timeout
  );
  
-@@ -147,6 +149,14 @@
+@@ -147,6 +150,16 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
 +      margin <= '0;
++      widen_start <= '0;
 +    end else if (write_enable && address == ADDRESS_MARGIN) begin
 +      margin <= write_data[7:0];
++      widen_start <= write_data[15:8];
 +    end
 +  end
 +
@@ -173,15 +205,16 @@
        timeout <= 16'hFFFF;
      end else if (write_enable && address == ADDRESS_TIMEOUT) begin
        timeout <= write_data[15:0];
-@@ -229,6 +239,7 @@
+@@ -229,6 +242,8 @@
        end
        ADDRESS_MARGIN: begin
          configuration = 1'b1;
 +        read_data[7:0] = margin;
++        read_data[15:8] = widen_start;
        end
        ADDRESS_TIMEOUT: begin
          configuration = 1'b1;
-@@ -244,6 +255,7 @@
+@@ -244,6 +259,7 @@
        end
        ADDRESS_VALLEYS: begin
          read_data[23:0] = valleys;
@@ -207,7 +240,14 @@
    output logic [2:0]               rec_retries,
    input  logic [N_LANES-1:0]       pending,
    input  logic [N_LANES-1:0]       word_seen,
-@@ -66,6 +68,7 @@
+@@ -62,10 +64,14 @@
+   input  logic [5:0]               search_step,
+   input  logic                     result_decides,
+   input  logic                     result_bisects,
++  input  logic                     search_release,
++  output logic                     search_resume,
++  output logic                     one_outstanding,
+   input  logic [7:0]               bisect_offset,
    input  logic [7:0]               valley_a,
    input  logic [7:0]               valley_b,
    input  logic [7:0]               valley_c,
@@ -215,7 +255,25 @@
  
    // log writer
    output logic                     log_page_write,
-@@ -572,6 +575,7 @@
+@@ -207,7 +213,8 @@
+   assign result = sum_valid && !stop_now && ((phase == PHASE_SEARCH) || (phase == PHASE_VERIFY));
+   assign search_result = result && (phase == PHASE_SEARCH);
+   assign decide = result && ((phase == PHASE_VERIFY) || result_decides);
+-  assign search_decide = decide && (phase == PHASE_SEARCH);
++  assign search_resume = search_release && !stop_now && (phase == PHASE_SEARCH);
++  assign search_decide = (decide && (phase == PHASE_SEARCH)) || search_resume;
+   assign verify_decide = decide && (phase == PHASE_VERIFY);
+   assign retry = (sum_uncorrectable != '0) && (attempt < retry_max);
+   assign page_final = verify_decide && !retry;
+@@ -335,6 +342,7 @@
+   assign level_begin = line_enter || (search_decide && !result_bisects && (level != 2'd2));
+   assign search_level = level;
+   assign sense_taken = taken && (phase == PHASE_SEARCH);
++  assign one_outstanding = outstanding == 2'd1;
+ 
+   // Watch the controller and the page streams
+   assign request_stall = in_flight && !cmd_taken;
+@@ -572,6 +580,7 @@
    end
  
    assign rec_valleys = {valley_a, valley_b, valley_c};
@@ -223,7 +281,7 @@
  
    // Progress and the last word line's valleys
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -580,6 +584,7 @@
+@@ -580,6 +589,7 @@
        progress_wordline <= '0;
        progress_pass <= '0;
        valleys <= '0;
@@ -231,7 +289,7 @@
        lane_clear <= 1'b0;
      end else begin
        lane_clear <= phase == PHASE_PREPARE;
-@@ -594,6 +599,7 @@
+@@ -594,6 +604,7 @@
        end
        if (line_final) begin
          valleys <= {valley_c, valley_b, valley_a};
@@ -241,15 +299,28 @@
    end
 --- a/rtl/valley_search.sv
 +++ b/rtl/valley_search.sv
-@@ -6,6 +6,7 @@
+@@ -6,23 +6,29 @@
    input  logic [7:0]  sweep_start,
    input  logic [2:0]  sweep_stride_exp,
    input  logic [5:0]  sweep_steps,
 +  input  logic [7:0]  margin,
++  input  logic [7:0]  widen_start,
    input  logic        level_begin,
    input  logic [1:0]  search_level,
    input  logic        sense_taken,
-@@ -22,7 +23,8 @@
+   input  logic        search_result,
++  input  logic        search_resume,
++  input  logic        one_outstanding,
+   input  logic [18:0] sum_ones,
+   output logic        sweep_remaining,
+   output logic [7:0]  sweep_offset,
+   output logic [5:0]  search_step,
+   output logic        result_decides,
+   output logic        result_bisects,
++  output logic        search_release,
+   output logic [7:0]  bisect_offset,
+   output logic [7:0]  valley_a,
+   output logic [7:0]  valley_b,
    output logic [7:0]  valley_c,
    output logic [18:0] least_bin,
    output logic [18:0] below_bin,
@@ -259,48 +330,49 @@
  );
  
    logic [5:0]         step_count;
-@@ -65,18 +67,50 @@
+@@ -65,18 +71,52 @@
    logic [7:0]         bisect_valley;
    logic               store_valley;
    logic [7:0]         valley;
-+  logic               widened;
-+  logic               restart;
-+  logic               widen_on_stay;
-+  logic               issue_done;
-+  logic               valley_stored;
-+  logic [2:0]         stride_exp;
-+  logic [7:0]         stride_first;
-+  logic [7:0]         stride_below;
-+  logic               widened_first;
 +  logic               margin_set;
-+  logic               start_moving;
-+  logic [7:0]         start_step;
-+  logic [8:0]         start_lowered;
-+  logic [7:0]         start_next;
-+  logic               can_widen;
++  logic               widened;
++  logic [2:0]         stride_exp;
++  logic [7:0]         stride_below;
 +  logic               issue_last;
++  logic               issue_done;
 +  logic               range_last;
-+  logic [19:0]        bin_floor;
-+  logic [18:0]        neighbour;
-+  logic               neighbour_low;
-+  logic               left_now;
-+  logic               left_ok;
-+  logic               margin_fails;
-+  logic               widen_armed;
-+  logic               floor_armed;
-+  logic               widen_now;
-+  logic [19:0]        bound_bin;
++  logic               holding;
++  logic               decision;
++  logic               sweep_begins;
++  logic               waiting;
++  logic               test_start;
++  logic               test_run;
++  logic               test_end;
++  logic               test_side;
++  logic [4:0]         test_bit;
++  logic               test_last_bit;
++  logic               test_fails;
++  logic               neighbour_bit;
++  logic               least_bit;
++  logic               margin_bit;
++  logic               floor_bit;
++  logic               carry;
++  logic               carry_next;
++  logic               neighbour_ge;
++  logic               ge_next;
++  logic               neighbour_ones;
++  logic               ones_next;
++  logic               side_fails;
++  logic               can_widen;
++  logic               restart;
  
    // Sweep geometry
--  // Fewer than two steps would give no histogram, so the sweep takes at least two.
-+  // Fewer than two steps would give no histogram, so the sweep takes at least two. A widened
-+  // sweep doubles the stride. The level start keeps the first stride, because widened is still
-+  // set on the level_begin that ends a widened level.
+   // Fewer than two steps would give no histogram, so the sweep takes at least two.
    assign step_count = (sweep_steps < 6'd2) ? 6'd2 : sweep_steps;
 -  assign stride = 8'd1 << sweep_stride_exp;
++  // A widened sweep doubles the stride, also for its bisection.
 +  assign stride_exp = sweep_stride_exp + {2'b00, widened};
 +  assign stride = 8'd1 << stride_exp;
-+  assign stride_first = 8'd1 << sweep_stride_exp;
    assign half_first = stride >> 1;
 +  assign stride_below = stride - 8'd1;
  
@@ -313,27 +385,34 @@
        issue_step <= '0;
      end else if (sense_taken && !bisecting) begin
        issue_step <= issue_step + 6'd1;
-@@ -89,17 +123,37 @@
+@@ -84,22 +124,45 @@
+   end
+ 
+   always_ff @(posedge clk) begin
+-    if (level_begin) begin
++    if (restart) begin
++      issue_offset <= widen_start;
++    end else if (level_begin) begin
+       issue_offset <= sweep_start;
      end else if (sense_taken && !bisecting) begin
        issue_offset <= issue_offset + stride;
      end
-+    if (restart) begin
-+      issue_offset <= half;
-+    end
    end
  
 -  assign sweep_remaining = !bisecting && (issue_step < step_count);
-+  // End the widened sweep at its last offset at or below +127
++  // End a sweep with a margin at its last offset at or below +127
 +  // In offset binary, o + 2^e passes +127 exactly when bits 7 to e of o are all ones.
 +  assign issue_last = &({~issue_offset[7], issue_offset[6:0]} | stride_below);
 +
++  // A new sweep clears the end by its zero step count, since level_begin comes too late in the cycle.
++  // The level's first sense is then still in flight, so no sweep sense is lost.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      issue_done <= 1'b0;
-+    end else if (level_begin) begin
-+      issue_done <= 1'b0;
-+    end else if (sense_taken && !bisecting && widened && issue_last) begin
++    end else if (sense_taken && !bisecting && margin_set && issue_last) begin
 +      issue_done <= 1'b1;
++    end else if (restart || (issue_step == 6'd0)) begin
++      issue_done <= 1'b0;
 +    end
 +  end
 +
@@ -342,184 +421,194 @@
    assign search_step = bisecting ? {3'b110, bisect_count} : issue_step;
  
    // Classify the next result
-+  // A widened sweep also ends at a result whose next offset would pass +127
++  // A sweep that ended at +127 ends with the result of its last sense, and the first sweep with a
++  // margin decides only after the margin test, through search_resume.
    assign first_bin = result_step == 6'd1;
 -  assign sweep_last = result_step == (step_count - 6'd1);
-+  assign range_last = widened && (result_step != 6'd0) &&
-+                      (&({~previous_offset[7], previous_offset[6:0]} | {stride_below[6:0], 1'b1}));
-+  assign sweep_last = (result_step == (step_count - 6'd1)) || range_last;
-   assign result_decides = bisecting || sweep_last;
+-  assign result_decides = bisecting || sweep_last;
 -  assign result_bisects = bisecting ? ({1'b0, bisect_count} < ({1'b0, sweep_stride_exp} - 4'd1)) : (sweep_stride_exp != 3'd0);
-+  assign result_bisects = widen_now || (bisecting ? ({1'b0, bisect_count} < ({1'b0, stride_exp} - 4'd1)) : (stride_exp != 3'd0));
++  assign range_last = margin_set && issue_done && one_outstanding;
++  assign sweep_last = (result_step == (step_count - 6'd1)) || range_last;
++  assign holding = margin_set && !widened;
++  assign result_decides = bisecting || (sweep_last && !holding);
++  assign decision = (search_result && result_decides) || search_resume;
++  assign result_bisects = bisecting ? ({1'b0, bisect_count} < ({1'b0, stride_exp} - 4'd1)) : (stride_exp != 3'd0);
  
    // Test the sweep bin against the least so far
    // The bounds hold sum_previous -/+ bin_min, so a strict minimum is one window compare.
-@@ -124,11 +178,20 @@
-       candidate_stay <= low_offset + half_first;
-       candidate_move <= previous_offset + half_first;
-     end
-+
-+    // Put the widened start in place of the candidate that a failing test selects
-+    if (widen_on_stay) begin
-+      candidate_stay <= half;
-+    end
-+    if (widen_armed) begin
-+      candidate_move <= half;
-+    end
-+
-     sum_total <= {1'b0, sum_low} + {1'b0, sum_high};
-     sum_rising <= sum_high > sum_low;
-     sum_flat <= sum_high == sum_low;
--    bound_low <= $signed({2'b00, sum_previous}) - $signed({2'b00, bin_min});
--    bound_high <= $signed({2'b00, sum_previous}) + $signed({2'b00, bin_min});
-+    bound_low <= $signed({2'b00, sum_previous}) - $signed({1'b0, bound_bin});
-+    bound_high <= $signed({2'b00, sum_previous}) + $signed({1'b0, bound_bin});
-   end
- 
-   // Histogram bin of this result
-@@ -141,20 +204,15 @@
-       result_step <= '0;
+@@ -142,31 +205,43 @@
        bisecting <= 1'b0;
        bisect_count <= '0;
--      right_pending <= 1'b0;
+       right_pending <= 1'b0;
 -    end else if (level_begin) begin
 +    end else if (level_begin || restart) begin
        result_step <= '0;
        bisecting <= 1'b0;
        bisect_count <= '0;
--      right_pending <= 1'b0;
-     end else if (search_result && bisecting) begin
-       bisect_count <= bisect_count + 3'd1;
-       bisecting <= result_bisects;
-     end else if (search_result) begin
-       result_step <= result_step + 6'd1;
+       right_pending <= 1'b0;
+-    end else if (search_result && bisecting) begin
+-      bisect_count <= bisect_count + 3'd1;
+-      bisecting <= result_bisects;
+-    end else if (search_result) begin
+-      result_step <= result_step + 6'd1;
 -      if (result_step != 6'd0) begin
 -        right_pending <= new_minimum;
--      end
-       if (sweep_last) begin
++    end else begin
++      if (search_result && !bisecting) begin
++        result_step <= result_step + 6'd1;
++        if (result_step != 6'd0) begin
++          right_pending <= new_minimum;
++        end
+       end
+-      if (sweep_last) begin
++      if (decision && bisecting) begin
++        bisect_count <= bisect_count + 3'd1;
++        bisecting <= result_bisects;
++      end else if (decision) begin
          bisecting <= result_bisects;
          bisect_count <= '0;
-@@ -162,13 +220,28 @@
+       end
      end
    end
  
-+  // Mark a minimum whose upper neighbour is still to come
-+  // The mark is kept through level_begin, also on the last result of a level, so the level flag
-+  // taken one cycle after the level's end still sees it. The first bin of every sweep sets it
-+  // before it is read again.
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      right_pending <= 1'b0;
-+    end else if (search_result && !bisecting && (result_step != 6'd0)) begin
-+      right_pending <= new_minimum;
-+    end
-+  end
++  // Hold each sweep's start until its first result, and the low offset while the test runs
++  // The start replaces the base's start less a stride, which the widened stride would spoil after a
++  // widened level. In the wait both candidates give the first bisection offset, whatever the sum does.
++  assign sweep_begins = !bisecting && (result_step == 6'd0);
++  assign waiting = test_run && !widened;
 +
    always_ff @(posedge clk) begin
-     if (level_begin) begin
+-    if (level_begin) begin
 -      previous_offset <= sweep_start - stride;
-+      previous_offset <= sweep_start - stride_first;
++    if (sweep_begins) begin
++      previous_offset <= widened ? widen_start : sweep_start;
++    end else if (waiting) begin
++      previous_offset <= low_offset;
      end else if (search_result && !bisecting) begin
        previous_offset <= previous_offset + stride;
++    end
++    if (!level_begin && search_result && !bisecting) begin
        sum_previous <= sum_ones;
      end
-+    if (widened_first) begin
-+      previous_offset <= half;
-+    end
    end
- 
-   // Keep the minimum bin with both neighbours
-@@ -206,7 +279,9 @@
+@@ -206,9 +281,9 @@
          sum_low <= sum_ones;
        end
      end
 -    if (search_result && !bisecting && sweep_last) begin
-+    if (start_moving) begin
-+      half <= (issue_step == 6'd0) ? sweep_start : start_next;
-+    end else if (search_result && !bisecting && sweep_last && !widen_now) begin
++    if (decision && !bisecting) begin
        half <= half_first;
-     end else if (search_result && bisecting) begin
+-    end else if (search_result && bisecting) begin
++    end else if (decision) begin
        half <= half >> 1;
-@@ -235,4 +310,83 @@
+     end
+   end
+@@ -216,7 +291,7 @@
+   // Store the valley of the level
+   assign sweep_valley = new_minimum ? previous_offset : low_offset;
+   assign bisect_valley = high_side ? low_offset : mid_offset;
+-  assign store_valley = search_result && result_decides && !result_bisects;
++  assign store_valley = decision && !result_bisects;
+   assign valley = bisecting ? bisect_valley : sweep_valley;
+ 
+   always_ff @(posedge clk) begin
+@@ -235,4 +310,100 @@
    assign below_bin = bin_left;
    assign above_bin = bin_right;
  
-+  // Lower the widened start as the first sweep issues
-+  // Half is free until the bisection, so it carries start - floor((steps - 1) * 2^s / 2), held
-+  // at -128: each sense after the first takes off 2^(s - 1), or 1 at every second sense for s = 0.
-+  assign margin_set = margin != 8'd0;
-+  assign start_moving = margin_set && sense_taken && !bisecting && !widened;
-+  assign start_step = half_first | {7'd0, stride[0] && !issue_step[0]};
-+  assign start_lowered = {1'b0, ~half[7], half[6:0]} - {1'b0, start_step};
-+  assign start_next = start_lowered[8] ? 8'h80 : {~start_lowered[7], start_lowered[6:0]};
-+  assign can_widen = !(&({~half[7], half[6:0]} | {stride_below[6:0], 1'b1}));
-+
-+  // Margin test on the registered bins
-+  // One compare serves both neighbours: the lower one while the upper one is still to come, then
-+  // the upper one. The lower result is held for the rest of the sweep. A missing lower neighbour
-+  // shows as a minimum at the first bin (result_step 2 with right_pending), a missing upper one as
-+  // right_pending at the end of the sweep.
-+  assign bin_floor = {1'b0, bin_min} + {12'd0, margin};
-+  assign neighbour = right_pending ? bin_left : bin_right;
-+  assign neighbour_low = {1'b0, neighbour} < bin_floor;
-+  assign left_now = !neighbour_low && (result_step != 6'd2);
-+
-+  always_ff @(posedge clk) begin
-+    if (right_pending) begin
-+      left_ok <= left_now;
++  // Register the margin's enable
++  // MARGIN changes only while the engine is idle, so the register's cycle is never seen.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      margin_set <= 1'b0;
++    end else begin
++      margin_set <= margin != 8'd0;
 +    end
 +  end
 +
-+  assign margin_fails = margin_set && (right_pending || !left_ok || neighbour_low);
++  // Margin test on the registered bins
++  // A level's start ends a test that a stop left running, so that it cannot widen the next test.
++  // Bit-serial from bit 0, on the lower neighbour and then the upper one: a neighbour passes when it
++  // is at least bin_min + MARGIN. A missing neighbour is all ones, which no bin reaches, and fails.
++  assign test_start = search_result && !bisecting && sweep_last && margin_set;
++  assign test_last_bit = test_bit == 5'd18;
++  assign neighbour_bit = test_side ? bin_right[test_bit] : bin_left[test_bit];
++  assign least_bit = bin_min[test_bit];
++  assign margin_bit = (test_bit < 5'd8) && margin[test_bit[2:0]];
++  assign floor_bit = least_bit ^ margin_bit ^ carry;
++  assign carry_next = (least_bit && margin_bit) || (carry && (least_bit || margin_bit));
++  assign ge_next = (neighbour_bit && !floor_bit) || (!(neighbour_bit ^ floor_bit) && neighbour_ge);
++  assign ones_next = neighbour_ones && neighbour_bit;
++  assign side_fails = !ge_next || carry_next || ones_next;
 +
-+  // Arm the widening while the first sweep waits for its last result
-+  // A new minimum in the last bin always widens, since its upper neighbour is missing.
-+  assign widen_armed = margin_set && !widened && !bisecting && sweep_last && can_widen;
-+
-+  always_ff @(posedge clk) begin
-+    widen_on_stay <= widen_armed && (right_pending ? !left_now : (!left_ok || neighbour_low));
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      test_run <= 1'b0;
++      test_end <= 1'b0;
++      test_side <= 1'b0;
++      test_bit <= '0;
++    end else begin
++      test_end <= test_run && test_side && test_last_bit && !level_begin;
++      if (test_start) begin
++        test_run <= 1'b1;
++        test_side <= 1'b0;
++        test_bit <= '0;
++      end else if (test_run && test_last_bit) begin
++        test_run <= !test_side;
++        test_side <= 1'b1;
++        test_bit <= '0;
++      end else begin
++        test_bit <= test_bit + 5'd1;
++      end
++      if (level_begin) begin
++        test_run <= 1'b0;
++      end
++    end
 +  end
 +
-+  // Test the last bin in the existing window compare
-+  // With the minimum in the bin before the last, the bounds become sum_previous -/+ (h(k*) + MARGIN),
-+  // so new_minimum tells whether the last bin fails, in the same cycle and with no new compare on
-+  // the sum. The floor is taken only when a failing test widens, so the state it leaves is dropped.
-+  assign floor_armed = widen_armed && right_pending;
-+  assign bound_bin = floor_armed ? bin_floor : {1'b0, bin_min};
-+  assign widen_now = search_result && widen_armed && (new_minimum || widen_on_stay);
++  // The bit count and the compare run on between tests, since each side starts them afresh.
++  always_ff @(posedge clk) begin
++    if (test_start || (test_run && test_last_bit)) begin
++      carry <= 1'b0;
++      neighbour_ge <= 1'b1;
++      neighbour_ones <= 1'b1;
++    end else begin
++      carry <= carry_next;
++      neighbour_ge <= ge_next;
++      neighbour_ones <= ones_next;
++    end
++    if (test_run && test_last_bit) begin
++      test_fails <= side_fails || (test_side && test_fails);
++    end
++  end
 +
-+  // Take the widened start from half at the widened sweep's first result
-+  assign widened_first = search_result && !bisecting && widened && (result_step == 6'd0);
++  // Decide after the first sweep: bisect, or widen once when the widened sweep has two offsets
++  // The widened sweep's test only flags the level, since its bisection has already begun. The release
++  // also needs the search out of bisection, which the held decision always is, so that the decision
++  // never meets a bisection result.
++  assign can_widen = !(&({~widen_start[7], widen_start[6:0]} | {stride_below[6:0], 1'b1}));
++  assign search_release = test_end && !widened && !bisecting && (!test_fails || !can_widen);
++  assign restart = test_end && !widened && test_fails && can_widen;
 +
-+  // Restart the sweep widened on the edge after the failed test
-+  // The command for the first widened offset already left on the decision edge, and its
-+  // transfer comes later, so the issue side restarts from half in time.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      widened <= 1'b0;
-+      restart <= 1'b0;
-+    end else begin
-+      restart <= widen_now;
-+      if (level_begin) begin
-+        widened <= 1'b0;
-+      end else if (widen_now) begin
-+        widened <= 1'b1;
-+      end
++    end else if (level_begin) begin
++      widened <= 1'b0;
++    end else if (restart) begin
++      widened <= 1'b1;
 +    end
 +  end
 +
-+  // Flag each level whose final sweep fails the test
-+  // Levels end in the order A, B, C, so the flags shift in one cycle after each stored valley,
-+  // when the bins of that level's last sweep are all registered.
++  // Flag each level whose last test failed
++  // Each level ends one test that flags it, in the order A, B, C, so the flags shift in.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      valley_stored <= 1'b0;
 +      level_flags <= '0;
-+    end else begin
-+      valley_stored <= store_valley;
-+      if (valley_stored) begin
-+        level_flags <= {margin_fails, level_flags[2:1]};
-+      end
++    end else if (!margin_set) begin
++      level_flags <= '0;
++    end else if (test_end && !restart) begin
++      level_flags <= {test_fails, level_flags[2:1]};
 +    end
 +  end
 +

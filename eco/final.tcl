@@ -1,5 +1,11 @@
 # Valley margin edits
 
+# Repair only the changed nets that break a limit, since most of them only gain a load
+set eco_repair_scope violators
+
+# Put at most two new flops on one clock leaf, since the register file's leaves are short of slew
+set eco_leaf_new_sinks 2
+
 # Find the eco1 nets that the new logic reads or replaces
 # Synthesis names these only by number, so each is named here as the eco1 database has it, and
 # checked against the cell that drives it. The database is rebuilt exactly from its scripts.
@@ -11,20 +17,19 @@ proc final_net {name master} {
     }
     return $net
 }
-set search_result [final_net _04740_ sg13g2_*]
+set search_result [final_net _04740_ sg13g2_inv_*]
 set sense_step [final_net _04710_ sg13g2_nor2_*]
 set level_begin [final_net net14178 sg13g2_nand2_*]
-set new_minimum [final_net _02957_ sg13g2_nand2_*]
-set store_valley [final_net _03120_ sg13g2_*]
+set sweep_last [final_net net14109 sg13g2_and3_*]
+set decide [final_net _03118_ sg13g2_inv_*]
+set remaining [final_net _04342_ sg13g2_a21oi_*]
+set stop_clear [final_net net14007 sg13g2_nor2_*]
 set line_final [final_net _03207_ sg13g2_*]
 set register_write_n [final_net _02568_ sg13g2_nand3b_*]
 set valleys_select [final_net _02057_ sg13g2_*]
 set read_cycle_n [final_net _01783_ sg13g2_nand3b_*]
-set sweep_last [final_net net14109 sg13g2_and3_*]
-set bisects_n [list [final_net net14137 sg13g2_or2_*] [final_net net14161 sg13g2_or2_*]]
-set remaining [final_net _04342_ sg13g2_a21oi_*]
 
-# Name the register outputs by RTL name
+# Name the register outputs and inputs by RTL name
 proc final_q {name} {
     return [[[eco_register [string map {[ \\[ ] \\]} $name]] findITerm Q] getNet]
 }
@@ -32,67 +37,99 @@ proc final_d {name} {
     return [[[eco_register [string map {[ \\[ ] \\]} $name]] findITerm D] getNet]
 }
 
+# The decision net is the inverted gate of the search result with bisecting or the sweep's last step
+set decide_cells [list [[eco_driver $decide] getInst]]
+lappend decide_cells [[eco_driver [[[lindex $decide_cells 0] findITerm A] getNet]] getInst]
+eco_expect [lindex $decide_cells 0] sg13g2_inv_* {}
+eco_expect [lindex $decide_cells 1] sg13g2_o21ai_* {}
+foreach {pin net} [list B1 $search_result A1 [final_q u_valley_search.bisecting] A2 $sweep_last] {
+    if {[[[lindex $decide_cells 1] findITerm $pin] getNet] ne $net} { error "the decision gate's $pin is not [$net getName]" }
+}
+if {[eco_fanout $sweep_last] != 1} { error "the sweep's last step feeds more than the decision" }
+
+# Name each new register as synthesis of the patched RTL names it
+set listing [open $results/registers.txt]
+set synthesized [lmap line [split [read $listing] \n] { expr {[regexp {^new (\S+)$} $line -> name] ? $name : [continue]} }]
+close $listing
+proc final_register_name {register} {
+    global synthesized
+    set found [lsearch -all -inline -glob $synthesized [string map {[ \\[ ] \\]} $register]\$_*]
+    if {[llength $found] != 1} { error "synthesis lists [llength $found] registers for $register" }
+    return [lindex $found 0]
+}
+
 # Add the new registers
-# Each takes the clock leaf, reset and scan enable of a register beside it. left_ok and
-# widen_on_stay have no reset, like the candidates.
+# Each takes the clock leaf, reset and scan enable of a register of its unit. The test's datapath
+# flops have no reset, like the search's candidates.
 set valley_reset [eco_register {u_valley_search.bisecting}]
 set valley_free [eco_register {u_valley_search.candidate_stay\[0\]}]
 set flops [dict create]
-foreach {name reference} [list \
-        {u_valley_search.widened$_DFFE_PP0P_} $valley_reset \
-        {u_valley_search.restart$_DFF_PP0_} $valley_reset \
-        {u_valley_search.issue_done$_DFFE_PP0P_} $valley_reset \
-        {u_valley_search.valley_stored$_DFF_PP0_} $valley_reset \
-        {u_valley_search.widen_on_stay$_DFF_P_} $valley_free \
-        {u_valley_search.left_ok$_DFFE_PP_} $valley_free] {
-    dict set flops [regsub {\$_\w+$} $name {}] [eco_flop $name sg13g2_sdfrbpq_1 $reference "" ""]
+set inverted [dict create]
+proc final_flop {register reference {place ""}} {
+    global flops
+    dict set flops $register [eco_flop [final_register_name $register] sg13g2_sdfrbpq_1 $reference $place ""]
+}
+
+# Registers whose read-back takes the inverted output have it on a net of their own
+proc final_flop_inverted {register reference {place ""}} {
+    global flops inverted
+    set flop [eco_flop [final_register_name $register] sg13g2_sdfrbp_1 $reference $place ""]
+    dict set flops $register $flop
+    regexp {^([^\[]+)(\[\d+\])?$} $register -> stem bit
+    set net [odb::dbNet_create [ord::get_db_block] [eco_name "${stem}_n$bit"]]
+    eco_connect [$flop findITerm Q_N] $net
+    dict set inverted $register $net
+}
+foreach register {margin_set widened issue_done test_run test_end test_side} {
+    final_flop u_valley_search.$register $valley_reset
+}
+for {set bit 0} {$bit < 5} {incr bit} {
+    final_flop "u_valley_search.test_bit\[$bit\]" $valley_reset
+}
+foreach register {carry neighbour_ge neighbour_ones test_fails} {
+    final_flop u_valley_search.$register $valley_free
 }
 for {set bit 0} {$bit < 3} {incr bit} {
-    dict set flops "u_valley_search.level_flags\[$bit\]" \
-        [eco_flop "u_valley_search.level_flags\[$bit\]\$_DFFE_PP0P_" sg13g2_sdfrbpq_1 $valley_reset "" ""]
-    dict set flops "u_sequencer.valley_flags\[$bit\]" \
-        [eco_flop "u_sequencer.valley_flags\[$bit\]\$_DFFE_PP0P_" sg13g2_sdfrbpq_1 \
-            [eco_register "u_sequencer.valleys\\\[$bit\\\]"] "" ""]
+    final_flop "u_valley_search.level_flags\[$bit\]" $valley_reset
+    final_flop_inverted "u_sequencer.valley_flags\[$bit\]" [eco_register "u_sequencer.valleys\\\[$bit\\\]"]
 }
 set limit_low [eco_register {u_register_file.limit\[0\]}]
+set limit_place [eco_anchor {u_register_file.limit\[*\]$_*}]
 for {set bit 0} {$bit < 8} {incr bit} {
-    dict set flops "u_register_file.margin\[$bit\]" \
-        [eco_flop "u_register_file.margin\[$bit\]\$_DFFE_PP0P_" sg13g2_sdfrbpq_1 $limit_low \
-            [eco_anchor {u_register_file.limit\[*\]$_*}] ""]
+    final_flop_inverted "u_register_file.margin\[$bit\]" $limit_low $limit_place
+    final_flop_inverted "u_register_file.widen_start\[$bit\]" $limit_low $limit_place
 }
 
 # List the delta's inputs by port bit
 set inputs [dict create \
     search_result $search_result sense_step $sense_step level_begin $level_begin \
-    new_minimum $new_minimum store_valley $store_valley line_final $line_final \
-    register_write_n $register_write_n valleys_select $valleys_select read_cycle_n $read_cycle_n \
-    sweep_last_base $sweep_last bisects_n_base [lindex $bisects_n 0] remaining_base $remaining \
-    right_pending [final_q u_valley_search.right_pending] bisecting [final_q u_valley_search.bisecting]]
+    sweep_last_base $sweep_last remaining_base $remaining stop_clear $stop_clear \
+    line_final $line_final register_write_n $register_write_n read_cycle_n $read_cycle_n \
+    valleys_select $valleys_select \
+    bisecting [final_q u_valley_search.bisecting] stopping [final_q u_sequencer.stopping]]
 dict for {name flop} $flops {
     regexp {^[^.]+\.(\w+)(\[\d+\])?$} $name -> port bit
     dict set inputs $port$bit [[$flop findITerm Q] getNet]
+    if {[dict exists $inverted $name]} { dict set inputs ${port}_n$bit [dict get $inverted $name] }
 }
 foreach {port register width} {
         sweep_start u_register_file.sweep_start 8 sweep_stride_exp u_register_file.sweep_stride_exp 3
-        half u_valley_search.half 8 issue_offset u_valley_search.issue_offset 8
-        previous_offset u_valley_search.previous_offset 8 issue_step u_valley_search.issue_step 6
-        result_step u_valley_search.result_step 6 bin_min u_valley_search.bin_min 19
+        issue_offset u_valley_search.issue_offset 8 issue_step u_valley_search.issue_step 6
+        result_step u_valley_search.result_step 6
+        low_offset u_valley_search.low_offset 8 bin_min u_valley_search.bin_min 19
         bin_left u_valley_search.bin_left 19 bin_right u_valley_search.bin_right 19
-        address u_ring_node.u_ring_handshake.hold_address 5 write_data u_ring_node.u_ring_handshake.hold_data 8} {
+        phase u_sequencer.phase 3 outstanding u_sequencer.outstanding 2
+        address u_ring_node.u_ring_handshake.hold_address 5 write_data u_ring_node.u_ring_handshake.hold_data 16} {
     for {set bit 0} {$bit < $width} {incr bit} {
         dict set inputs "$port\[$bit\]" [final_q "$register\[$bit\]"]
     }
 }
 
 # Take the next state of the changed registers from their D pins
-set overridden {issue_offset previous_offset half candidate_stay candidate_move}
-foreach register $overridden {
-    for {set bit 0} {$bit < 8} {incr bit} {
-        dict set inputs "${register}_next\[$bit\]" [final_d "u_valley_search.$register\[$bit\]"]
-    }
-}
-foreach register {bound_low bound_high} {
-    foreach bit {19 20} {
+# The issue offset's restart joins at its D pin only at bits 1 and 0 (see below).
+set overridden {previous_offset 8 issue_offset 2}
+foreach {register width} $overridden {
+    for {set bit 0} {$bit < $width} {incr bit} {
         dict set inputs "${register}_next\[$bit\]" [final_d "u_valley_search.$register\[$bit\]"]
     }
 }
@@ -105,7 +142,8 @@ proc final_all_loads {net} {
     }
     return $loads
 }
-# Find the read terms that MARGIN and the flags join
+
+# Find the read terms that MARGIN, WIDEN_START and the flags join
 # Each is the inverted sum of SEED and another register at one read data bit.
 proc final_read_term {bit} {
     set seed_bit [final_q "u_register_file.seed\[$bit\]"]
@@ -115,7 +153,7 @@ proc final_read_term {bit} {
     return [eco_output [$term getInst]]
 }
 set read_terms {}
-for {set bit 0} {$bit < 8} {incr bit} {
+for {set bit 0} {$bit < 16} {incr bit} {
     set term [final_read_term $bit]
     dict set inputs "read_term_n\[$bit\]" $term
     lappend read_terms $term
@@ -155,20 +193,15 @@ for {set bit 0} {$bit < 3} {incr bit} {
         {u_valley_search.* u_sequencer.* u_command_port.*}]
 }
 
-# Split level_begin: the issue and result counters clear on a restart as well, right_pending no more
+# Split level_begin: the sweep counters and the bisection state clear on a restart as well
 set cleared {u_valley_search.issue_step* u_valley_search.result_step* u_valley_search.bisecting*
-             u_valley_search.bisect_count*}
+             u_valley_search.bisect_count* u_valley_search.right_pending*}
 set clear_loads {0 {} 1 {}}
 set cleared_apart {}
-set pending_loads {}
 array unset eco_reach_memo
 foreach load [eco_tree_loads $level_begin] {
     lassign $load iterm parity
     set registers [lmap register [eco_reach $iterm] { string map {\\ {}} $register }]
-    if {[llength $registers] == 1 && [lindex $registers 0] eq {u_valley_search.right_pending$_DFFE_PP0P_}} {
-        lappend pending_loads $iterm
-        continue
-    }
     set inside [llength $registers]
     foreach register $registers {
         set matched 0
@@ -187,43 +220,89 @@ foreach load [eco_tree_loads $level_begin] {
         }
     }
 }
-if {[llength $pending_loads] != 1} { error "level_begin reaches right_pending on [llength $pending_loads] pins" }
 puts "level_begin: [llength [dict get $clear_loads 0]] loads and [llength [dict get $clear_loads 1]] inverted\
     loads clear on a restart"
 
-# Feed the bound adders from the floor select, and nothing else of bin_min
-# A load that reaches the bounds and other registers as well would need the old and new value both.
-set bound_loads {}
-for {set bit 0} {$bit < 19} {incr bit} {
-    set bin_bit [final_q "u_valley_search.bin_min\[$bit\]"]
-    set loads [final_loads_within $bin_bit {u_valley_search.bound_*}]
-    foreach iterm [final_all_loads $bin_bit] {
-        if {$iterm in $loads} continue
-        foreach register [eco_reach $iterm] {
-            if {[string match {u_valley_search.bound_*} [string map {\\ {}} $register]]} {
-                error "[[$iterm getInst] getName] takes bin_min\[$bit\] into the bounds and elsewhere"
-            }
+# Note the level_begin pins that reach the previous offset alone
+# Each sweep now takes its start before its first result, so the start less a stride that
+# level_begin loads there is never read, and these pins are tied off.
+set start_loads {}
+foreach load [eco_tree_loads $level_begin] {
+    lassign $load iterm parity
+    set registers [lmap register [eco_reach $iterm] { string map {\\ {}} $register }]
+    if {![llength $registers]} continue
+    set inside 1
+    foreach register $registers {
+        if {![string match {u_valley_search.previous_offset*} $register]} { set inside 0 }
+    }
+    if {$inside} {
+        lappend start_loads [list $iterm $parity]
+        continue
+    }
+    foreach register $registers {
+        if {[string match {u_valley_search.previous_offset*} $register]} {
+            error "[[$iterm getInst] getName] takes level_begin into the previous offset and elsewhere"
         }
     }
-    lappend bound_loads $loads
+}
+puts "level_begin: [llength $start_loads] loads reach the previous offset alone"
+
+# Tie those pins off with tie cells nearby: low where the pin sees level_begin, high where it sees
+# its inverse
+set tie_low [[lindex [find_instances {g_lane\[0\].u_lane.u_page_table.u_macro}] 0] findITerm {A_DIN[38]}]
+set tie_high [$valley_free findITerm RESET_B]
+foreach reference [list $tie_low $tie_high] {
+    if {![string match sg13g2_tie* [[[[eco_driver [$reference getNet]] getInst] getMaster] getName]]} {
+        error "[[$reference getInst] getName]/[[$reference getMTerm] getName] is not tied"
+    }
+}
+foreach load $start_loads {
+    lassign $load iterm parity
+    lassign [eco_center [$iterm getInst]] x y
+    eco_connect $iterm [eco_spare_like [expr {$parity ? $tie_high : $tie_low}] $x $y]
 }
 
+# Restart the issue offset where level_begin loads it with the sweep's start
+# level_begin reaches the issue offset alone, and so does the start at bits 7 to 2, so the restart
+# joins there, ahead of the late sum, and at the D pins of bits 1 and 0 only.
+proc final_loads_only {net pattern} {
+    array unset ::eco_reach_memo
+    set only {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SCD SCE}} continue
+        set inside 0
+        set outside 0
+        foreach register [eco_reach $iterm] {
+            if {[string match $pattern [string map {\\ {}} $register]]} { incr inside } else { incr outside }
+        }
+        if {$inside && $outside} { error "[[$iterm getInst] getName] takes [$net getName] into $pattern and elsewhere" }
+        if {$inside} { lappend only $iterm }
+    }
+    return $only
+}
+set issue_start_loads {}
+for {set bit 2} {$bit < 8} {incr bit} {
+    set loads [final_loads_only [final_q "u_register_file.sweep_start\[$bit\]"] {u_valley_search.issue_offset*}]
+    if {![llength $loads]} { error "the sweep's start bit $bit reaches no issue offset alone" }
+    lappend issue_start_loads $loads
+}
+set issue_begin_loads {0 {} 1 {}}
+array unset eco_reach_memo
+foreach load [eco_tree_loads $level_begin] {
+    lassign $load iterm parity
+    set registers [lmap register [eco_reach $iterm] { string map {\\ {}} $register }]
+    if {![llength $registers]} continue
+    set inside [llength [lsearch -all $registers {u_valley_search.issue_offset*}]]
+    if {$inside && $inside < [llength $registers]} { error "[[$iterm getInst] getName] takes level_begin into the issue offset and elsewhere" }
+    if {$inside} { dict lappend issue_begin_loads $parity $iterm }
+}
+puts "level_begin: [llength [concat {*}[dict values $issue_begin_loads]]] loads reach the issue offset alone"
+
 # Note the other loads that move
-set sweep_last_loads [final_all_loads $sweep_last]
-set bisects_loads [concat [final_all_loads [lindex $bisects_n 0]] [final_all_loads [lindex $bisects_n 1]]]
+set decide_loads [final_all_loads $decide]
 set remaining_loads [final_all_loads $remaining]
 set read_loads [lmap term $read_terms { final_all_loads $term }]
 set valley_read_loads [lmap term $valley_terms { final_all_loads $term }]
-
-# Tie right_pending's level_begin pin low with a tie cell nearby
-proc final_page_table {lane} {
-    set found [find_instances "g_lane\\\[$lane\\\].u_lane.u_page_table.u_macro"]
-    if {[llength $found] != 1} { error "[llength $found] page tables in lane $lane" }
-    return [lindex $found 0]
-}
-set tie_reference [[final_page_table 0] findITerm {A_DIN[38]}]
-lassign [eco_center [[lindex $pending_loads 0] getInst]] x y
-eco_connect [lindex $pending_loads 0] [eco_spare_like $tie_reference $x $y]
 
 # Import the delta's cells
 set delta_outputs [eco_import_netlist $results/delta/final_delta.v final $inputs]
@@ -238,28 +317,36 @@ for {set bit 0} {$bit < 3} {incr bit} {
 }
 eco_move_loads [dict get $clear_loads 0] [final_out clear]
 eco_move_loads [dict get $clear_loads 1] [final_out clear_n]
-eco_move_loads $sweep_last_loads [final_out sweep_last]
-eco_move_loads $bisects_loads [final_out bisects_n]
-eco_move_loads $remaining_loads [final_out remaining]
-for {set bit 0} {$bit < 19} {incr bit} {
-    eco_move_loads [lindex $bound_loads $bit] [final_out "bound_bin_low\[$bit\]"]
+eco_move_loads [dict get $issue_begin_loads 0] [final_out clear]
+eco_move_loads [dict get $issue_begin_loads 1] [final_out clear_n]
+for {set bit 2} {$bit < 8} {incr bit} {
+    eco_move_loads [lindex $issue_start_loads [expr {$bit - 2}]] [final_out "issue_start\[$bit\]"]
 }
-for {set bit 0} {$bit < 8} {incr bit} {
+eco_move_loads $decide_loads [final_out decide]
+eco_move_loads $remaining_loads [final_out remaining]
+for {set bit 0} {$bit < 16} {incr bit} {
     eco_move_loads [lindex $read_loads $bit] [final_out "read_term_n_new\[$bit\]"]
 }
 for {set bit 0} {$bit < 3} {incr bit} {
     eco_move_loads [lindex $valley_read_loads $bit] [final_out "valley_term_n_new\[$bit\]"]
 }
 
-# Give the changed registers their new next state
-foreach register $overridden {
-    for {set bit 0} {$bit < 8} {incr bit} {
-        eco_connect [[eco_register "u_valley_search.$register\\\[$bit\\\]"] findITerm D] \
-            [final_out "${register}_d\[$bit\]"]
+# Take out the old decision gates, which drive nothing now
+foreach inst $decide_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [eco_fanout [$iterm getNet]]} { error "[$inst getName] still drives loads" }
     }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { eco_touch [$iterm getNet] }
+    }
+    set output [eco_output $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
 }
-foreach register {bound_low bound_high} {
-    foreach bit {19 20} {
+
+# Give the changed registers their new next state
+foreach {register width} $overridden {
+    for {set bit 0} {$bit < $width} {incr bit} {
         eco_connect [[eco_register "u_valley_search.$register\\\[$bit\\\]"] findITerm D] \
             [final_out "${register}_d\[$bit\]"]
     }
@@ -281,6 +368,11 @@ dict for {name flop} $flops {
 }
 
 # Write the level flags into each page record's reserved bits 39 to 37
+proc final_page_table {lane} {
+    set found [find_instances "g_lane\\\[$lane\\\].u_lane.u_page_table.u_macro"]
+    if {[llength $found] != 1} { error "[llength $found] page tables in lane $lane" }
+    return [lindex $found 0]
+}
 for {set lane 0} {$lane < $lanes} {incr lane} {
     set page_table [final_page_table $lane]
     for {set bit 0} {$bit < 3} {incr bit} {
