@@ -3,10 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work, and read
 again later for hazards that the first review missed. Its engineering-change
-sections were reviewed once more before the first round. Each entry below was
-shown with a failing case. The plan was then changed as stated. The last
-column names the test or run that covers the entry. Bench runs are named by
-their ``+test=`` argument.
+sections were reviewed once more before the first round, and the valley
+margin's again after that round. Each entry below was shown with a failing
+case. The plan was then changed as stated. The last column names the test or
+run that covers the entry. Bench runs are named by their ``+test=`` argument.
 
 First review
 ------------
@@ -187,12 +187,14 @@ counts each round's added and moved instances.
        edge to the ninth on every level, so final no longer behaves as the
        base.
      - High
-     - The test compares the last result with bounds registered before it
-       and decides in the same cycle. A widened sweep's first sense takes
-       the place of the first bisection sense on the same edge.
-     - The base bench runs repeated on eco1 and final with both new fields
-       at 0, and bench run ``eco`` on final (``FIGURE retry_cycles`` and
-       ``FIGURE page_cycles`` with margins set).
+     - With ``MARGIN`` at 0 no test is made, and every command keeps the
+       base's edge. The first design also kept the eighth edge with a margin
+       set, by a live compare against bounds registered before the last
+       result. Its size led to the redesign under ER-6, in which the command
+       after a first sweep waits for the test only while ``MARGIN`` is set.
+     - The base bench runs repeated on eco1 and final with ``MARGIN`` and
+       ``WIDEN_START`` at 0, and the ``eco`` run's case at ``MARGIN`` 0 with
+       ``WIDEN_START`` set.
    * - ER-2
      - With the spare-exclusion bit in ``CONTROL[8]``, every start or abort
        write clears it, software cannot read it back, and a write during a
@@ -212,7 +214,7 @@ counts each round's added and moved instances.
      - The widened sweep ends at its last offset at or below +127, and a bin
        past the range is a missing neighbour.
      - Reference model self-check and bench run ``eco``: minima at both ends
-       of sweeps whose widened span passes either end of the range.
+       of a first and a widened sweep, the widened one passing +127.
    * - ER-4
      - The base tree left two spare sinks on the valley search's leaves
        against at least five new flip-flops of final, and the nine on the
@@ -237,3 +239,87 @@ counts each round's added and moved instances.
        flip-flops and the gates that change an existing net.
      - ``make check-eco-counts`` on each round, and its equivalence proof
        with the patched RTL in sign-off.
+
+Valley-margin review
+--------------------
+
+The first final round added 595 instances against the limit of 300 and missed
+setup by 2.238 ns. The valley margin was then redesigned: software writes the
+widened start in ``WIDEN_START``, and the test is made on the registered bins
+while the command after a first sweep waits for it. The revised plan was
+reviewed against the requirements and the design as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Entry
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-6
+     - With ``MARGIN`` at 16 and s = 3, the first bisection sense of a level
+       is first seen as late as edge 56, while the interface, the bench and
+       ``FIGURE retry_cycles`` hold every command after a page to edge 8
+       within a budget of nine.
+     - High
+     - The budget of nine covers the counts' latency and the verify
+       attempts, which keep edge 8 on every revision. Only the command after
+       a level's first sweep with ``MARGIN`` set waits for the test, to edge
+       47 or 48, and the integration notes state this wait for the array
+       controller. After the widened sweep the test only sets the flag, and
+       the bisection goes out on edge 8. ``FIGURE retry_cycles`` is taken
+       from the verify attempts.
+     - Bench run ``eco``: every margin case checks and prints the wait after
+       each first sweep. Every other command of every run is held to the
+       eighth edge.
+   * - ER-7
+     - A first sweep from -32 with stride 8 and 21 steps puts its last
+       offset at +128, which wraps to -128. The last bin is then very large,
+       so a minimum at k* = 19 passes any margin, and the level neither
+       widens nor is flagged.
+     - Medium
+     - With ``MARGIN`` set, the first sweep also ends at its last offset at
+       or below +127, and a bin past it is a missing neighbour.
+     - Reference model self-check, and the ``eco`` run's case with that
+       sweep and its minimum at k* = 19.
+   * - ER-8
+     - The parts that the second plan keeps (stride and control, range end,
+       offset overrides, ``MARGIN``, the ``VALLEYS`` flags) measured 153
+       cells alone, about 170 in the database. ``WIDEN_START`` adds about
+       26, a bit-serial test about 60, and the wait changes the sequencer,
+       so 260 to 280 instances before repair are likely against a plan of
+       250.
+     - High
+     - The round is budgeted part by part from the first round's database
+       figures, the sequencer's change and the repair included, with at
+       least 30 instances left under 300 before it is drawn. Logic that only
+       served the live compare (candidate overrides, the bound operand
+       select, the held left result) is removed.
+     - The round's table of instances by part, and ``make
+       check-eco-counts``.
+   * - ER-9
+     - The flags, wired straight to bits 37 to 39 of the page tables, missed
+       hold by 0.259 ns in sign-off while the round's own timing read
+       +0.180 ns. New flip-flops placed by their data raised their leaf's
+       clock slew to 238 ps against 150 ps.
+     - High
+     - Each new flip-flop is placed within the extent of its leaf. The round
+       checks hold and leaf slew at sign-off's corners and with its
+       parasitics, and repairs the flags' hold or registers them in the
+       lane, whichever costs fewer instances.
+     - The round's timing against sign-off, which must agree within 50 ps,
+       and the slew of the new sinks in the clock report.
+   * - ER-10
+     - After a core reset, software writes only a margin (``MARGIN`` =
+       ``0x20``) for a sweep from -64 with s = 3 and 17 steps. ``WIDEN_START``
+       is then 0, so a failed test sweeps 0 to +112, narrower than the first
+       sweep and above it, and a valley near -20 ends flagged.
+     - Medium
+     - The two fields share one register, so every margin write also sets
+       ``WIDEN_START``. The interface states the outcome of the reset value,
+       and the integration notes give the centred start.
+     - The ``eco`` run's case after a core reset with a margin written
+       alone: level A's valley near -20 is flagged, level B's above 0
+       stands after widening.

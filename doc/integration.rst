@@ -205,6 +205,55 @@ write to a read-only register and from a read of any unmapped register
 address, and reads both ends of each table window. Status fields are read
 only at their reset value, so their bit ranges rest on the generator alone.
 
+Valley margin
+-------------
+
+In the final revision a test with a margin (``MARGIN[7:0]`` above 0) checks
+each level's coarse minimum against it. When the check fails, the level is
+swept once more with twice the stride, from the signed start in
+``MARGIN[15:8]`` (``WIDEN_START``). Both fields are written by one write of
+``MARGIN``, so write them together while the engine is idle. For a widened
+sweep centred on the first one, write::
+
+   WIDEN_START = max(-128, start - floor((steps - 1) * 2^s / 2))
+
+with the signed start, s and steps of ``SWEEP``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SWEEP`` start, s, steps
+     - ``WIDEN_START``
+     - Widened sweep
+   * - -64, 3, 17
+     - -128 (``0x80``)
+     - -128 to +112 in steps of 16
+   * - -40, 2, 8
+     - -54 (``0xCA``)
+     - -54 to +2 in steps of 8
+
+Any other value is used as it is. The widened sweep starts there and ends at
+its last offset at or below +127, so a valley below the start or above that
+end is not swept again, and its level ends flagged unless the widened minimum
+passes the check. A start above +127 - 2^(s + 1) leaves fewer than two
+widened offsets, so a failed check flags the level at once and its offset
+comes from the first sweep. A core reset clears ``WIDEN_START`` to 0, and a
+write of the margin alone (``MARGIN`` = ``0x20``) also writes 0 there. A
+failed check then widens from 0 upward, which misses every valley below 0.
+With a margin set, the first sweep also ends at +127, so its start must leave
+two offsets there (start + 2^s at most +127). With ``MARGIN[7:0]`` at 0,
+``WIDEN_START`` is ignored.
+
+The array controller sees one change. With a margin set, the command after
+each level's first sweep waits for the check. Its ``ac_req`` is first seen
+high on the 47th edge after the edge that sampled the sweep's last word (the
+first bisection sense, or for s = 0 the next level's first sense or the lower
+page read), or on the 48th when the level widens, instead of the eighth. That
+is at most 40 cycles beyond the eighth-edge rule, once per level, with no
+page outstanding and no request raised. Every other command, the verify
+retries included, keeps the eighth edge and the read-retry budget of nine
+cycles.
+
 Test
 ----
 

@@ -26,8 +26,8 @@ The engine ships in three revisions. Each contains the one before it.
    * - eco1
      - Spare exclusion: ``LIMIT[16]`` (``SPARE_EXCLUDE``)
    * - final
-     - Valley margin: ``MARGIN[7:0]``, ``VALLEYS[26:24]`` and the level
-       flags in page record bits 39:37
+     - Valley margin: ``MARGIN[7:0]``, ``WIDEN_START`` (``MARGIN[15:8]``),
+       ``VALLEYS[26:24]`` and the level flags in page record bits 39:37
 
 A field marked eco1 in the register map or a record exists in eco1 and final,
 and one marked final only in final. In a revision without it, the field reads
@@ -506,7 +506,8 @@ apply after a core reset.
      - ``MARGIN``
      - RW
      - 0
-     - [7:0] valley margin, 0 to 255 (final)
+     - [7:0] valley margin, 0 to 255 (final), [15:8] ``WIDEN_START``,
+       signed start of the widened sweep (final)
    * - ``0x000B``
      - ``TIMEOUT``
      - RW
@@ -643,52 +644,86 @@ Valley margin (final)
 
 A shallow minimum, or one at the end of the sweep, may not be the valley
 between two states. The final revision tests each level's coarse minimum
-against ``MARGIN`` (M) before the bisection, and searches a wider range once
-when the test fails.
+against ``MARGIN[7:0]`` (M), and when the test fails it sweeps the level once
+more with twice the stride from ``MARGIN[15:8]`` (``WIDEN_START``, W). With M
+at 0 none of this happens, and the search is the base's, cycle for cycle.
 
-1. Margin test. The minimum h(k*) stands when both neighbour bins h(k* - 1)
-   and h(k* + 1) are at least h(k*) + M, compared without overflow. A
-   neighbour that the sweep does not have (below k* = 1, above k* = steps - 1)
-   fails the test unless M is 0. With M = 0 every minimum stands, and the
-   search is the base's, cycle for cycle.
-2. Widened sweep, when the test fails. The level's coarse sweep is repeated
-   with stride exponent s + 1 from
+With M > 0 a level is searched as follows.
 
-       start' = max(-128, start - floor((steps - 1) * 2^s / 2))
+1. First sweep. The offsets are o(k) = start + k * 2^s as in the base, but
+   the sweep ends at the last offset at or below +127, so it senses
+   n = min(steps, 1 + floor((127 - start) / 2^s)) offsets and never wraps.
+   Its histogram h(k), k = 1 to n - 1, and its minimum k* follow the base's
+   rules.
+2. Margin test. The minimum stands when both neighbour bins h(k* - 1) and
+   h(k* + 1) are present and each is at least h(k*) + M, compared without
+   overflow. The lower neighbour is missing when k* = 1, and the upper one
+   when k* = n - 1.
+3. When the test passes, the bisection runs as in the base, s times.
+4. When the test fails, the level is swept again from W with stride
+   2^(s + 1): o'(k) = W + k * 2^(s + 1), W signed, for k = 0 to steps - 1,
+   ending at the last offset at or below +127 (n' offsets). Its histogram,
+   minimum k*' and margin test follow steps 1 and 2 with n' in place of n.
+   The bisection then runs s + 1 times from lo = o'(k*' - 1), hi = o'(k*').
+   When the widened minimum fails the test as well, the level is flagged.
+5. When W + 2^(s + 1) > +127, the widened sweep would have fewer than two
+   offsets, so a failed test does not widen: the level is flagged at once,
+   and the bisection runs on the first sweep's minimum.
 
-   with start signed. The offsets are o'(k) = start' + k * 2^(s + 1) for
-   k = 0 to steps - 1, but the sweep ends at the last offset at or below
-   +127, so it senses n' offsets (n' <= steps) and never wraps. Its histogram
-   h'(k), k = 1 to n' - 1, and its minimum k*' follow the rules of the first
-   sweep, and the margin test is made again with n' in place of steps. An
-   offset past +127 is a missing neighbour.
-3. Level flag. When the widened minimum fails the test as well, the level is
-   flagged. The bisection still runs, s + 1 times, from lo = o'(k*' - 1),
-   hi = o'(k*'), so the level gets an offset either way.
+The start must leave two offsets of the first sweep at or below +127
+(start + 2^s <= +127) when M > 0. With a larger start the level's one sense
+gives no histogram, and that level's offset and flag are not defined. The
+search still ends and the test goes on.
 
-If fewer than two offsets of the widened sweep would lie at or below +127
-(n' < 2), the search does not widen: the level is flagged at once, and the
-bisection runs on the first sweep's minimum as in the base.
+Because ``MARGIN`` and ``WIDEN_START`` are one register, every write of a
+margin sets W too. After a core reset W is 0, so a margin written without a
+start widens from offset 0 upward. The integration notes give the value that
+centres the widened sweep on the first one.
 
 The widened sweep writes its ones counts into the step table at step = k for
 k = 0 to n' - 1, over the first sweep's entries, and entries from n' on keep
 the first sweep's counts. Its bisection senses are steps 48 to 48 + s.
-``LEAST_BIN``, ``BELOW_BIN`` and ``ABOVE_BIN`` then show the widened sweep,
-with ``0x7FFFF`` for a missing neighbour (k*' = 1 or k*' = n' - 1).
+``LEAST_BIN``, ``BELOW_BIN`` and ``ABOVE_BIN`` show the level's last sweep,
+with ``0x7FFFF`` for a missing neighbour.
 
-The margin test itself adds no cycle. When it fails, the widened sweep's
-first sense takes the place of the command that would otherwise follow the
-last sweep result (the first bisection sense, or for s = 0 the next level's
-first sense or the lower page read). It is first seen high on the edge on
-which that command would be, which is the eighth edge after the last word for
-a bisection sense. The widened sweep's pages then stream back to back like
-the first sweep's, and the first bisection sense after it keeps the
-eighth-edge rule.
+Timing of the margin test
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Example: start = -64, s = 3 and 17 steps sweep -64 to +64. A failed test
-widens to start' = -128 with stride 16, which senses -128 to +112 (n' = 16),
-since +128 lies past the range. A minimum at k*' = 15 then has no upper
-neighbour, and with M > 0 the level is flagged.
+The test starts on the edge after a sweep's last result and takes 39 cycles.
+It is made on the registered bins, one bit of one neighbour a cycle.
+
+After the first sweep of a level with M > 0, the command that follows waits
+for the test. No sense of the level is outstanding then, and the commands
+are delayed as follows, counted from the edge that sampled the last word of
+the sweep's last page in the last lane of the mask:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command after the first sweep
+     - ``ac_req`` first seen high on edge
+   * - First bisection sense (test passed, or the level flagged at once)
+     - 47
+   * - For s = 0, the next level's first sense or the lower page read
+     - 47
+   * - First sense of the widened sweep
+     - 48
+
+In the base, and with M = 0, the first of these is edge 8. The wait of 39 or
+40 cycles is the only one that the margin adds. After the widened sweep the
+bisection sense goes out on the eighth edge as in the base, and the test runs
+beside the bisection: the level's flag is set 39 cycles after the widened
+sweep's last result, well before the bisection's first result. Every other
+command keeps the eighth-edge rule below, on every revision.
+
+During the wait nothing is outstanding and no request is raised, so a
+time-out cannot occur in it. An abort in the wait stops the test as in any
+other cycle: the pending command is not issued.
+
+Example: start = -64, s = 3, 17 steps and W = -128 sweep -64 to +64 first.
+A failed test widens to stride 16 from -128, which senses -128 to +112
+(n' = 16), since +128 lies past the range. A widened minimum at k*' = 15 then
+has no upper neighbour, and the level is flagged.
 
 Verify read and retry
 ~~~~~~~~~~~~~~~~~~~~~
@@ -825,16 +860,20 @@ by a core reset and kept through a ring reset.
        margin test as counted, and bit 36 covers the senses of a widened
        sweep and its bisection too
    * - ``MARGIN`` = 0
-     - No level widens or is flagged, and the commands, tables and
-       registers are those of the base
+     - No level is tested, widened or flagged, whatever ``WIDEN_START``
+       holds, and the commands, tables and registers are those of the base
    * - ``MARGIN`` = 255
      - A minimum stands only when both neighbours exceed it by at least 255
-   * - Minimum at k* = 1 or k* = steps - 1, ``MARGIN`` > 0
+   * - Minimum at k* = 1 or k* = n - 1, ``MARGIN`` > 0
      - The test fails for the missing neighbour and the level widens. A
        widened minimum at k*' = 1 or k*' = n' - 1 flags the level
-   * - Widened sweep past either end of the offset range
-     - The start is clipped at -128 and the sweep ends at its last offset
-       at or below +127. No offset wraps
+   * - A sweep past +127, ``MARGIN`` > 0
+     - The first and the widened sweep end at their last offset at or below
+       +127, and the offset past it is a missing neighbour. No offset wraps
+   * - ``WIDEN_START`` left at 0 after a reset, ``MARGIN`` > 0
+     - A failed test widens from 0 upward, so a valley below 0 is not
+       swept again and the level ends flagged unless the widened minimum
+       passes the test
    * - Full page table
      - The record, with its flags, is dropped as any other, and ``STATUS``
        shows the table full. ``VALLEYS`` still shows the flags
@@ -842,6 +881,10 @@ by a core reset and kept through a ring reset.
      - Each pass searches its word lines anew, with its own margin tests and
        flags, and its page records carry its own flags. The exclusion
        applies in every lane and pass
+   * - Abort during the margin test's wait
+     - The command that waits is not issued, the test ends unseen, and the
+       word line writes no record. A time-out cannot occur in the wait,
+       since nothing is outstanding
    * - Abort or time-out during a widened sweep or its bisection
      - As for any abort: no new command, the outstanding pages are taken
        and dropped, and the word line writes no record. ``VALLEYS`` keeps

@@ -412,16 +412,20 @@ revision as a define (``REVISION_ECO1``, and for final also
      - Each lane's S4 codeword accumulator, the register file
      - Register-file leaves (1), each lane's S4 leaves (1 a lane)
    * - final
-     - ``MARGIN`` register, the margin test, one widened sweep and the level
-       flags in the record and ``VALLEYS``
+     - ``MARGIN`` register with ``WIDEN_START``, the margin test, one widened
+       sweep and the level flags in the record and ``VALLEYS``
      - The valley search, the register file, each lane's record writer
-     - Register-file leaves (8), valley search leaves
+     - Register-file leaves (16), valley search leaves
 
 The lane copy sits next to S4, so the long wire from the register file stays
 out of the accumulator's one-cycle loop. It loads every cycle, like the
 lane's copy of the limit, and the bit changes only while the engine is idle.
-The margin test compares the live bin with bounds registered before the last
-sweep result, so the first command after the sweep keeps its edge.
+The margin test is made on the registered bins after a sweep's last result,
+one bit of one neighbour a cycle, and software writes the widened sweep's
+start, so the round needs no live compare and no start arithmetic. The
+command after a level's first sweep waits for the test while a margin is
+set. With ``MARGIN`` at 0 no test is made and every command keeps the base's
+edge.
 
 Each round starts from the routed and filled database of the revision before
 it, which the flow rebuilds exactly from committed files. A new synthesis of

@@ -9,6 +9,8 @@ package lampung_bist_model_pkg;
   localparam int PAGE_TABLE_DEPTH = 512;
   localparam int LOG_DEPTH = 1024;
   localparam int BISECT_STEP = 48;
+  localparam int MARGIN_WAIT_BISECT = 47;
+  localparam int MARGIN_WAIT_WIDEN = 48;
 
   // Revision under test
 `ifdef REVISION_FINAL
@@ -60,6 +62,7 @@ package lampung_bist_model_pkg;
     int timeout;
     bit spare_exclude;
     int margin;
+    bit [7:0] widen_start;
   } test_config_t;
 
   typedef struct {
@@ -276,8 +279,19 @@ package lampung_bist_model_pkg;
     return {15'b0, spare_exclude_of(settings), 2'b0, 14'(settings.limit)};
   endfunction
 
+  function automatic bit [7:0] widen_start_of(test_config_t settings);
+    return HAS_MARGIN ? settings.widen_start : 8'd0;
+  endfunction
+
   function automatic bit [31:0] margin_register(test_config_t settings);
-    return {24'b0, 8'(margin_of(settings))};
+    return {16'b0, widen_start_of(settings), 8'(margin_of(settings))};
+  endfunction
+
+  // Offsets of a sweep at or below +127, at most steps of them
+  function automatic int offsets_in_range(bit [7:0] start, int stride_exp, int steps);
+    int count;
+    count = 1 + (127 - int'(signed'(start))) / (1 << stride_exp);
+    return count < steps ? count : steps;
   endfunction
 
   // Plane each lane takes in a pass, -1 where it takes none
@@ -306,6 +320,8 @@ package lampung_bist_model_pkg;
     kind_t kind;
     bit decided;
     bit follows_decision;
+    int margin_wait;
+    bit sweep_last;
     int level;
     int step;
     int pass;
@@ -355,7 +371,9 @@ package lampung_bist_model_pkg;
     int widened_minimum[3][$];
     int widened_levels;
     int flagged_levels;
+    int undefined_levels;
     int negative_differences;
+    int pending_wait;
     int verbose;
 
     // The coarse sweep in progress
@@ -373,6 +391,7 @@ package lampung_bist_model_pkg;
       config_value = settings;
       source = pages;
       verbose = 0;
+      pending_wait = 0;
     endfunction
 
     function page_pattern pattern_of(bit [31:0] key);
@@ -409,8 +428,10 @@ package lampung_bist_model_pkg;
       item.follows_decision = 0;
       if (index > 0)
         item.follows_decision = entry[index - 1].kind inside {KIND_BISECT, KIND_READ} ||
-                                (entry[index - 1].kind == KIND_SWEEP && entry[index - 1].step == config_value.steps - 1 &&
-                                 config_value.stride_exp == 0);
+                                (entry[index - 1].kind == KIND_SWEEP && entry[index - 1].sweep_last);
+      item.margin_wait = pending_wait;
+      pending_wait = 0;
+      item.sweep_last = 0;
       item.level = level;
       item.step = step;
       item.pass = pass;
@@ -486,17 +507,17 @@ package lampung_bist_model_pkg;
     endfunction
 
     // Sense the offsets of one coarse sweep and find its least bin
-    function void run_sweep(int pass, int block, int wordline, int level, bit [3:0] mask, int plane_of_lane[4],
-                            bit first_decided);
+    function void run_sweep(int pass, int block, int wordline, int level, bit [3:0] mask, int plane_of_lane[4]);
       transcript_entry item;
       bit [3:0] planes;
 
       planes = plane_set(mask, plane_of_lane);
       for (int k = 0; k < sweep_length; k++) begin
-        item = issue(sense_command(planes, block, wordline, level, sweep_offset[k]), KIND_SWEEP,
-                     k == 0 && first_decided, level, k, pass, mask, plane_of_lane);
+        item = issue(sense_command(planes, block, wordline, level, sweep_offset[k]), KIND_SWEEP, 0, level, k, pass,
+                     mask, plane_of_lane);
         sweep_sum[k] = item.ones_sum;
       end
+      item.sweep_last = 1;
 
       // least histogram bin, the first of equals
       sweep_best = 1;
@@ -514,15 +535,24 @@ package lampung_bist_model_pkg;
       above_bin = sweep_best == sweep_length - 1 ? 19'h7FFFF : 19'(sweep_bin[sweep_best + 1]);
     endfunction
 
-    // A missing neighbour fails unless the margin is 0
+    // Both neighbours must be present and exceed the least bin by the margin
     function bit valley_stands(int margin);
       longint floor_bin;
-      if (margin == 0)
-        return 1;
       if (sweep_best == 1 || sweep_best == sweep_length - 1)
         return 0;
       floor_bin = sweep_bin[sweep_best] + margin;
       return sweep_bin[sweep_best - 1] >= floor_bin && sweep_bin[sweep_best + 1] >= floor_bin;
+    endfunction
+
+    function void set_sweep(bit [7:0] start, int stride_exp, int length);
+      sweep_length = length;
+      for (int k = 0; k < length; k++)
+        sweep_offset[k] = 8'(start + (k << stride_exp));
+    endfunction
+
+    function void flag_level(int level);
+      wordline_flags[level] = 1;
+      flagged_levels++;
     endfunction
 
     // Coarse sweep, margin test and bisection of one read level, giving its valley offset
@@ -533,53 +563,51 @@ package lampung_bist_model_pkg;
       bit [7:0] low;
       bit [7:0] high;
       bit [7:0] middle;
+      bit [7:0] widen_start;
       longint sum_low;
       longint sum_high;
       longint sum_middle;
       int steps;
       int stride_exp;
       int margin;
-      int wide_start;
-      int wide_length;
 
       planes = plane_set(mask, plane_of_lane);
       steps = config_value.steps;
       stride_exp = config_value.stride_exp;
       margin = margin_of(config_value);
+      widen_start = widen_start_of(config_value);
 
-      // coarse sweep in 8-bit arithmetic
-      sweep_length = steps;
-      for (int k = 0; k < steps; k++)
-        sweep_offset[k] = 8'(config_value.sweep_start + (k << stride_exp));
-      run_sweep(pass, block, wordline, level, mask, plane_of_lane, 0);
+      // first sweep, which wraps in 8-bit arithmetic only without a margin
+      if (margin == 0)
+        set_sweep(config_value.sweep_start, stride_exp, steps);
+      else
+        set_sweep(config_value.sweep_start, stride_exp, offsets_in_range(config_value.sweep_start, stride_exp, steps));
+      run_sweep(pass, block, wordline, level, mask, plane_of_lane);
       sweep_minimum[level].push_back(sweep_best);
 
-      // widen once when the minimum fails the margin test
-      if (!valley_stands(margin)) begin
-        wide_start = int'(signed'(config_value.sweep_start)) - (((steps - 1) << stride_exp) >> 1);
-        if (wide_start < -128)
-          wide_start = -128;
-        wide_length = 0;
-        while (wide_length < steps && wide_start + (wide_length << (stride_exp + 1)) <= 127)
-          wide_length++;
+      // one offset gives no histogram, and the outcome is left open
+      if (sweep_length < 2) begin
+        undefined_levels++;
+        return sweep_offset[0];
+      end
 
-        // too few offsets in range for a histogram: flag and keep the first sweep
-        if (wide_length < 2) begin
-          wordline_flags[level] = 1;
-          flagged_levels++;
+      // margin test, with the command after the first sweep waiting for it
+      if (margin > 0 && !valley_stands(margin)) begin
+        if (int'(signed'(widen_start)) + (1 << (stride_exp + 1)) > 127) begin
+          flag_level(level);
+          pending_wait = MARGIN_WAIT_BISECT;
         end else begin
-          sweep_length = wide_length;
-          for (int k = 0; k < wide_length; k++)
-            sweep_offset[k] = 8'(wide_start + (k << (stride_exp + 1)));
-          run_sweep(pass, block, wordline, level, mask, plane_of_lane, stride_exp > 0);
+          pending_wait = MARGIN_WAIT_WIDEN;
           stride_exp++;
+          set_sweep(widen_start, stride_exp, offsets_in_range(widen_start, stride_exp, steps));
+          run_sweep(pass, block, wordline, level, mask, plane_of_lane);
           widened_levels++;
           widened_minimum[level].push_back(sweep_best);
-          if (!valley_stands(margin)) begin
-            wordline_flags[level] = 1;
-            flagged_levels++;
-          end
+          if (!valley_stands(margin))
+            flag_level(level);
         end
+      end else if (margin > 0) begin
+        pending_wait = MARGIN_WAIT_BISECT;
       end
 
       // bisection from the live sums

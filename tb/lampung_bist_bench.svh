@@ -6,6 +6,9 @@ import lampung_bist_array_pkg::*;
 localparam bit [3:0] NODE = 4'h5;
 localparam int CHAINS = 24;
 
+// Below four lanes every block is tested in two passes, so a test can take twice as long
+localparam int PASSES = LANES < 4 ? 2 : 1;
+
 // Revision under test, final containing eco1
 `ifdef REVISION_FINAL
 localparam string REVISION_NAME = "final";
@@ -814,6 +817,7 @@ function automatic test_config_t base_config();
   settings.timeout = 65535;
   settings.spare_exclude = 0;
   settings.margin = 0;
+  settings.widen_start = 0;
   return settings;
 endfunction
 
@@ -927,6 +931,9 @@ task automatic check_step_tables();
       end
 endtask
 
+// Edges from a first sweep's last word to the command that waited for the margin test, in command order
+int margin_waits[$];
+
 // Retry latency and page interval, measured at the ports
 task automatic check_timing();
   int previous;
@@ -940,15 +947,22 @@ task automatic check_timing();
   worst_retry = -1;
   worst_page = -1;
   previous = -1;
+  margin_waits.delete();
   for (int i = 0; i < issued.size() && i < expected.entry.size(); i++) begin
     item = expected.entry[i];
-    if (i > 0 && previous >= 0 && (item.decided || item.follows_decision) && issued[previous].page_end_edge > 0) begin
+    if (i > 0 && previous >= 0 && (item.decided || item.follows_decision || item.margin_wait > 0) &&
+        issued[previous].page_end_edge > 0) begin
       count = int'(issued[i].rise_edge - issued[previous].page_end_edge);
-      if (item.decided) begin
+      if (item.margin_wait > 0) begin
+        margin_waits.push_back(count);
+        if (count != item.margin_wait)
+          fail($sformatf("command %0d first seen %0d edges after the last word of command %0d, expected %0d after the margin test",
+                         i, count, previous, item.margin_wait));
+      end else if (item.decided) begin
         if (count != 8)
           fail($sformatf("command %0d first seen %0d edges after the last word of command %0d, expected 8", i,
                          count, previous));
-        if (count > worst_retry)
+        if (item.kind == KIND_READ && count > worst_retry)
           worst_retry = count;
       end else if (count > 8) begin
         fail($sformatf("command %0d first seen %0d edges after the last word of command %0d", i, count, previous));
@@ -1269,7 +1283,7 @@ endtask
 `include "lampung_bist_tests.svh"
 
 // Watchdog
-longint watchdog_ns = 4000000;
+longint watchdog_ns = 8000000 * PASSES;
 
 initial begin
   void'($value$plusargs("watchdog_ns=%d", watchdog_ns));

@@ -280,8 +280,8 @@ task automatic test_valley();
   test_name = "valley";
 endtask
 
-// Fill both page tables of a two-plane test and the log past their ends, reading the page tables next to the
-// record writes
+// Fill the page tables of a two-plane test and the log past their ends, reading the page tables next to the
+// record writes. Below four lanes planes 0 and 1 can share lane 0 in two passes, which leaves lane 1 empty.
 task automatic test_full();
   test_config_t settings;
   bit [31:0] status;
@@ -302,15 +302,16 @@ task automatic test_full();
   prepare(settings, new_array(settings));
   configure(settings);
   start_test();
-  read_pages_at_records(400000);
-  wait_done(400000, status);
+  read_pages_at_records(400000 * PASSES);
+  wait_done(400000 * PASSES, status);
   check_results(status, 0);
 
   // sample the records around the ends
   samples = '{0, 1, 2, 100, 255, 256, 257, 400, 509, 510, 511};
-  for (int lane = 0; lane < 2; lane++)
+  for (int lane = 0; lane < LANES; lane++)
     foreach (samples[i])
-      check_page_record(lane, samples[i]);
+      if (samples[i] < expected.page_count(lane))
+        check_page_record(lane, samples[i]);
   samples = '{0, 1, 2, 3, 500, 511, 512, 513, 1000, 1021, 1022, 1023};
   foreach (samples[i])
     check_log_record(samples[i]);
@@ -325,8 +326,8 @@ task automatic test_full();
   prepare(settings, new_array(settings));
   configure(settings);
   start_test();
-  read_pages_at_records(200000);
-  wait_done(200000, status);
+  read_pages_at_records(200000 * PASSES);
+  wait_done(200000 * PASSES, status);
   check_results(status, 0);
   test_name = "full";
 endtask
@@ -373,7 +374,7 @@ task automatic test_ring();
   write_register(ADDRESS_TIMEOUT, 32'hFFFFFFFF);
   expect_register(ADDRESS_TIMEOUT, 32'hFFFF, "TIMEOUT");
   write_register(ADDRESS_MARGIN, 32'hFFFFFFFF);
-  expect_register(ADDRESS_MARGIN, HAS_MARGIN_FIELD ? 32'hFF : 0, "MARGIN");
+  expect_register(ADDRESS_MARGIN, HAS_MARGIN_FIELD ? 32'hFFFF : 0, "MARGIN");
   write_register(ADDRESS_MARGIN, 0);
   write_register(ADDRESS_SEED, 32'hA5A5F00F);
   expect_register(ADDRESS_SEED, 32'hA5A5F00F, "SEED");
@@ -955,12 +956,24 @@ class level_outcome;
   bit flagged;
   int first_least;
   int least;
+  int first_length;
+  int wide_length;
+  int wait_edges;
   bit [7:0] valley;
   bit [18:0] least_bin;
   bit [18:0] below_bin;
   bit [18:0] above_bin;
   bit [7:0] senses[$];
 endclass
+
+// Offsets of a sweep up to its last one at or below +127
+function automatic int offsets_below_top(int start, int stride_exp, int steps);
+  int length;
+  length = 1;
+  while (length < steps && start + length * (1 << stride_exp) <= 127)
+    length++;
+  return length;
+endfunction
 
 function automatic level_outcome search_outcome(test_config_t settings, nand_array pages, int level, int margin);
   level_outcome outcome;
@@ -969,7 +982,7 @@ function automatic level_outcome search_outcome(test_config_t settings, nand_arr
   int bin[48];
   int length;
   int stride_exp;
-  int start;
+  int widen_start;
   bit [7:0] low;
   bit [7:0] high;
   bit [7:0] middle;
@@ -979,9 +992,15 @@ function automatic level_outcome search_outcome(test_config_t settings, nand_arr
 
   outcome = new();
   stride_exp = settings.stride_exp;
+  widen_start = int'(signed'(settings.widen_start));
+
+  // without a margin the sweep wraps in 8-bit arithmetic as in the base
   length = settings.steps;
+  if (margin > 0)
+    length = offsets_below_top(int'(signed'(settings.sweep_start)), stride_exp, settings.steps);
   for (int k = 0; k < length; k++)
     offset[k] = 8'(settings.sweep_start + (k << stride_exp));
+  outcome.first_length = length;
 
   for (int sweep = 0; sweep < 2; sweep++) begin
     // sense the sweep and find the first least bin
@@ -999,34 +1018,30 @@ function automatic level_outcome search_outcome(test_config_t settings, nand_arr
     outcome.above_bin = outcome.least == length - 1 ? 19'h7FFFF : 19'(bin[outcome.least + 1]);
     if (sweep == 0)
       outcome.first_least = outcome.least;
+    if (margin == 0)
+      break;
 
     // a missing neighbour fails the margin test
-    if (margin == 0 || (outcome.least > 1 && outcome.least < length - 1 &&
-                        bin[outcome.least - 1] >= bin[outcome.least] + margin &&
-                        bin[outcome.least + 1] >= bin[outcome.least] + margin))
+    if (sweep == 0)
+      outcome.wait_edges = 47;
+    if (outcome.least > 1 && outcome.least < length - 1 && bin[outcome.least - 1] >= bin[outcome.least] + margin &&
+        bin[outcome.least + 1] >= bin[outcome.least] + margin)
       break;
-    if (sweep == 1) begin
+
+    // flag after the widened sweep, or at once when it would have fewer than two offsets
+    if (sweep == 1 || widen_start + (1 << (stride_exp + 1)) > 127) begin
       outcome.flagged = 1;
       break;
     end
 
-    // widen once: double the stride, start half the span lower, and stop at the top of the range
-    start = int'(signed'(settings.sweep_start)) - ((settings.steps - 1) * (1 << stride_exp)) / 2;
-    if (start < -128)
-      start = -128;
-    length = 1;
-    while (length < settings.steps && start + length * (1 << (stride_exp + 1)) <= 127)
-      length++;
-
-    // flag at once and keep the first sweep when fewer than two offsets fit
-    if (length < 2) begin
-      outcome.flagged = 1;
-      break;
-    end
+    // widen once from WIDEN_START with twice the stride
     outcome.widened = 1;
+    outcome.wait_edges = 48;
     stride_exp++;
+    length = offsets_below_top(widen_start, stride_exp, settings.steps);
+    outcome.wide_length = length;
     for (int k = 0; k < length; k++)
-      offset[k] = 8'(start + k * (1 << stride_exp));
+      offset[k] = 8'(widen_start + k * (1 << stride_exp));
   end
 
   // bisection of the last sweep's bracket
@@ -1050,9 +1065,26 @@ function automatic level_outcome search_outcome(test_config_t settings, nand_arr
   return outcome;
 endfunction
 
-// Run one valley test of a single word line and hold its senses, records and registers to the search rules.
-// The cases are first held to their intent at a margin of 255, so that a case that no longer widens or flags
-// as named is reported.
+// MARGIN as written, and as this revision reads it back
+function automatic bit [31:0] margin_word(test_config_t settings);
+  return {16'b0, settings.widen_start, 8'(settings.margin)};
+endfunction
+
+function automatic bit [31:0] margin_readback(test_config_t settings);
+  return HAS_MARGIN_FIELD ? margin_word(settings) : 32'h0;
+endfunction
+
+function automatic string edge_list(int edges[$]);
+  string text;
+  text = "";
+  foreach (edges[i])
+    text = $sformatf("%s %0d", text, edges[i]);
+  return edges.size() == 0 ? " none" : text;
+endfunction
+
+// Run one valley test of a single word line and hold its senses, records, registers and the waits after the
+// first sweeps to the search rules. Each case is first held to its intent at its own margin (255 for a case at
+// 0), so that a case that no longer widens or flags as named is reported.
 task automatic margin_test(test_config_t settings, nand_array pages, bit intent_widened[3], bit intent_flagged[3],
                            bit write_during = 0);
   level_outcome outcome[3];
@@ -1061,22 +1093,26 @@ task automatic margin_test(test_config_t settings, nand_array pages, bit intent_
   bit [31:0] status;
   bit [63:0] record;
   bit [7:0] sensed[$];
+  int waits[$];
+  int model_waits[$];
   command_t command;
   string widening;
 
   for (int level = 0; level < 3; level++) begin
-    intent = search_outcome(settings, pages, level, 255);
+    intent = search_outcome(settings, pages, level, settings.margin > 0 ? settings.margin : 255);
     if (intent.widened != intent_widened[level] || intent.flagged != intent_flagged[level])
-      fail($sformatf("level %0d of the case widens %0d and flags %0d at margin 255, intended %0d and %0d", level,
-                     intent.widened, intent.flagged, intent_widened[level], intent_flagged[level]));
+      fail($sformatf("level %0d of the case widens %0d and flags %0d, intended %0d and %0d", level, intent.widened,
+                     intent.flagged, intent_widened[level], intent_flagged[level]));
     outcome[level] = search_outcome(settings, pages, level, HAS_MARGIN_FIELD ? settings.margin : 0);
     flags[level] = outcome[level].flagged;
+    if (outcome[level].wait_edges > 0)
+      waits.push_back(outcome[level].wait_edges);
     widening = "";
     if (outcome[level].widened)
-      widening = $sformatf(", widened to %0d", outcome[level].least);
-    $display("%0t: %s: level %0d least bin %0d%s, %0d senses, valley %0d, flag %0d", $time, test_name, level,
-             outcome[level].first_least, widening, outcome[level].senses.size(), signed'(outcome[level].valley),
-             outcome[level].flagged);
+      widening = $sformatf(", widened to %0d of %0d", outcome[level].least, outcome[level].wide_length);
+    $display("%0t: %s: level %0d least bin %0d of %0d%s, %0d senses, valley %0d, flag %0d", $time, test_name, level,
+             outcome[level].first_least, outcome[level].first_length, widening, outcome[level].senses.size(),
+             signed'(outcome[level].valley), outcome[level].flagged);
   end
 
   // hold the model to the same rules first
@@ -1089,6 +1125,11 @@ task automatic margin_test(test_config_t settings, nand_array pages, bit intent_
     if (sensed != outcome[level].senses)
       fail($sformatf("model senses level %0d at %p, the search rules at %p", level, sensed, outcome[level].senses));
   end
+  foreach (expected.entry[i])
+    if (expected.entry[i].margin_wait > 0)
+      model_waits.push_back(expected.entry[i].margin_wait);
+  if (model_waits != waits)
+    fail($sformatf("model waits %p edges after the first sweeps, the search rules %p", model_waits, waits));
   if (expected.valleys_register() != {5'b0, flags, outcome[2].valley, outcome[1].valley, outcome[0].valley})
     fail($sformatf("model ends with VALLEYS %h, the search rules with %h", expected.valleys_register(),
                    {5'b0, flags, outcome[2].valley, outcome[1].valley, outcome[0].valley}));
@@ -1099,15 +1140,21 @@ task automatic margin_test(test_config_t settings, nand_array pages, bit intent_
                    outcome[2].above_bin));
 
   configure(settings);
-  write_register(ADDRESS_MARGIN, 32'(settings.margin));
+  write_register(ADDRESS_MARGIN, margin_word(settings));
   start_test();
   if (write_during) begin
-    expect_code(1, ADDRESS_MARGIN, 32'h0, CODE_ERROR, "write of MARGIN while running");
+    expect_code(1, ADDRESS_MARGIN, 32'h00008001, CODE_ERROR, "write of MARGIN while running");
     expect_code(1, ADDRESS_LIMIT, 32'h10000, CODE_ERROR, "write of LIMIT while running");
-    expect_register(ADDRESS_MARGIN, HAS_MARGIN_FIELD ? 32'(settings.margin) : 0, "MARGIN after the refused write");
+    expect_register(ADDRESS_MARGIN, margin_readback(settings), "MARGIN after the refused write");
   end
   wait_done(80000, status);
   check_results(status, 1);
+
+  // the wait after each first sweep, edges from its last word to the next ac_req
+  $display("%0t: %s: edges from each first sweep's last word to the next request:%s, expected%s", $time, test_name,
+           edge_list(margin_waits), edge_list(waits));
+  if (margin_waits != waits)
+    fail($sformatf("waits after the first sweeps of %p edges, expected %p", margin_waits, waits));
 
   // level senses in order, per level
   for (int level = 0; level < 3; level++) begin
@@ -1135,6 +1182,7 @@ task automatic margin_test(test_config_t settings, nand_array pages, bit intent_
   expect_register(ADDRESS_LEAST_BIN, {13'b0, outcome[2].least_bin}, "LEAST_BIN by the search rules");
   expect_register(ADDRESS_BELOW_BIN, {13'b0, outcome[2].below_bin}, "BELOW_BIN by the search rules");
   expect_register(ADDRESS_ABOVE_BIN, {13'b0, outcome[2].above_bin}, "ABOVE_BIN by the search rules");
+  expect_register(ADDRESS_MARGIN, margin_readback(settings), "MARGIN after the test");
 endtask
 
 function automatic nand_array shaped_array(test_config_t settings);
@@ -1152,11 +1200,198 @@ function automatic bit [31:0] limit_readback(test_config_t settings);
   return {15'b0, settings.spare_exclude && HAS_SPARE_FIELD, 2'b0, 14'(settings.limit)};
 endfunction
 
+// Sweep from -40 with stride 4 and 8 steps. Level A has its minimum at the low end, which stands after
+// widening, level B at the high end, which is still too shallow after widening, and level C has neighbours
+// exactly 255 above its minimum.
+function automatic test_config_t end_minima_config();
+  test_config_t settings;
+  settings = base_config();
+  settings.sweep_start = 8'hD8;
+  settings.stride_exp = 2;
+  settings.steps = 8;
+  settings.retry_max = 0;
+  settings.margin = 255;
+  settings.widen_start = 8'hCA;
+  return settings;
+endfunction
+
+function automatic nand_array end_minima_array(test_config_t settings);
+  nand_array pages;
+  pages = new_array(settings);
+  pages.exact_reads = 1;
+  pages.shape_level(0, 20000, 100, '{-47}, '{-37}, '{0});
+  pages.shape_level(1, 20000, 100, '{-15}, '{-12}, '{0});
+  pages.shape_level(2, 20000, 100, '{-35, -34, -31, -27, -26}, '{-35, -32, -28, -27, -24}, '{88, 89, 25, 88, 89});
+  return pages;
+endfunction
+
+// Index of the first command of a word line that waits for the margin test, -1 where none does
+function automatic int first_wait(int wordline);
+  foreach (expected.entry[i])
+    if (expected.entry[i].margin_wait > 0 && expected.entry[i].command.wordline == wordline[7:0])
+      return i;
+  return -1;
+endfunction
+
+// Abort in the wait after level A's first sweep. The sweep's last page is held at its last word on every
+// stream until the abort write is on the ring, and released 24 edges after the edge that samples the write's
+// first byte. The core cannot take the write before its seventh byte, 37 edges after the first, so the abort
+// lands after the last word; no request may follow, so it lands before the waiting command.
+task automatic abort_in_wait(test_config_t settings, nand_array pages);
+  bit [31:0] status;
+  bit [31:0] value;
+  bit [31:0] valleys_before;
+  int waiting;
+  int held;
+  longint release_edge;
+  longint rise_before;
+  realtime first_byte;
+  bit holding;
+
+  prepare(settings, pages);
+  waiting = first_wait(settings.first_wordline);
+  if (waiting < 0) begin
+    fail("no command waits for the margin test in the abort case");
+    return;
+  end
+  read_register(ADDRESS_VALLEYS, valleys_before);
+  configure(settings);
+  write_register(ADDRESS_MARGIN, margin_word(settings));
+  start_test();
+
+  // hold the sweep's last page on every stream at its last word
+  while (issued.size() < waiting)
+    @(posedge clk);
+  for (int p = 0; p < 4; p++)
+    foreach (stream_queue[p][i])
+      if (stream_queue[p][i].command_index == waiting - 1)
+        stream_queue[p][i].last_edge = 64'h7FFFFFFFFFFFFFFF;
+  do begin
+    @(posedge clk);
+    holding = 1;
+    for (int p = 0; p < 4; p++)
+      if (settings.planes[p] && (stream_queue[p].size() == 0 || stream_queue[p][0].command_index != waiting - 1 ||
+                                 stream_queue[p][0].position != PAGE_WORDS - 1))
+        holding = 0;
+  end while (!holding);
+  rise_before = request_rise;
+
+  first_byte = access_first_time;
+  fork
+    write_register(ADDRESS_CONTROL, 32'h2);
+    begin
+      while (access_first_time == first_byte)
+        @(posedge clk);
+      while ($realtime < access_first_time)
+        @(posedge clk);
+      release_edge = cycle + 1 + 24;
+      for (int p = 0; p < 4; p++)
+        foreach (stream_queue[p][i])
+          if (stream_queue[p][i].command_index == waiting - 1)
+            stream_queue[p][i].last_edge = release_edge;
+    end
+  join
+  wait_done(20000, status);
+  repeat (400) @(posedge clk);
+
+  // nothing after the sweep, no record, VALLEYS as before
+  if (status[3:0] != 4'b0110)
+    fail($sformatf("STATUS %h after an abort in the wait", status));
+  if (issued.size() != waiting || request_rise != rise_before)
+    fail($sformatf("%0d commands and a request after an abort in the wait, expected %0d and none", issued.size(),
+                   waiting));
+  if (issued[waiting - 1].page_end_edge != release_edge)
+    fail($sformatf("the sweep's last word was sampled on edge %0d, held to %0d", issued[waiting - 1].page_end_edge,
+                   release_edge));
+  for (int lane = 0; lane < LANES; lane++)
+    expect_register(ADDRESS_PAGE_COUNT + 16'(lane), 0, "PAGE_COUNT after an abort in the wait");
+  expect_register(ADDRESS_LOG_COUNT, 0, "LOG_COUNT after an abort in the wait");
+  expect_register(ADDRESS_VALLEYS, valleys_before, "VALLEYS after an abort in the wait");
+  expect_register(ADDRESS_MARGIN, margin_readback(settings), "MARGIN after an abort in the wait");
+  $display("%0t: %s: last word of command %0d on edge %0d, abort write's first byte on edge %0d, STATUS %h, %0d commands",
+           $time, test_name, waiting - 1, release_edge, release_edge - 24, status, issued.size());
+endtask
+
+// Stop the second word line in level A's widened sweep, by an abort or by a refused acknowledge. The first
+// word line's records stand and VALLEYS keeps its offsets and flags.
+task automatic stop_in_widened_sweep(test_config_t settings, nand_array pages, bit time_out);
+  test_config_t first_only;
+  test_model first_model;
+  bit [31:0] status;
+  bit [31:0] value;
+  int widened;
+  int widened_last;
+  int commands_before;
+  longint rise;
+
+  first_only = settings;
+  first_only.wordline_count = 1;
+  first_model = new(LANES, first_only, pages);
+  first_model.run();
+  prepare(settings, pages);
+  widened = first_wait(settings.first_wordline + 1);
+  if (widened < 0 || expected.entry[widened].margin_wait != 48) begin
+    fail("the second word line does not widen level A");
+    return;
+  end
+  widened_last = widened;
+  while (expected.entry[widened_last + 1].kind == KIND_SWEEP && expected.entry[widened_last + 1].level == 0)
+    widened_last++;
+  configure(settings);
+  write_register(ADDRESS_MARGIN, margin_word(settings));
+
+  if (time_out) begin
+    // no acknowledge for the widened sweep's third sense
+    refuse_index = widened + 2;
+    start_test();
+    while (issued.size() < widened + 2)
+      @(posedge clk);
+    while (ac_req !== 1'b0)
+      @(posedge clk);
+    while (ac_req !== 1'b1)
+      @(posedge clk);
+    rise = cycle;
+    while (ac_req !== 1'b0)
+      @(posedge clk);
+    if (cycle - rise < settings.timeout || cycle - rise > settings.timeout + 20)
+      fail($sformatf("ac_req held %0d cycles without an acknowledge, time-out %0d", cycle - rise, settings.timeout));
+    wait_done(20000, status);
+    refuse_index = -1;
+    if (status[3:0] != 4'b1110)
+      fail($sformatf("STATUS %h after a time-out in the widened sweep", status));
+    commands_before = widened + 2;
+  end else begin
+    // abort once the widened sweep's second sense is acknowledged
+    start_test();
+    while (issued.size() < widened + 2)
+      @(posedge clk);
+    write_register(ADDRESS_CONTROL, 32'h2);
+    commands_before = issued.size();
+    wait_done(20000, status);
+    if (status[3:0] != 4'b0110)
+      fail($sformatf("STATUS %h after an abort in the widened sweep", status));
+  end
+  repeat (400) @(posedge clk);
+
+  // the last command is still one of the widened sweep
+  if (issued.size() > commands_before + 1 || issued.size() < widened + 2 || issued.size() > widened_last + 1)
+    fail($sformatf("%0d commands, %0d before the stop, widened sweep in commands %0d to %0d", issued.size(),
+                   commands_before, widened, widened_last));
+  for (int lane = 0; lane < LANES; lane++) begin
+    expect_register(ADDRESS_PAGE_COUNT + 16'(lane), first_model.page_count(lane), "PAGE_COUNT after the stop");
+    for (int e = 0; e < first_model.page_count(lane); e++)
+      check_page_record(lane, e);
+  end
+  expect_register(ADDRESS_VALLEYS, first_model.valleys_register(), "VALLEYS after the stop");
+  $display("%0t: %s: stopped in the widened sweep after %0d commands, %0d issued, VALLEYS kept at %h", $time,
+           test_name, commands_before, issued.size(), first_model.valleys_register());
+endtask
+
 task automatic test_eco();
   test_config_t settings;
   nand_array pages;
   bit [31:0] status;
-  bit [31:0] margin_set;
+  bit [31:0] value;
   bit intent_widened[3];
   bit intent_flagged[3];
 
@@ -1166,9 +1401,9 @@ task automatic test_eco();
   write_register(ADDRESS_LIMIT, 32'h10000);
   expect_register(ADDRESS_LIMIT, HAS_SPARE_FIELD ? 32'h10000 : 32'h0, "LIMIT");
   write_register(ADDRESS_MARGIN, 32'hFFFFFFFF);
-  expect_register(ADDRESS_MARGIN, HAS_MARGIN_FIELD ? 32'hFF : 32'h0, "MARGIN");
-  write_register(ADDRESS_MARGIN, 32'hFFFFFF5A);
-  expect_register(ADDRESS_MARGIN, HAS_MARGIN_FIELD ? 32'h5A : 32'h0, "MARGIN");
+  expect_register(ADDRESS_MARGIN, HAS_MARGIN_FIELD ? 32'hFFFF : 32'h0, "MARGIN");
+  write_register(ADDRESS_MARGIN, 32'hFFFFC85A);
+  expect_register(ADDRESS_MARGIN, HAS_MARGIN_FIELD ? 32'hC85A : 32'h0, "MARGIN");
 
   // spare exclusion set: fails in codeword 7 alone, with lighter ones elsewhere, with a heavier one elsewhere,
   // and with ties at the limit
@@ -1221,51 +1456,82 @@ task automatic test_eco();
   check_results(status, 1);
   check_fail_records(settings, pages);
 
-  // margin 255 and then 0 on one set of levels: a minimum at the low end that stands after widening, one at
-  // the high end that is still too shallow after widening, and one whose neighbours stand exactly 255 higher
-  settings = base_config();
+  // margin 255, with MARGIN and WIDEN_START written during the test, then 0 with WIDEN_START still set
+  settings = end_minima_config();
   settings.first_wordline = 14;
-  settings.sweep_start = 8'hD8;
-  settings.stride_exp = 2;
-  settings.steps = 8;
-  settings.retry_max = 0;
-  pages = new_array(settings);
-  pages.exact_reads = 1;
-  pages.shape_level(0, 20000, 100, '{-47}, '{-37}, '{0});
-  pages.shape_level(1, 20000, 100, '{-15}, '{-12}, '{0});
-  pages.shape_level(2, 20000, 100, '{-35, -34, -31, -27, -26}, '{-35, -32, -28, -27, -24}, '{88, 89, 25, 88, 89});
+  pages = end_minima_array(settings);
   intent_widened = '{1, 1, 0};
   intent_flagged = '{0, 1, 0};
-  settings.margin = 255;
   test_name = "eco margin 255";
   margin_test(settings, pages, intent_widened, intent_flagged, 1);
-  margin_set = HAS_MARGIN_FIELD ? 32'hFF : 32'h0;
-  expect_register(ADDRESS_MARGIN, margin_set, "MARGIN after the test");
   settings.margin = 0;
   settings.first_wordline = 15;
   test_name = "eco margin 0";
   margin_test(settings, pages, intent_widened, intent_flagged);
 
-  // a sweep too near the top to widen, so every level is flagged at once and bisects its first sweep
+  // margin 1: neighbours 1 above the minimum, a neighbour equal to it, and a widened minimum at the high end
+  settings = end_minima_config();
   settings.first_wordline = 16;
-  settings.sweep_start = 8'd80;
-  settings.stride_exp = 5;
-  settings.steps = 2;
-  settings.margin = 255;
-  intent_widened = '{0, 0, 0};
-  intent_flagged = '{1, 1, 1};
-  test_name = "eco margin narrow";
+  settings.margin = 1;
+  pages = new_array(settings);
+  pages.exact_reads = 1;
+  pages.shape_level(0, 20000, 100, '{-35, -32, -31, -24}, '{-33, -32, -25, -24}, '{25, 26, 25, 26});
+  pages.shape_level(1, 20000, 100, '{-31}, '{-24}, '{25});
+  pages.shape_level(2, 20000, 100, '{-5}, '{2}, '{0});
+  intent_widened = '{0, 1, 1};
+  intent_flagged = '{0, 0, 1};
+  test_name = "eco margin 1";
   margin_test(settings, pages, intent_widened, intent_flagged);
 
-  // a sweep whose widened start clips at -128 and whose widened end would pass +127: minima at the low and
-  // high end that stay at the end after widening, and one that misses the margin by 1 and stands after
+  // stride 1: levels A and C stand, so the next level's first sense and the lower page read wait for the test
   settings = base_config();
   settings.first_wordline = 17;
+  settings.sweep_start = 8'hFD;
+  settings.stride_exp = 0;
+  settings.steps = 6;
+  settings.retry_max = 0;
+  settings.margin = 1;
+  settings.widen_start = 8'hF4;
+  pages = new_array(settings);
+  pages.exact_reads = 1;
+  pages.shape_level(0, 20000, 100, '{-2, -1, 0, 1, 2}, '{-2, -1, 0, 1, 2}, '{30, 21, 20, 21, 30});
+  pages.shape_level(1, 20000, 100, '{}, '{}, '{});
+  pages.shape_level(2, 20000, 100, '{-2, -1, 0, 1, 2}, '{-2, -1, 0, 1, 2}, '{30, 21, 20, 21, 30});
+  intent_widened = '{0, 1, 0};
+  intent_flagged = '{0, 1, 0};
+  test_name = "eco stride 1";
+  margin_test(settings, pages, intent_widened, intent_flagged);
+
+  // a first sweep from -32 with stride 8 and 21 steps would wrap at +128, so it ends at +120. Levels A and B
+  // have their minimum at k* = 19 and widen from -112 to +112; A stands there and B is flagged at the low end.
+  // Level C stands in the first sweep.
+  settings = base_config();
+  settings.first_wordline = 18;
+  settings.sweep_start = 8'hE0;
+  settings.stride_exp = 3;
+  settings.steps = 21;
+  settings.retry_max = 0;
+  settings.margin = 64;
+  settings.widen_start = 8'h90;
+  pages = new_array(settings);
+  pages.exact_reads = 1;
+  pages.shape_level(0, 20000, 100, '{113, -50}, '{120, -40}, '{10, 20});
+  pages.shape_level(1, 20000, 100, '{113}, '{120}, '{10});
+  pages.shape_level(2, 20000, 100, '{-7}, '{-1}, '{10});
+  intent_widened = '{1, 1, 0};
+  intent_flagged = '{0, 1, 0};
+  test_name = "eco margin wrapping sweep";
+  margin_test(settings, pages, intent_widened, intent_flagged);
+
+  // minima at both ends of a sweep from -72 and of its widened sweep from -128, which would pass +127
+  settings = base_config();
+  settings.first_wordline = 19;
   settings.sweep_start = 8'hB8;
   settings.stride_exp = 3;
   settings.steps = 17;
   settings.retry_max = 0;
   settings.margin = 255;
+  settings.widen_start = 8'h80;
   pages = new_array(settings);
   pages.exact_reads = 1;
   pages.shape_level(0, 20000, 100, '{-127, -71}, '{-112, -64}, '{10, 5});
@@ -1276,12 +1542,73 @@ task automatic test_eco();
   test_name = "eco margin range ends";
   margin_test(settings, pages, intent_widened, intent_flagged);
 
+  // stride exponent 5: two levels widen to stride 64 and bisect six times, one stands
+  settings = base_config();
+  settings.first_wordline = 20;
+  settings.sweep_start = 8'h80;
+  settings.stride_exp = 5;
+  settings.steps = 8;
+  settings.retry_max = 0;
+  settings.margin = 200;
+  settings.widen_start = 8'h80;
+  pages = new_array(settings);
+  pages.exact_reads = 1;
+  pages.shape_level(0, 20000, 100, '{-127}, '{-96}, '{40});
+  pages.shape_level(1, 20000, 100, '{1}, '{64}, '{60});
+  pages.shape_level(2, 20000, 100, '{-31}, '{0}, '{20});
+  intent_widened = '{1, 1, 0};
+  intent_flagged = '{1, 1, 0};
+  test_name = "eco margin stride 5";
+  margin_test(settings, pages, intent_widened, intent_flagged);
+
+  // a widened start at +80 leaves one offset of stride 64, so every level is flagged at once and bisects its
+  // first sweep
+  settings.first_wordline = 21;
+  settings.sweep_start = 8'd80;
+  settings.steps = 2;
+  settings.margin = 255;
+  settings.widen_start = 8'd80;
+  intent_widened = '{0, 0, 0};
+  intent_flagged = '{1, 1, 1};
+  test_name = "eco margin widened start too high";
+  margin_test(settings, pages, intent_widened, intent_flagged);
+
+  // a time-out of 40 cycles across the waits, which are longer, must not fire
+  settings = end_minima_config();
+  settings.first_wordline = 22;
+  settings.timeout = 40;
+  pages = end_minima_array(settings);
+  ack_delay_max = 1;
+  page_jitter_max = 0;
+  intent_widened = '{1, 1, 0};
+  intent_flagged = '{0, 1, 0};
+  test_name = "eco time-out across the wait";
+  margin_test(settings, pages, intent_widened, intent_flagged);
+  ack_delay_max = 3;
+  page_jitter_max = 4;
+
+  // abort and time-out in a widened sweep
+  settings = end_minima_config();
+  settings.first_wordline = 24;
+  settings.wordline_count = 2;
+  test_name = "eco abort in the widened sweep";
+  if (HAS_MARGIN_FIELD)
+    stop_in_widened_sweep(settings, pages, 0);
+  settings.first_wordline = 26;
+  settings.timeout = 300;
+  test_name = "eco time-out in the widened sweep";
+  if (HAS_MARGIN_FIELD)
+    stop_in_widened_sweep(settings, pages, 1);
+
   // an abort leaves both fields as they were
+  settings = end_minima_config();
   settings.spare_exclude = 1;
-  settings.first_wordline = 18;
+  settings.first_wordline = 28;
+  settings.wordline_count = 4;
   test_name = "eco abort";
   prepare(settings, pages);
   configure(settings);
+  write_register(ADDRESS_MARGIN, margin_word(settings));
   start_test();
   repeat (3000) @(posedge clk);
   write_register(ADDRESS_CONTROL, 32'h2);
@@ -1289,7 +1616,7 @@ task automatic test_eco();
   if (status[3:0] != 4'b0110)
     fail($sformatf("STATUS %h after an abort", status));
   expect_register(ADDRESS_LIMIT, limit_readback(settings), "LIMIT after the abort");
-  expect_register(ADDRESS_MARGIN, margin_set, "MARGIN after the abort");
+  expect_register(ADDRESS_MARGIN, margin_readback(settings), "MARGIN after the abort");
   $display("%0t: %s: abort after %0d of %0d commands", $time, test_name, issued.size(), expected.entry.size());
 
   // a ring reset keeps both, a core reset clears them
@@ -1297,10 +1624,44 @@ task automatic test_eco();
   repeat (2000) @(posedge clk);
   pulse_ring_reset(200.0);
   expect_register(ADDRESS_LIMIT, limit_readback(settings), "LIMIT after a ring reset");
-  expect_register(ADDRESS_MARGIN, margin_set, "MARGIN after a ring reset");
+  expect_register(ADDRESS_MARGIN, margin_readback(settings), "MARGIN after a ring reset");
   pulse_core_reset(200.0);
   expected = null;
   check_reset_values();
+
+  // WIDEN_START left at its reset value: a failed test widens from 0 upward, so level A's valley near -20 is
+  // not swept again and is flagged, level B's above 0 stands after widening, and level C is flagged at the
+  // widened sweep's high end
+  settings = base_config();
+  settings.first_wordline = 32;
+  settings.sweep_start = 8'hC0;
+  settings.stride_exp = 3;
+  settings.steps = 17;
+  settings.retry_max = 0;
+  settings.margin = 100;
+  settings.widen_start = 8'd0;
+  pages = new_array(settings);
+  pages.exact_reads = 1;
+  pages.shape_level(0, 20000, 100, '{-23}, '{-16}, '{90});
+  pages.shape_level(1, 20000, 100, '{33}, '{48}, '{60});
+  pages.shape_level(2, 20000, 100, '{97}, '{112}, '{20});
+  intent_widened = '{1, 1, 1};
+  intent_flagged = '{1, 0, 1};
+  test_name = "eco margin reset start";
+  margin_test(settings, pages, intent_widened, intent_flagged);
+
+  // abort in the wait after level A's first sweep, then the same search as a new test
+  settings = end_minima_config();
+  settings.first_wordline = 34;
+  pages = end_minima_array(settings);
+  test_name = "eco abort in the wait";
+  if (HAS_MARGIN_FIELD)
+    abort_in_wait(settings, pages);
+  settings.first_wordline = 35;
+  intent_widened = '{1, 1, 0};
+  intent_flagged = '{0, 1, 0};
+  test_name = "eco margin after an abort in the wait";
+  margin_test(settings, pages, intent_widened, intent_flagged);
   test_name = "eco";
 endtask
 

@@ -214,47 +214,67 @@ module model_check;
   endtask
 
   // Run one word line with a shaped sweep and check the margin rules
-  task automatic check_margin(string name, int start, int stride_exp, int steps, int margin, int slope[256],
-                              int first_expected, int wide_expected, bit flag_expected, int wide_start);
+  task automatic check_margin(string name, int start, int stride_exp, int steps, int margin, int widen_start,
+                              int slope[256], int first_expected, int first_length, int wide_length,
+                              bit flag_expected);
     shaped_source source;
     test_model model;
     test_config_t settings;
-    int wide_steps;
     int per_level;
+    int after_first;
+    int wait_expected;
     bit [31:0] valleys;
 
     source = new();
     source.set_slope(slope);
     settings = '{seed: 32'h5EED0001, first_block: 4, block_count: 1, first_wordline: 9, wordline_count: 1,
                  planes: 4'h1, limit: 16000, sweep_start: 8'(start), stride_exp: stride_exp, steps: steps,
-                 retry_max: 0, retry_step: 8'd0, timeout: 65535, spare_exclude: 0, margin: margin};
+                 retry_max: 0, retry_step: 8'd0, timeout: 65535, spare_exclude: 0, margin: margin,
+                 widen_start: 8'(widen_start)};
     model = new(4, settings, source);
     model.run();
 
     // without the valley margin the revision searches as the base
     if (!HAS_MARGIN) begin
-      wide_expected = 0;
+      first_length = steps;
+      wide_length = 0;
       flag_expected = 0;
+      margin = 0;
     end
-    wide_steps = wide_expected;
-    per_level = steps + wide_steps + stride_exp + (wide_steps > 0 ? 1 : 0);
+    wait_expected = margin == 0 ? 0 : wide_length > 0 ? MARGIN_WAIT_WIDEN : MARGIN_WAIT_BISECT;
+    per_level = first_length + wide_length + stride_exp + (wide_length > 0 ? 1 : 0);
     expect_value({name, " commands"}, model.entry.size(), 3 * per_level + 2);
+    expect_value({name, " undefined levels"}, model.undefined_levels, 0);
     expect_value({name, " flags"}, model.level_flags, {3{flag_expected}});
     expect_value({name, " record flags"}, model.page_table[0][0].value[39:37], {3{flag_expected}});
     valleys = model.valleys_register();
     expect_value({name, " VALLEYS flags"}, valleys[26:24], {3{flag_expected}});
     expect_value({name, " first minimum"}, model.sweep_minimum[0][0], first_expected);
-    if (wide_steps > 0) begin
-      expect_value({name, " widened start"}, signed'(model.entry[steps].command.offset0), wide_start);
+    expect_value({name, " first last offset"}, signed'(model.entry[first_length - 1].command.offset0),
+                 signed'(8'(start + (first_length - 1) * (1 << stride_exp))));
+    expect_value({name, " first last step"}, model.entry[first_length - 1].step, first_length - 1);
+
+    // the command after the first sweep waits for the test, every other keeps its rule
+    after_first = first_length;
+    expect_value({name, " wait after the first sweep"}, model.entry[after_first].margin_wait, wait_expected);
+    foreach (model.entry[i])
+      if (i != after_first && i != per_level + after_first && i != 2 * per_level + after_first &&
+          model.entry[i].margin_wait != 0)
+        expect_value({name, " wait elsewhere"}, i, -1);
+
+    if (wide_length > 0) begin
+      expect_value({name, " widened start"}, signed'(model.entry[first_length].command.offset0), widen_start);
       expect_value({name, " widened stride"},
-                   8'(model.entry[steps + 1].command.offset0 - model.entry[steps].command.offset0),
+                   8'(model.entry[first_length + 1].command.offset0 - model.entry[first_length].command.offset0),
                    8'(1 << (stride_exp + 1)));
-      expect_value({name, " widened last"}, signed'(model.entry[steps + wide_steps - 1].command.offset0),
-                   wide_start + (wide_steps - 1) * (1 << (stride_exp + 1)));
-      expect_value({name, " widened first decided"}, model.entry[steps].decided, stride_exp > 0);
-      expect_value({name, " widened step"}, model.entry[steps + wide_steps - 1].step, wide_steps - 1);
-      expect_value({name, " bisection steps"}, model.entry[steps + wide_steps + stride_exp].step,
+      expect_value({name, " widened last"}, signed'(model.entry[first_length + wide_length - 1].command.offset0),
+                   widen_start + (wide_length - 1) * (1 << (stride_exp + 1)));
+      expect_value({name, " widened step"}, model.entry[first_length + wide_length - 1].step, wide_length - 1);
+      expect_value({name, " bisection steps"}, model.entry[first_length + wide_length + stride_exp].step,
                    BISECT_STEP + stride_exp);
+      expect_value({name, " bisection after widening"},
+                   model.entry[first_length + wide_length].margin_wait, 0);
+      expect_value({name, " bisection after widening decided"}, model.entry[first_length + wide_length].decided, 1);
     end
     $display("model_check: %s (%s) commands %0d widened %0d flagged %0d valleys %h least %0d below %h above %h",
              name, REVISION, model.entry.size(), model.widened_levels, model.flagged_levels,
@@ -267,24 +287,36 @@ module model_check;
     // a falling slope puts the minimum at the top of the sweep and, widened, past +127
     for (int i = 0; i < 256; i++)
       slope[i] = 200 - (i - 128) / 2;
-    check_margin("top end", -64, 3, 17, 1, slope, 16, 16, 1, -128);
-    check_margin("top end margin 0", -64, 3, 17, 0, slope, 16, 0, 0, 0);
-    check_margin("stride 1", -10, 0, 6, 1, slope, 5, 6, 1, -12);
+    check_margin("top end", -64, 3, 17, 1, -128, slope, 16, 17, 16, 1);
+    check_margin("top end margin 0", -64, 3, 17, 0, -128, slope, 16, 17, 0, 0);
+    check_margin("stride 1", -10, 0, 6, 1, -12, slope, 5, 6, 6, 1);
 
-    // a rising slope puts it at the bottom, and the widened start is clipped
+    // a first sweep from -32 with stride 8 would wrap at its 21st offset, so it ends at +120
+    check_margin("wrapping first sweep", -32, 3, 21, 1, -112, slope, 19, 20, 15, 1);
+    check_margin("wrapping first sweep margin 0", -32, 3, 21, 0, -112, slope, 19, 21, 0, 0);
+
+    // a rising slope puts it at the bottom of either sweep
     for (int i = 0; i < 256; i++)
       slope[i] = 100 + (i - 128) / 2;
-    check_margin("bottom end", -120, 2, 10, 1, slope, 1, 10, 1, -128);
+    check_margin("bottom end", -120, 2, 10, 1, -128, slope, 1, 10, 10, 1);
+    check_margin("stride 5", -128, 5, 8, 1, -128, slope, 1, 8, 4, 1);
 
     // a valley at 0: its upper neighbour exceeds it by 8
     for (int i = 0; i < 256; i++)
       slope[i] = 20 + (i < 128 ? 128 - i : i - 128);
-    check_margin("margin 8", -64, 3, 17, 8, slope, 8, 0, 0, 0);
-    check_margin("margin 9", -64, 3, 17, 9, slope, 8, 16, 0, -128);
-    check_margin("margin 255", -64, 3, 17, 255, slope, 8, 16, 1, -128);
+    check_margin("margin 8", -64, 3, 17, 8, -128, slope, 8, 17, 0, 0);
+    check_margin("margin 9", -64, 3, 17, 9, -128, slope, 8, 17, 16, 0);
+    check_margin("margin 255", -64, 3, 17, 255, -128, slope, 8, 17, 16, 1);
+    check_margin("stride 1 stands", -3, 0, 6, 1, -128, slope, 3, 6, 0, 0);
 
-    // no widened sweep fits below +127, so the level is flagged at once
-    check_margin("range end", 127, 0, 2, 5, slope, 1, 0, HAS_MARGIN, 0);
+    // no widened sweep of two offsets fits below +127, so the level is flagged at once
+    check_margin("widened start too high", -64, 3, 17, 255, 112, slope, 8, 17, 0, 1);
+    check_margin("widened start at the limit", -64, 3, 17, 255, 111, slope, 8, 17, 2, 1);
+
+    // the reset start widens from 0 upward, above a valley at -20
+    for (int i = 0; i < 256; i++)
+      slope[i] = 20 + (i < 108 ? 108 - i : i - 108);
+    check_margin("reset widened start", -64, 3, 17, 100, 0, slope, 6, 17, 8, 1);
   endtask
 
   // Run a search over the array model and show its figures
@@ -340,7 +372,7 @@ module model_check;
 
     settings = '{seed: 32'h5EED0001, first_block: 20, block_count: 2, first_wordline: 3, wordline_count: 4,
                  planes: 4'hF, limit: 48, sweep_start: 8'hC0, stride_exp: 3, steps: 12, retry_max: 4,
-                 retry_step: 8'd6, timeout: 65535, spare_exclude: 0, margin: 0};
+                 retry_step: 8'd6, timeout: 65535, spare_exclude: 0, margin: 0, widen_start: 8'd0};
     check_search("normal", settings, 0, 0);
     settings.stride_exp = 0;
     settings.sweep_start = 8'hFC;
