@@ -330,7 +330,7 @@
  );
  
    logic [5:0]         step_count;
-@@ -65,18 +71,52 @@
+@@ -65,18 +71,53 @@
    logic [7:0]         bisect_valley;
    logic               store_valley;
    logic [7:0]         valley;
@@ -350,6 +350,7 @@
 +  logic               test_end;
 +  logic               test_side;
 +  logic [4:0]         test_bit;
++  logic [4:0]         bin_index;
 +  logic               test_last_bit;
 +  logic               test_fails;
 +  logic               neighbour_bit;
@@ -385,7 +386,7 @@
        issue_step <= '0;
      end else if (sense_taken && !bisecting) begin
        issue_step <= issue_step + 6'd1;
-@@ -84,22 +124,45 @@
+@@ -84,22 +125,45 @@
    end
  
    always_ff @(posedge clk) begin
@@ -436,7 +437,7 @@
  
    // Test the sweep bin against the least so far
    // The bounds hold sum_previous -/+ bin_min, so a strict minimum is one window compare.
-@@ -142,31 +205,43 @@
+@@ -142,31 +206,43 @@
        bisecting <= 1'b0;
        bisect_count <= '0;
        right_pending <= 1'b0;
@@ -491,7 +492,7 @@
        sum_previous <= sum_ones;
      end
    end
-@@ -206,9 +281,9 @@
+@@ -206,9 +282,9 @@
          sum_low <= sum_ones;
        end
      end
@@ -503,7 +504,7 @@
        half <= half >> 1;
      end
    end
-@@ -216,7 +291,7 @@
+@@ -216,7 +292,7 @@
    // Store the valley of the level
    assign sweep_valley = new_minimum ? previous_offset : low_offset;
    assign bisect_valley = high_side ? low_offset : mid_offset;
@@ -512,7 +513,7 @@
    assign valley = bisecting ? bisect_valley : sweep_valley;
  
    always_ff @(posedge clk) begin
-@@ -235,4 +310,100 @@
+@@ -235,4 +311,103 @@
    assign below_bin = bin_left;
    assign above_bin = bin_right;
  
@@ -532,8 +533,11 @@
 +  // is at least bin_min + MARGIN. A missing neighbour is all ones, which no bin reaches, and fails.
 +  assign test_start = search_result && !bisecting && sweep_last && margin_set;
 +  assign test_last_bit = test_bit == 5'd18;
-+  assign neighbour_bit = test_side ? bin_right[test_bit] : bin_left[test_bit];
-+  assign least_bit = bin_min[test_bit];
++  // Bits 16 to 18 form the last group of four, whose fourth entry repeats bit 18, so the index
++  // never passes the bins' width.
++  assign bin_index = test_bit[4] ? {3'b100, (test_bit[1:0] == 2'd3) ? 2'd2 : test_bit[1:0]} : {1'b0, test_bit[3:0]};
++  assign neighbour_bit = test_side ? bin_right[bin_index] : bin_left[bin_index];
++  assign least_bit = bin_min[bin_index];
 +  assign margin_bit = (test_bit < 5'd8) && margin[test_bit[2:0]];
 +  assign floor_bit = least_bit ^ margin_bit ^ carry;
 +  assign carry_next = (least_bit && margin_bit) || (carry && (least_bit || margin_bit));
