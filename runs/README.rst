@@ -146,6 +146,24 @@ and fix of each change.
      - 0
      -
      - `ECO rounds <2026-12-25-eco-rounds.rst>`_
+   * - Round final, first draw of the redesigned margin (332 instances added)
+     - ECO, placement
+     - -0.933
+     - -6.4
+     -
+     -
+     -
+     -
+     - `final redrawn <2026-12-25-final-redraw.rst>`_
+   * - Round final, redrawn (274 instances added)
+     - ECO, routed
+     - +0.155
+     - 0
+     - +0.060
+     - 0
+     - 0
+     -
+     - `final redrawn <2026-12-25-final-redraw.rst>`_
 
 From Route 5 on, routed slack is read from RCX parasitics with the corners'
 capacitance scale, as sign-off reads it; the rows before read one nominal

@@ -39,16 +39,17 @@ lampung_bist-final,bench_full_load_end_ns,22228
 lampung_bist-final,bench_full_load_start_ns,10972
 lampung_bist-final,bench_page_cycles,128
 lampung_bist-final,bench_retry_cycles,8
-lampung_bist-final,cell_area_um2,1.59645e+06
+lampung_bist-final,cell_area_um2,1.59523e+06
 lampung_bist-final,core_area_um2,4.64168e+06
 lampung_bist-final,die_area_um2,4.74195e+06
-lampung_bist-final,excepted_endpoints,8688
+lampung_bist-final,excepted_endpoints,8796
 lampung_bist-final,exceptions,13
-lampung_bist-final,hold_slack_ns,-0.258514
+lampung_bist-final,hold_slack_ns,0.060198
 lampung_bist-final,max_delays_ns,68
 lampung_bist-final,multicycles,3
 lampung_bist-final,period_ns,8
-lampung_bist-final,setup_slack_ns,-2.23741
-lampung_bist-final,synth_cells,81194
-lampung_bist-final,timed_endpoints,90550
-lampung_bist-final,wire_length_um,5.60538e+06
+lampung_bist-final,power_mw,129.768
+lampung_bist-final,setup_slack_ns,0.155472
+lampung_bist-final,synth_cells,80923
+lampung_bist-final,timed_endpoints,90711
+lampung_bist-final,wire_length_um,5.60219e+06
