@@ -414,8 +414,9 @@ revision as a define (``REVISION_ECO1``, and for final also
    * - final
      - ``MARGIN`` register with ``WIDEN_START``, the margin test, one widened
        sweep and the level flags in the record and ``VALLEYS``
-     - The valley search, the register file, each lane's record writer
-     - Register-file leaves (16), valley search leaves
+     - The valley search, the register file
+     - Register-file leaves (16, at most two a leaf), valley search leaves
+       (18), sequencer leaves (3)
 
 The lane copy sits next to S4, so the long wire from the register file stays
 out of the accumulator's one-cycle loop. It loads every cycle, like the

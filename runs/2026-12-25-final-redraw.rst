@@ -65,6 +65,10 @@ buffers left to the layout's repair.
      -
      - 274 added, 0 moved, 2 removed (the old decision gates)
 
+The plan asked for at least 30 instances left under the limit of 300. The
+round leaves 26: the repair took 42 cells, 21 of them on the flags' fan-out to
+the four page tables.
+
 The first draw of this design added 332 instances. Reading its repair showed
 the cause: the buffer repair split 72 nets of which only 13 broke a limit,
 because every base net that gained a load was open to it, and after that
