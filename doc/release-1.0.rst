@@ -100,9 +100,10 @@ The release bars (``signoff run --release``), which also hold each run's main
 figures within 2% of the recorded ones and let nothing stand open, passed on
 the base (SIGNOFF PASS, 30 checks, with the current bench, which reads page
 tables next to record writes in the ``full`` run) and on the final revision
-(SIGNOFF PASS, 31 checks). They were not run on eco1 at this state; its whole
-sign-off stands recorded, from before the page-table read test joined the
-``full`` run.
+(SIGNOFF PASS, 31 checks). They were not run on eco1 at this state. Its whole
+sign-off, recorded at commit b3e57f5, ran the ``full`` run with the page-table
+reads; the bench has changed since, in the final revision's cases and the
+watchdog.
 
 Open items
 ----------
