@@ -165,6 +165,24 @@ for {set bit 0} {$bit < 3} {incr bit} {
     lappend valley_terms $term
 }
 
+# Tell whether the registers that a pin reaches all match the patterns (inside), none do (outside),
+# or some do (mixed); a pin that reaches no register is none of them
+proc final_reach_class {iterm patterns} {
+    set inside 0
+    set outside 0
+    foreach register [eco_reach $iterm] {
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern [string map {\\ {}} $register]]} { set matched 1 }
+        }
+        if {$matched} { incr inside } else { incr outside }
+    }
+    if {$inside && $outside} { return mixed }
+    if {$inside} { return inside }
+    if {$outside} { return outside }
+    return none
+}
+
 # List the loads that move, before the delta adds loads of its own
 # The stride decode moves to the widened stride wherever it serves the search, and stays on the
 # register for the read path and the register's own hold.
@@ -173,17 +191,7 @@ proc final_loads_within {net patterns} {
     array unset ::eco_reach_memo
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SCD SCE}} continue
-        set registers [eco_reach $iterm]
-        if {![llength $registers]} continue
-        set inside 1
-        foreach register $registers {
-            set matched 0
-            foreach pattern $patterns {
-                if {[string match $pattern [string map {\\ {}} $register]]} { set matched 1 }
-            }
-            if {!$matched} { set inside 0 }
-        }
-        if {$inside} { lappend moved $iterm }
+        if {[final_reach_class $iterm $patterns] eq "inside"} { lappend moved $iterm }
     }
     return $moved
 }
@@ -201,22 +209,14 @@ set cleared_apart {}
 array unset eco_reach_memo
 foreach load [eco_tree_loads $level_begin] {
     lassign $load iterm parity
-    set registers [lmap register [eco_reach $iterm] { string map {\\ {}} $register }]
-    set inside [llength $registers]
-    foreach register $registers {
-        set matched 0
-        foreach pattern $cleared {
-            if {[string match $pattern $register]} { set matched 1 }
-        }
-        if {!$matched} { set inside 0 }
-    }
-    if {$inside} {
-        dict lappend clear_loads $parity $iterm
-        continue
-    }
-    foreach register $registers {
-        foreach pattern $cleared {
-            if {[string match $pattern $register] && $register ni $cleared_apart} { lappend cleared_apart $register }
+    switch [final_reach_class $iterm $cleared] {
+        inside { dict lappend clear_loads $parity $iterm }
+        mixed {
+            foreach register [lmap register [eco_reach $iterm] { string map {\\ {}} $register }] {
+                foreach pattern $cleared {
+                    if {[string match $pattern $register] && $register ni $cleared_apart} { lappend cleared_apart $register }
+                }
+            }
         }
     }
 }
@@ -229,20 +229,9 @@ puts "level_begin: [llength [dict get $clear_loads 0]] loads and [llength [dict 
 set start_loads {}
 foreach load [eco_tree_loads $level_begin] {
     lassign $load iterm parity
-    set registers [lmap register [eco_reach $iterm] { string map {\\ {}} $register }]
-    if {![llength $registers]} continue
-    set inside 1
-    foreach register $registers {
-        if {![string match {u_valley_search.previous_offset*} $register]} { set inside 0 }
-    }
-    if {$inside} {
-        lappend start_loads [list $iterm $parity]
-        continue
-    }
-    foreach register $registers {
-        if {[string match {u_valley_search.previous_offset*} $register]} {
-            error "[[$iterm getInst] getName] takes level_begin into the previous offset and elsewhere"
-        }
+    switch [final_reach_class $iterm {u_valley_search.previous_offset*}] {
+        inside { lappend start_loads [list $iterm $parity] }
+        mixed { error "[[$iterm getInst] getName] takes level_begin into the previous offset and elsewhere" }
     }
 }
 puts "level_begin: [llength $start_loads] loads reach the previous offset alone"
@@ -270,13 +259,10 @@ proc final_loads_only {net pattern} {
     set only {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SCD SCE}} continue
-        set inside 0
-        set outside 0
-        foreach register [eco_reach $iterm] {
-            if {[string match $pattern [string map {\\ {}} $register]]} { incr inside } else { incr outside }
+        switch [final_reach_class $iterm [list $pattern]] {
+            inside { lappend only $iterm }
+            mixed { error "[[$iterm getInst] getName] takes [$net getName] into $pattern and elsewhere" }
         }
-        if {$inside && $outside} { error "[[$iterm getInst] getName] takes [$net getName] into $pattern and elsewhere" }
-        if {$inside} { lappend only $iterm }
     }
     return $only
 }
@@ -290,11 +276,10 @@ set issue_begin_loads {0 {} 1 {}}
 array unset eco_reach_memo
 foreach load [eco_tree_loads $level_begin] {
     lassign $load iterm parity
-    set registers [lmap register [eco_reach $iterm] { string map {\\ {}} $register }]
-    if {![llength $registers]} continue
-    set inside [llength [lsearch -all $registers {u_valley_search.issue_offset*}]]
-    if {$inside && $inside < [llength $registers]} { error "[[$iterm getInst] getName] takes level_begin into the issue offset and elsewhere" }
-    if {$inside} { dict lappend issue_begin_loads $parity $iterm }
+    switch [final_reach_class $iterm {u_valley_search.issue_offset*}] {
+        inside { dict lappend issue_begin_loads $parity $iterm }
+        mixed { error "[[$iterm getInst] getName] takes level_begin into the issue offset and elsewhere" }
+    }
 }
 puts "level_begin: [llength [concat {*}[dict values $issue_begin_loads]]] loads reach the issue offset alone"
 

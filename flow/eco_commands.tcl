@@ -428,11 +428,14 @@ proc eco_leaf_box {leaf} {
     return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
 }
 
-# Measure how far a cell's middle stands outside a box, in database units
-proc eco_outside {inst box} {
-    lassign [eco_center $inst] x y
+# Measure how far a point, or a cell's middle, stands outside a box, in database units
+proc eco_outside_point {x y box} {
     lassign $box x0 y0 x1 y1
     return [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+}
+proc eco_outside {inst box} {
+    lassign [eco_center $inst] x y
+    return [eco_outside_point $x $y $box]
 }
 
 # Join each new flop to a spare sink of a clock leaf and to reset and scan enable nets nearby
@@ -470,10 +473,7 @@ proc eco_join_flops {} {
             set site [eco_nearest_site $free $width [expr {$left + $inside_x - $x}] [expr {$bottom + $inside_y - $y}]]
             if {$site eq ""} continue
             lassign $site row_y place
-            set site_x [expr {$place + $width / 2}]
-            set site_y [expr {$row_y + $height / 2}]
-            set outside [expr {max($x0 - $site_x, 0, $site_x - $x1) + max($y0 - $site_y, 0, $site_y - $y1)}]
-            if {$outside > $reach} continue
+            if {[eco_outside_point [expr {$place + $width / 2}] [expr {$row_y + $height / 2}] $box] > $reach} continue
             set chosen $clock
             break
         }
