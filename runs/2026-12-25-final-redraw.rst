@@ -159,3 +159,49 @@ Figures of the round built at the commit that adds this record, from
    * - Parasitics, names, scan shift, router DRC
      - 55 partial, 119 names
      - all pass, 0 violations
+
+Sign-off runs
+-------------
+
+Three whole sign-off runs passed on these layouts, one at a time. Before
+them, two runs of the final revision (one without ``--record``) were stopped
+once ``frozen`` failed, because the configuration's ``[frozen]`` exceptions
+still named the first attempt's flops; the exceptions were renamed. The next
+attempt failed ``equiv`` on three registers (the margin test's bit select read past
+the bins' width in the RTL, see the commit that bounds it) and was stopped;
+the RTL now states the select's mapping, the layout is unchanged, and the
+third run passed and wrote its figures to ``runs/signoff.csv``.
+
+::
+
+   FAIL  equiv        5 of 6 items passed, 1112 s
+           fail registers: 3 of 12286 registers' next states differ from the
+           synthesised netlist: u_valley_search.carry, u_valley_search.neighbour_ge,
+           u_valley_search.neighbour_ones
+
+   signoff run signoff/lampung_bist-final.toml --record (commit 20a7588)
+   SIGNOFF PASS lampung_bist-final: 30 passed; not applicable: rebuilt, levels, faults, record
+   figures: ... power_mw=129.77 period_ns=8 setup_slack_ns=0.15547 hold_slack_ns=0.060198
+
+   signoff run signoff/lampung_bist-final.toml --release
+   PASS  goals        5 of 5 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS lampung_bist-final: 31 passed; not applicable: rebuilt, levels, faults
+
+   signoff run signoff/lampung_bist.toml --release (the base, current bench)
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS lampung_bist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The IR drop of the final revision is 0.81% on VDD and 0.77% on VSS at
+129.8 mW, coverage 99.84% of lines and branches, and 27 of 30 mutants and 20
+of 20 control mutants are caught. eco1's release run was started last and
+stopped unfinished at the end of the session, so eco1 has not passed the
+release bars. One ``make signoff`` of a clean checkout was not run.
+
+The final revision's hand-off views (``make handoff BUILD=build/final``) were
+rebuilt from this layout. Every view builds, but the timing-view check fails
+on two ports: the views hold ``scan_en`` at -1.033 ns and ``test_mode`` at
+-0.133 ns at the slow corner, where flat timing gives -0.779 and +0.101 ns
+(85 to 254 ps over the corners). The base's views, for comparison, give
+``scan_en`` -0.696 ns flat and in the view. The cause is not traced, and the
+miss stands in ``signoff/pending``.
