@@ -24,7 +24,8 @@ from the layout that the flow builds at commit 0f2d062 (later commits change
 no input of the base flow) and its whole sign-off recorded at commit 0da3a45,
 the eco1 column from the round of commit 173af01 and its sign-off recorded at
 commit b3e57f5. The final column comes from the redrawn round of commit
-20a7588 on eco1's layout, its whole sign-off recorded at commit
+20a7588 on eco1's layout (commit f22607a changed the round's scripts and
+rebuilds both rounds byte-identical), its whole sign-off recorded at commit
 d5063bc, and the round's own checks
 (run record [Final round, redrawn](runs/2026-12-25-final-redraw.rst)).
 The release bars (`signoff run --release`, against the recorded figures)
