@@ -22,6 +22,7 @@ VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-
                    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
                    --x-initial unique --x-assign unique -Itb
 POPPY ?= poppy
+SIM_DEFINES ?=
 
 .PHONY: sim-model sim-bench sim-runs sim-bench-poppy sim-lanes sim-xcheck sim-all
 
@@ -58,7 +59,7 @@ SIM_POPPY_RUN ?= workload
 sim-bench-poppy: $(SIM_RTL) $(SIM_MODEL) $(SIM_BENCH)
 	@mkdir -p $(SIM_BUILD)/poppy
 	cd $(SIM_BUILD)/poppy && $(POPPY) sim -j $(SIM_THREADS) --threads $(SIM_THREADS) -I$(CURDIR)/tb $(addprefix $(CURDIR)/,$(SIM_RTL) $(SIM_MODEL) tb/lampung_bist_tb.sv) \
-	  $(SIM_MACROS) $(SIM_CELLS) --top lampung_bist_tb --timescale 1ns/1ps +test=$(SIM_POPPY_RUN) +period_ns=8 \
+	  $(SIM_MACROS) $(SIM_CELLS) $(addprefix -D,$(SIM_DEFINES)) --top lampung_bist_tb --timescale 1ns/1ps +test=$(SIM_POPPY_RUN) +period_ns=8 \
 	  > $(CURDIR)/$(SIM_BUILD)/poppy.$(SIM_POPPY_RUN).log 2>&1; \
 	  status=$$?; grep -E "^BENCH|^FIGURE" $(CURDIR)/$(SIM_BUILD)/poppy.$(SIM_POPPY_RUN).log; \
 	  grep -q "^BENCH PASS" $(CURDIR)/$(SIM_BUILD)/poppy.$(SIM_POPPY_RUN).log && exit $$status || exit 1
