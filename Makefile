@@ -129,10 +129,17 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef $(HANDOFF_CORNERS
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/corners.tcl $(SETTINGS)
 
-$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+# Each view is redone when the layout's content changes, not its date
+# A round's layout files are marked as made (-o), which also keeps make from comparing their dates,
+# so the views follow a record of their content.
+HANDOFF_LAYOUT := $(HANDOFF)/stamps/layout.inputs
+$(HANDOFF_LAYOUT): $(addprefix $(BUILD)/,final.def final.gds final.spef final_slow.spef final_fast.spef) FORCE
+	$(record_inputs)
+
+$(HANDOFF)/$(DESIGN).gds: $(HANDOFF_LAYOUT)
 	@mkdir -p $(HANDOFF_LOGS)
-	cp $< $@
-$(HANDOFF)/$(DESIGN).v: $(BUILD)/final.def
+	cp $(BUILD)/final.gds $@
+$(HANDOFF)/$(DESIGN).v: $(HANDOFF_LAYOUT)
 	@mkdir -p $(HANDOFF_LOGS)
 	cp $(BUILD)/final.v $@
 
@@ -140,16 +147,16 @@ $(HANDOFF)/$(DESIGN).v: $(BUILD)/final.def
 HANDOFF_SPEF_slow_1p08V_125C := final_slow.spef
 HANDOFF_SPEF_typ_1p20V_25C := final.spef
 HANDOFF_SPEF_fast_1p32V_m40C := final_fast.spef
-$(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/final.spef
+$(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF_LAYOUT)
 	@mkdir -p $(HANDOFF_LOGS)
 	cp $(BUILD)/$(HANDOFF_SPEF_$*) $@
 
-$(HANDOFF)/$(DESIGN).lef: $(BUILD)/final.def $(HANDOFF_SCRIPTS)
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF_LAYOUT) $(HANDOFF_SCRIPTS)
 	@mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_STEP=abstract $(LAYOUT) flow/handoff.tcl > $(HANDOFF_LOGS)/abstract.log 2>&1 || \
 	  (rm -f $@; tail -20 $(HANDOFF_LOGS)/abstract.log; false)
 	@grep -E "^(supply pin|top metal)" $(HANDOFF_LOGS)/abstract.log
-$(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/final.def $(HANDOFF_SCRIPTS) $(CONSTRAINTS)
+$(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_LAYOUT) $(HANDOFF_SCRIPTS) $(CONSTRAINTS)
 	@mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_STEP=constraints HANDOFF_MODE=$* $(LAYOUT) flow/handoff.tcl > $(HANDOFF_LOGS)/constraints_$*.log 2>&1 || \
 	  (rm -f $@; tail -20 $(HANDOFF_LOGS)/constraints_$*.log; false)
@@ -158,7 +165,7 @@ $(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/final.def $(HANDOFF_SCRIPTS) $(CONSTRAINTS)
 	@grep -hE "^($* slack|PASS)" $(HANDOFF_LOGS)/constraints_$*.log $(HANDOFF_LOGS)/reread_$*.log
 
 # Timing views, one corner a session, so that each view keeps its own corner's clock-to-output delays
-$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.def $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF_SCRIPTS) flow/handoff.sdc $(CONSTRAINTS)
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_LAYOUT) $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF_SCRIPTS) flow/handoff.sdc $(CONSTRAINTS)
 	@mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_STEP=timing HANDOFF_CORNER=$* $(LAYOUT) flow/handoff.tcl > $(HANDOFF_LOGS)/timing_$*.log 2>&1 || \
 	  (rm -f $@; tail -20 $(HANDOFF_LOGS)/timing_$*.log; false)
