@@ -6,6 +6,9 @@ set eco_repair_scope violators
 # Put at most two new flops on one clock leaf, since the register file's leaves are short of slew
 set eco_leaf_new_sinks 2
 
+# Join scan enable and reset at the reference register's depth, to keep the ports' hold at the pins
+set eco_join_at_depth 1
+
 # Find the eco1 nets that the new logic reads or replaces
 # Synthesis names these only by number, so each is named here as the eco1 database has it, and
 # checked against the cell that drives it. The database is rebuilt exactly from its scripts.

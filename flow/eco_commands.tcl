@@ -4,6 +4,7 @@ set eco_buffer_masters {sg13g2_buf_* sg13g2_dlygate*}
 set eco_new_instances {}
 set eco_touched_nets {}
 set eco_leaf_new_sinks 8
+set eco_join_at_depth 0
 
 # Tell the cell kinds apart
 proc eco_is_buffer {inst} {
@@ -87,18 +88,18 @@ proc eco_source {net} {
     return [list $net $parity]
 }
 
-# List the nets of a signal's tree with their parities, the source first
+# List the nets of a signal's tree with their parities and depths in stages, the source first
 proc eco_tree {net} {
-    set tree [list [list [lindex [eco_source $net] 0] 0]]
+    set tree [list [list [lindex [eco_source $net] 0] 0 0]]
     for {set index 0} {$index < [llength $tree]} {incr index} {
-        lassign [lindex $tree $index] member parity
+        lassign [lindex $tree $index] member parity depth
         foreach iterm [$member getITerms] {
             set inst [$iterm getInst]
             if {![$iterm isInputSignal]} continue
             if {[eco_is_buffer $inst]} {
-                lappend tree [list [eco_output $inst] $parity]
+                lappend tree [list [eco_output $inst] $parity [expr {$depth + 1}]]
             } elseif {[eco_is_inverter $inst]} {
-                lappend tree [list [eco_output $inst] [expr {!$parity}]]
+                lappend tree [list [eco_output $inst] [expr {!$parity}] [expr {$depth + 1}]]
             }
         }
     }
@@ -388,6 +389,69 @@ proc eco_spare_like {reference x y} {
     return $best
 }
 
+# Pick the net of a reference pin's tree that a new flop's same pin joins
+# Without eco_join_at_depth, any copy of the signal nearest to the flop serves. With it, the flop
+# joins the reference's own net or one at the same depth in the tree that already has a sink in the
+# flop's clock leaf box, preferring the net that feeds most sinks of that leaf, then the nearest sink.
+# A copy near the top of the tree reaches the flop earlier than it reaches the registers beside it,
+# which takes hold margin from the port at the block's pins.
+proc eco_join_like {reference x y leaf} {
+    global eco_join_at_depth leaf_fanout_limit
+    set net [$reference getNet]
+    set driver [eco_driver $net]
+    if {!$eco_join_at_depth || $driver eq "" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        return [eco_spare_like $reference $x $y]
+    }
+    set tree [eco_tree $net]
+    foreach member $tree {
+        lassign $member copy parity depth
+        if {$copy eq $net} {
+            set net_parity $parity
+            set net_depth $depth
+        }
+    }
+
+    # Rank each free net at the reference's depth by its sinks on the leaf and its nearest sink
+    set leaf_insts {}
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isInputSignal]} { lappend leaf_insts [[$iterm getInst] getName] }
+    }
+    set box [eco_leaf_box $leaf]
+    set inside {}
+    set outside {}
+    foreach member $tree {
+        lassign $member copy parity depth
+        if {$parity != $net_parity || $depth != $net_depth || [eco_fanout $copy] >= $leaf_fanout_limit} continue
+        if {[eco_driver $copy] eq ""} continue
+        set beside 0
+        set nearest ""
+        set in_box 0
+        foreach iterm [$copy getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set sink [$iterm getInst]
+            if {[$sink getName] in $leaf_insts} { incr beside }
+            if {[eco_outside $sink $box] == 0} { set in_box 1 }
+            lassign [eco_center $sink] cx cy
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+        }
+        if {$nearest eq ""} continue
+        set rank [list [expr {$copy ne $net}] [expr {-$beside}] $nearest $copy]
+        if {$in_box} {
+            lappend inside $rank
+        } else {
+            lappend outside $rank
+        }
+    }
+    if {[llength $inside]} {
+        return [lindex [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 -integer $inside]]] 0 3]
+    }
+    if {![llength $outside]} { error "no net at depth $net_depth of [[$reference getMTerm] getName]'s tree has a free input" }
+    set found [lindex [lsort -index 2 -integer $outside] 0 3]
+    puts "no net at depth $net_depth of the [[$reference getMTerm] getName] tree has a sink in the box of leaf [$leaf getName]: [$found getName] is nearest"
+    return $found
+}
+
 # Add a scan flop that is clocked, reset and scan-enabled like a reference register
 # A place may be given; without one the flop goes beside the cells that its output feeds. Clock,
 # reset and scan enable are joined once it stands (eco_join_flops), and scan input by eco_insert_scan.
@@ -499,8 +563,8 @@ proc eco_join_flops {} {
             set y $to_y
         }
         eco_connect [$flop findITerm CLK] $clock
-        eco_connect [$flop findITerm RESET_B] [eco_spare_like [$reference findITerm RESET_B] $x $y]
-        eco_connect [$flop findITerm SCE] [eco_spare_like [$reference findITerm SCE] $x $y]
+        eco_connect [$flop findITerm RESET_B] [eco_join_like [$reference findITerm RESET_B] $x $y $clock]
+        eco_connect [$flop findITerm SCE] [eco_join_like [$reference findITerm SCE] $x $y $clock]
         puts "new flop [string map {\\ {}} [$flop getName]] on leaf [$clock getName]"
     }
 }
