@@ -16,7 +16,7 @@ export FLOW_RESULTS := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/$(DESIGN).v
 export FLOW_SDC := $(SDC)
 
-.PHONY: signoff release ci bench regress xcheck check-targets-bad all synth floorplan place cts global-route route final timing gds route-checks equiv checks check-utilization check-tm2 check-clocks check-scan check-eco-room check-mutant-proofs early check-targets picture clean FORCE
+.PHONY: port-timing signoff release ci bench regress xcheck check-targets-bad all synth floorplan place cts global-route route final timing gds route-checks equiv checks check-utilization check-tm2 check-clocks check-scan check-eco-room check-mutant-proofs early check-targets picture clean FORCE
 all: gds
 
 # Record the content of a stage's inputs; the file changes only when they do
@@ -169,6 +169,15 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_LAYOUT) $(HANDOFF)/$(DESIGN)_%.spef $(HAND
 	@mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_STEP=timing HANDOFF_CORNER=$* $(LAYOUT) flow/handoff.tcl > $(HANDOFF_LOGS)/timing_$*.log 2>&1 || \
 	  (rm -f $@; tail -20 $(HANDOFF_LOGS)/timing_$*.log; false)
+
+# Flat timing at every port of a revision, corner by corner, as the hand-off check times it
+PORTS := $(BUILD)/checks/ports
+$(PORTS)/layout.inputs: $(addprefix $(BUILD)/,final.def final.spef final_slow.spef final_fast.spef) FORCE
+	$(record_inputs)
+$(PORTS)/flat_%.txt: $(PORTS)/layout.inputs scripts/check_handoff_timing.tcl scripts/handoff_timing.sdc flow/corners.tcl $(CONSTRAINTS)
+	CHECK_STEP=flat CHECK_CORNER=$* CHECK_NETLIST=$(BUILD)/final.v CHECK_SPEF=$(BUILD)/$(HANDOFF_SPEF_$*) CHECK_FIGURES=$@ \
+	  $(OPENROAD) scripts/check_handoff_timing.tcl > $(PORTS)/flat_$*.log 2>&1 || (rm -f $@; tail -20 $(PORTS)/flat_$*.log; false)
+port-timing: $(HANDOFF_CORNERS:%=$(PORTS)/flat_%.txt)
 
 # Ring register map, generated from the RTL
 $(HANDOFF)/$(DESIGN)_registers.csv: scripts/register_map.py $(addprefix $(HANDOFF_RTL)/,register_file.sv core_access.sv lampung_bist.sv)

@@ -20,7 +20,7 @@ ECO_EDITS := eco/$(REVISION).tcl
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)-$(REVISION).toml
 
 .PHONY: eco-rtl eco-synth eco eco-equiv eco-timing eco-gds check-eco-counts eco-names eco-frozen eco-route-checks \
-        eco-clocks eco-scan eco-idle-power ci-round signoff-round
+        eco-clocks eco-ports eco-scan eco-idle-power eco-simulation ci-round signoff-round
 
 # Define the round's rules only outside its own folder
 # The base's equivalence and scan checks run on a round's folder with BUILD set to it, and then need
@@ -187,6 +187,22 @@ eco-clocks: $(ECO_BUILD)/final.spef $(ECO_BUILD)/registers.txt scripts/clock_rep
 	$(call expect_failure,eco_clocks,tests/cases/eco_leaf_stretched.py,$(call ECO_CLOCK_CHECK,$(ECO_CHECKS)/leaf_stretched.spef,$(ECO_CHECKS)/clock_report_bad.txt),^FAIL clock pin slew)
 	rm -f $(ECO_CHECKS)/leaf_stretched.spef
 
+# Flat timing at every port of the round against its start, in each mode and corner of the hand-off
+# check, and once against a start whose scan_en hold is 50 ps better
+# Each revision's figures are made in its own folder, whose layout is marked as made.
+ECO_PORTS_CHECK = CHECK_CORNER=$(1) CHECK_START_FLAT=$(2) CHECK_ROUND_FLAT=$(ECO_BUILD)/checks/ports/flat_$(1).txt \
+                  CHECK_NETLIST=$(ECO_BUILD)/final.v CHECK_SPEF=$(ECO_BUILD)/$(HANDOFF_SPEF_$(1)) $(OPENROAD) scripts/check_port_timing.tcl
+eco-ports: CHECKS := $(ECO_CHECKS)
+eco-ports: $(ECO_BUILD)/final.spef scripts/check_port_timing.tcl tests/cases/port_timing_start_better.py
+	@mkdir -p $(ECO_CHECKS)
+	$(foreach revision,$(ECO_START) $(ECO_BUILD),$(MAKE) port-timing BUILD=$(revision) REVISION=$(notdir $(revision)) \
+	  -o $(revision)/final.def -o $(revision)/final.spef &&) true
+	@status=0; $(foreach corner,$(HANDOFF_CORNERS), \
+	  $(call ECO_PORTS_CHECK,$(corner),$(ECO_START)/checks/ports/flat_$(corner).txt) > $(ECO_CHECKS)/ports_$(corner).log 2>&1 || status=1; \
+	  grep -E "^(comparing|held|MISS|other|  [a-z]|PASS|FAIL)" $(ECO_CHECKS)/ports_$(corner).log;) exit $$status
+	python3 tests/cases/port_timing_start_better.py $(ECO_BUILD)/checks/ports/flat_slow_1p08V_125C.txt $(ECO_CHECKS)/ports_start_better.txt
+	$(call expect_failure,eco_ports,tests/cases/port_timing_start_better.py,$(call ECO_PORTS_CHECK,slow_1p08V_125C,$(ECO_CHECKS)/ports_start_better.txt),^FAIL the round worsens scan_en hold)
+
 # Scan shift through every chain
 eco-scan: $(ECO_BUILD)/final.def
 	$(MAKE) check-scan BUILD=$(ECO_BUILD)
@@ -196,11 +212,26 @@ eco-scan: $(ECO_BUILD)/final.def
 eco-idle-power: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.spef
 	$(MAKE) check-idle-power BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/final.def -o $(ECO_BUILD)/final.spef
 
-# The round as continuous integration runs it: the edit, its counts, names, proof, timing, routing and
-# clock tree, and the revision's bench and frozen items
+# The round as continuous integration runs it: the edit, its counts, names, proof, timing, routing,
+# clock tree and port timing, the four-state check and the simulator's bench runs on its RTL, and the
+# revision's bench and frozen items
 ci-round:
-	$(MAKE) eco check-eco-counts eco-names eco-equiv eco-timing eco-route-checks eco-clocks REVISION=$(REVISION)
+	$(MAKE) eco check-eco-counts eco-names eco-equiv eco-timing eco-route-checks eco-clocks eco-ports eco-simulation REVISION=$(REVISION)
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,frozen --out $(ECO_BUILD)/signoff-ci -D start=$(ECO_START)
+
+# The project's checks of a signed-off round, as make signoff runs them
+ECO_SIGNOFF_CHECKS := eco-equiv check-eco-counts eco-names eco-clocks eco-ports eco-scan eco-idle-power eco-simulation
+
+# Four-state check and the simulator's run of the bench on the round's RTL
+# The bench runs the base's workload and the revision's own run, with the revision's defines as sign-off
+# builds it.
+ECO_DEFINES_eco1 := REVISION_ECO1
+ECO_DEFINES_final := REVISION_ECO1 REVISION_FINAL
+ECO_SIMULATION = $(MAKE) $(1) SIM_RTL="$(ECO_RTL)" SIM_BUILD=$(ECO_BUILD)/tb SIM_DEFINES="$(ECO_DEFINES_$(REVISION))"
+eco-simulation: $(ECO_BUILD)/rtl/.patched
+	$(call ECO_SIMULATION,sim-xcheck)
+	$(call ECO_SIMULATION,sim-bench-poppy SIM_POPPY_RUN=workload)
+	$(call ECO_SIMULATION,sim-bench-poppy SIM_POPPY_RUN=eco)
 
 # The round's whole sign-off and the project's checks on its layout
 # The sign-off runs ahead of the project's checks, as for the base, so that a count over the limit
@@ -208,6 +239,6 @@ ci-round:
 signoff-round:
 	$(MAKE) eco REVISION=$(REVISION)
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --record -D start=$(ECO_START)
-	$(MAKE) eco-equiv check-eco-counts eco-names eco-clocks eco-scan eco-idle-power REVISION=$(REVISION)
+	$(MAKE) -k $(ECO_SIGNOFF_CHECKS) REVISION=$(REVISION)
 
 endif

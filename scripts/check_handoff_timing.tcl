@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow corners.tcl]
 set step $::env(CHECK_STEP)
 set corner $::env(CHECK_CORNER)
-set handoff $::env(CHECK_HANDOFF)
+set handoff [expr {[info exists ::env(CHECK_HANDOFF)] ? $::env(CHECK_HANDOFF) : ""}]
 set figures $::env(CHECK_FIGURES)
 set constraints [file join [file dirname [info script]] handoff_timing.sdc]
 
@@ -63,9 +63,12 @@ if {$step eq "flat"} {
     # Read the routed netlist and the corner's parasitics of the hand-off
     foreach lef $macro_lefs { read_lef $lef }
     foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
-    read_verilog $handoff/$design.v
+    # A revision's own netlist and parasitics may stand in for the hand-off copies
+    set netlist [expr {[info exists ::env(CHECK_NETLIST)] ? $::env(CHECK_NETLIST) : "$handoff/$design.v"}]
+    set parasitics [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$handoff/${design}_$corner.spef"}]
+    read_verilog $netlist
     link_design $design
-    read_spef $handoff/${design}_$corner.spef
+    read_spef $parasitics
     read_sdc $constraints
 
     # Time the test ports with the controls free, then the functional ports with them off
