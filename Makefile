@@ -368,23 +368,86 @@ check-targets-bad: $(BUILD)/6_place.def
 	  echo "the target check passed a bad settings file"; exit 1; fi
 	@grep -c FAIL $(BUILD)/bad_targets.log | sed 's/$$/ targets failed on the bad settings file, as they must/'
 
-# The whole sign-off of the base and of both rounds, each recorded in runs/signoff.csv, then the project's
-# own checks, the idle power and the hand-off views of base and final
-signoff: final gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --record
-	$(MAKE) checks check-idle-power check-mutant-proofs handoff
-	$(MAKE) signoff-round REVISION=eco1
-	$(MAKE) eco REVISION=final
-	$(MAKE) handoff BUILD=build/final HANDOFF_RTL=build/final/rtl -o build/final/final.def -o build/final/final.gds \
-	  -o build/final/final.spef
-	$(MAKE) signoff-round REVISION=final
+# The whole sign-off of the base and both rounds, each recorded in runs/signoff.csv, with the project's
+# own checks and the hand-off views of base and final
+# The sign-off runs go one at a time, base first, and each revision is signed off before its views are
+# built. The layouts, checks and views run beside the sign-off runs, one step at a time. A step that
+# fails stops no other step except those that need its files; make signoff fails at the end if any did.
+STEPS := build/steps
+# Later steps hold the layouts that earlier steps made, so that no two steps visit the same stages.
+HELD_BASE := $(addprefix -o build/flow/,final.def final.odb final.v final.gds final.spef)
+HELD_ECO1 := $(addprefix -o build/eco1/,final.def final.odb final.v final.gds final.spef)
+HELD_FINAL := $(addprefix -o build/final/,final.def final.odb final.v final.gds final.spef)
+
+# Run one step, keep its log, and record its exit status and wall time
+define step
+	@mkdir -p $(STEPS)
+	@echo "$$(date -u +%H:%M:%S) step $(1) started"
+	@start=$$(date +%s); ($(2)) > $(STEPS)/$(1).log 2>&1; status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	  echo "$(1) $$status $$seconds" > $(STEPS)/$(1).status; \
+	  echo "$$(date -u +%H:%M:%S) step $(1) ended with status $$status after $$seconds s"; \
+	  grep -E "^SIGNOFF [A-Z]+" $(STEPS)/$(1).log | tail -1; true
+endef
+
+# Print each step's status and wall time, and fail if any step failed
+define step_summary
+	@echo "step                 status  wall time"
+	@status=0; for step in $(1); do \
+	  if [ -f $(STEPS)/$$step.status ]; then read name code seconds < $(STEPS)/$$step.status; \
+	  else code=missing; seconds=0; fi; \
+	  printf "%-20s %6s  %d min %02d s\n" $$step $$code $$((seconds / 60)) $$((seconds % 60)); \
+	  [ "$$code" = 0 ] || status=1; \
+	done; exit $$status
+endef
+
+SIGNOFF_STEPS := base-layout base-signoff base-checks base-handoff eco1-layout eco1-signoff eco1-checks \
+                 final-layout final-signoff final-checks final-handoff
+.PHONY: $(SIGNOFF_STEPS:%=step-%)
+
+step-base-layout:
+	$(call step,base-layout,$(MAKE) final gds)
+step-base-signoff: step-base-layout
+	$(call step,base-signoff,$(SIGNOFF) run $(SIGNOFF_CONFIG) --record)
+step-eco1-layout: step-base-layout
+	$(call step,eco1-layout,$(MAKE) eco REVISION=eco1 $(HELD_BASE))
+step-final-layout: step-eco1-layout
+	$(call step,final-layout,$(MAKE) eco REVISION=final $(HELD_BASE) $(HELD_ECO1))
+step-base-checks: step-base-signoff step-final-layout
+	$(call step,base-checks,$(MAKE) -k checks check-idle-power check-mutant-proofs)
+step-base-handoff: step-base-checks
+	$(call step,base-handoff,$(MAKE) handoff $(HELD_BASE))
+step-eco1-signoff: step-base-signoff step-eco1-layout
+	$(call step,eco1-signoff,$(SIGNOFF) run signoff/$(DESIGN)-eco1.toml --record -D start=$(ECO_BASE))
+step-eco1-checks: step-eco1-signoff step-base-handoff
+	$(call step,eco1-checks,$(MAKE) -k $(ECO_SIGNOFF_CHECKS) REVISION=eco1 $(HELD_BASE) $(HELD_ECO1))
+step-final-signoff: step-eco1-signoff step-final-layout
+	$(call step,final-signoff,$(SIGNOFF) run signoff/$(DESIGN)-final.toml --record -D start=build/eco1)
+step-final-checks: step-final-signoff step-eco1-checks
+	$(call step,final-checks,$(MAKE) -k $(ECO_SIGNOFF_CHECKS) REVISION=final $(HELD_BASE) $(HELD_ECO1) $(HELD_FINAL))
+step-final-handoff: step-final-checks
+	$(call step,final-handoff,$(MAKE) handoff BUILD=build/final HANDOFF_RTL=build/final/rtl $(HELD_FINAL))
+
+signoff:
+	rm -rf $(STEPS)
+	$(MAKE) -j2 step-final-handoff
+	$(call step_summary,$(SIGNOFF_STEPS))
 
 # The release bars on all three revisions, against their recorded figures: nothing may stand open
-release: final gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release
-	$(MAKE) eco REVISION=final
-	$(SIGNOFF) run signoff/$(DESIGN)-eco1.toml --release -D start=$(ECO_BASE)
-	$(SIGNOFF) run signoff/$(DESIGN)-final.toml --release -D start=build/eco1
+RELEASE_STEPS := base-release eco1-release final-release
+.PHONY: $(RELEASE_STEPS:%=step-%)
+step-base-release:
+	$(call step,base-release,$(SIGNOFF) run $(SIGNOFF_CONFIG) --release)
+step-eco1-release: step-base-release
+	$(call step,eco1-release,$(SIGNOFF) run signoff/$(DESIGN)-eco1.toml --release -D start=$(ECO_BASE))
+step-final-release: step-eco1-release
+	$(call step,final-release,$(SIGNOFF) run signoff/$(DESIGN)-final.toml --release -D start=build/eco1)
+
+release:
+	$(MAKE) final gds
+	$(MAKE) eco REVISION=final $(HELD_BASE)
+	rm -f $(RELEASE_STEPS:%=$(STEPS)/%.status)
+	$(MAKE) step-final-release
+	$(call step_summary,$(RELEASE_STEPS))
 
 # Everything that continuous integration runs
 ci:
