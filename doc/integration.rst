@@ -9,7 +9,10 @@ ports is specified in the interface document (Lampung-BIST interface).
 Views
 -----
 
-``make handoff`` writes the views into ``build/flow/handoff/``:
+``make handoff`` writes the base's views into ``build/flow/handoff/``, and
+``make handoff BUILD=build/final HANDOFF_RTL=build/final/rtl`` (with the
+round's layout files marked as made, as the Makefile shows) writes the final
+revision's into ``build/final/handoff/``:
 
 .. list-table::
    :header-rows: 1
@@ -81,28 +84,108 @@ Timing budgets
 
    * - Port group
      - Clock
+     - Modes
      - Input delay (ns)
      - Output delay (ns)
    * - ``pg*``
      - ``clk``
+     - func
      - 4.4
      -
    * - ``ac_ack``
      - ``clk``
+     - func
      - 3.2
      -
    * - ``ac_req``, ``ac_cmd``
      - ``clk``
+     - func
      -
      - 3.6
    * - ``ring_in_*``, ``ring_out_*``
      - ``ring_clk``
+     - func
      - 20
      - 20
+   * - ``scan_in[22:0]``, ``scan_out[22:0]``
+     - ``clk``
+     - shift, capture
+     - 8.0
+     - 8.0
+   * - ``scan_in[23]``, ``scan_out[23]``
+     - ``ring_clk``
+     - shift, capture
+     - 8.0
+     - 8.0
+   * - ``scan_en``
+     - ``clk``
+     - capture
+     - 8.0
+     -
+   * - ``test_mode``
+     - ``clk``
+     - none
+     -
+     -
+
+Every minimum delay is 0. In the functional mode the scan ports keep a
+budget of 2.0 ns at 8 ns, which no functional path uses. ``scan_en`` is held
+at 1 in shift and at 0 in the functional mode, and is timed only in capture,
+where it falls ahead of the capture edge. ``test_mode`` is held in every mode
+(1 in shift and capture, 0 in the functional mode), so no mode times it.
 
 The die must hold its side of these budgets. The constraints also assume a
 driver no weaker than ``sg13g2_buf_4`` on every input and a load of 5 fF on
 every output.
+
+Hold of the test controls
+-------------------------
+
+No budget row gives the hold of ``scan_en`` and ``test_mode``, since each
+reaches thousands of scan multiplexers and reset bypasses through its own
+buffer tree. The die must give them the hold that flat timing of the shipped
+layouts asks for at the block's pins. The figures below are the worst hold
+slack of each port with the port changing exactly at the ``clk`` edge at the
+block's ``clk`` pin, both controls free, no derate and no clock uncertainty,
+from the flat timing that ``make eco-ports`` ran in the ``make signoff`` of
+commit a0769ed (run record Release 1.0 sign-off).
+A negative figure is the time for which the die must hold the port stable
+after that edge, before its own derate and uncertainty. The hand-off timing
+views give the same figures within 1 ps (Timing views, below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Revision
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``scan_en``
+     - base
+     - -0.696
+     - -0.446
+     - -0.310
+   * - ``scan_en``
+     - final
+     - -0.697
+     - -0.446
+     - -0.310
+   * - ``test_mode``
+     - base
+     - +0.083
+     - +0.035
+     - +0.045
+   * - ``test_mode``
+     - final
+     - +0.075
+     - +0.030
+     - +0.043
+
+So ``scan_en`` must stay stable for at least 0.70 ns after the ``clk`` edge
+at the block's pin at the slow corner, and ``test_mode`` may change at the
+edge. An engineering change round may not worsen either figure by more than
+20 ps (``make eco-ports``, which also lists every other port's change).
 
 Timing views
 ------------
@@ -150,7 +233,8 @@ Both use the same clock periods and port delays, referred to the clock edge at
 the block's pins. The functional ports are compared with flat timing in the
 functional mode, and the test ports with ``scan_en`` and ``test_mode`` free.
 The check fails where the worst setup or hold slack at any port differs by more
-than 20 ps. On the base layout it gave:
+than 20 ps. On the base and final layouts it gave the same largest
+differences:
 
 .. list-table::
    :header-rows: 1

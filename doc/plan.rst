@@ -436,7 +436,10 @@ only the difference into the database: the new flip-flops and the few gates
 that change an existing net. New cells are placed by query next to the logic
 they serve and legalized with all other cells locked. New flip-flops join
 spare sinks of existing clock leaves and enter the nearest existing scan
-chain of their domain, which stays under 800 flip-flops. Fill is removed
+chain of their domain, which stays under 800 flip-flops. A new flip-flop's
+scan enable and reset join the tree of its reference register's pin at that
+pin's depth, so that the die, which takes the hold of ``scan_en`` and
+``test_mode`` from the block's flat timing, sees no change at the pins. Fill is removed
 around the change, the touched nets are routed incrementally, antennas are
 repaired and fill is put back. Macros, pins, the outline and the clock tree
 do not change.
@@ -445,7 +448,9 @@ A round adds at most 300 instances and moves at most 1% of the instances of
 its start database. ``make check-eco-counts`` counts both against the start
 database and fails above either limit, and the round's sign-off configuration
 bounds the same counts and holds ports, pins, pin order, outline and clock
-tree frozen. Each round's netlist is proved equivalent to its patched RTL,
+tree frozen. Flat timing at every port is compared with the start's, and
+the hold of ``scan_en`` and ``test_mode`` may not get worse by more than
+20 ps. Each round's netlist is proved equivalent to its patched RTL,
 signed off whole and checked for the idle limit. Base and final each get the
 hand-off views.
 
