@@ -372,7 +372,8 @@ check-targets-bad: $(BUILD)/6_place.def
 # own checks and the hand-off views of base and final
 # The sign-off runs go one at a time, base first, and each revision is signed off before its views are
 # built. The layouts, checks and views run beside the sign-off runs, one step at a time. A step that
-# fails stops no other step except those that need its files; make signoff fails at the end if any did.
+# fails stops no other step, and one that needs its files then fails too; make signoff fails at the end
+# if any step did.
 STEPS := build/steps
 # Later steps hold the layouts that earlier steps made, so that no two steps visit the same stages.
 HELD_BASE := $(addprefix -o build/flow/,final.def final.odb final.v final.gds final.spef)

@@ -67,79 +67,88 @@ interface, Revisions).
 Sign-off
 --------
 
-Each revision was signed off whole by the ``signoff`` command with the same
-locked limits, its own configuration and, for the rounds, a frozen table that
-holds ports, pins, pin order, outline and clock tree, and goals on the cells
-added and moved. Each run's figures stand in ``runs/signoff.csv``.
+One ``make signoff`` of a clean checkout of commit a0769ed, with an empty
+build folder, built the three revisions and signed each one off whole with the
+``signoff`` command, the same locked limits, its own configuration and, for
+the rounds, a frozen table that holds ports, pins, pin order, outline and
+clock tree, and goals on the cells added and moved. It recorded each run's
+figures in ``runs/signoff.csv``. The ``make release`` that followed applied the
+release bars, which also hold each run's main figures within 2% of the
+recorded ones and let nothing stand open.
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
-     - Verdict
+     - Sign-off
+     - Release bars
      - Setup, hold (ns)
      - Idle power
      - Cells added, moved
    * - base
      - SIGNOFF PASS
+     - PASS (30 checks)
      - +0.805, +0.060
      - 3.61%
      -
    * - eco1
      - SIGNOFF PASS
+     - PASS (31 checks)
      - +0.805, +0.060
      - 3.61%
      - 65, 0
    * - final
      - SIGNOFF PASS
-     - +0.155, +0.060
+     - PASS (31 checks)
+     - +0.160, +0.060
      - 3.60%
      - 274, 0
 
-The release bars (``signoff run --release``), which also hold each run's main
-figures within 2% of the recorded ones and let nothing stand open, passed on
-the base (SIGNOFF PASS, 30 checks, with the current bench, which reads page
-tables next to record writes in the ``full`` run) and on the final revision
-(SIGNOFF PASS, 31 checks). They were not run on eco1 at this state. Its whole
-sign-off, recorded at commit b3e57f5, ran the ``full`` run with the page-table
-reads; the bench has changed since, in the final revision's cases and the
-watchdog.
+The same run built the hand-off views of the base and the final revision
+after their sign-off, and both pass their checks, the timing views within
+7.4 ps of flat timing at every port. Every port of the final revision keeps
+the base's timing: the hold of ``scan_en`` and ``test_mode`` at the block's
+pins, which the die takes from the block's flat figures (Lampung-BIST
+integration notes, Hold of the test controls), is within 7.5 ps of eco1's and
+7.8 ps of the base's at every corner.
 
 Open items
 ----------
 
-- The final revision's hand-off timing views miss their check: the hold of
-  ``scan_en`` and ``test_mode`` in the Liberty views is 85 to 254 ps worse than
-  flat timing of the routed netlist (slow: ``scan_en`` -1.033 against -0.779 ns,
-  ``test_mode`` -0.133 against +0.101 ns), so ``make handoff BUILD=build/final``
-  fails its timing-view check; every other port matches within 20 ps, and the
-  base's views pass. The round joins the new flops' scan enables to copies of
-  the ``scan_en`` tree with free fanout near them, which made the flat hold of
-  ``scan_en`` 83 ps worse than the base's; why the view differs further is not
-  traced. The row stands in ``signoff/pending``.
-- One ``make signoff`` of a clean checkout, about three and a half hours, was
-  not run as a single command in this state. Each revision was signed off by
-  its own runs at this checkout, as the sign-off section says.
 - The final round ties off the ``level_begin`` pins of the valley search's
   previous offset, since each sweep now takes its start before its first
   result. The base's start-less-stride logic behind those pins stays in the
   netlist and drives nothing that is read (the equivalence run lets off 151
   cells of the round's netlist that only load a net).
 - The bench does not run the case that the specification leaves undefined
-  (a start above +127 - 2^s with a margin set). Its abort in the margin
-  test's wait is placed by timing, and its time-out case reads the time-out
-  as counted from the last acknowledge; the exact abort edge is not observed.
-- The four-state check and the simulator's run of the bench cover the base
-  RTL only.
-- The worst new clock sink of the final round has 130 ps of slew against
-  150 ps.
-- Three mutants survive in the final revision's sign-off: two hold a lane's
-  clock-gate enable open, which changes only the latency of a ring response or
-  of the first request after a start, which the interface leaves open, and one
-  forces a record-writer condition, proved to change no output under the
-  lane's page order, as the run record Block start coverage and the
-  surviving mutants shows.
-- The kit's SRAMs are checked as black boxes by DRC and LVS, and their timing
-  rests on the kit's Liberty views. The DRC density rules were not run.
+  (a start above +127 - 2^s with a margin set), because the interface gives
+  no outcome to check it against. Its abort in the margin test's wait is
+  placed by timing, and its time-out case reads the time-out as counted from
+  the last acknowledge, so the exact abort edge is not observed.
+- Three of the 30 mutants survive in each revision's sign-off, and one of the
+  20 control mutants in the base's and eco1's: three hold a clock-gate enable
+  open (two lanes' gates and the shared gate), which changes only the latency
+  of a ring response or of the first request after a start, which the
+  interface leaves open, and one forces a record-writer condition, proved to
+  change no output under the lane's page order, as the run record Block start
+  coverage and the surviving mutants shows.
+- The kit's extra DRC rules were not run: sign-off leaves them out of a
+  design of over 10,000 cells and notes it on every run.
+- The DRC density rules were not run. They apply after metal fill, and the
+  block's layout has filler cells but no metal fill, which is left to the
+  die.
+- The kit's SRAMs are checked as black boxes by DRC and LVS: sign-off takes
+  the kit's macros as drawn and compares only their pins, spacing and shorts
+  to their metal. Their timing rests on the kit's Liberty views.
+- Of the final round's 69 scan-enable and reset joins that are not tie cells,
+  26 found no net at their reference's depth with a sink in the new flop's
+  clock leaf box and took the nearest one beyond it, up to about 570 um away.
+  They meet the slew and capacitance limits.
+- The worst new clock sink of the final round has 133 ps of slew
+  against 150 ps.
 - The block's IR drop is its own share; the die's drop up to the strap ends
   adds to it.
+- Continuous integration took 6,496 s (108 min) in the landing check of
+  commit f5abf9e, on a machine that ran nothing else, against an aim of
+  30 minutes. The rounds' port-timing checks of this release add a few
+  minutes more.

@@ -164,11 +164,22 @@ and fix of each change.
      - 0
      -
      - `final redrawn <2026-12-25-final-redraw.rst>`_
+   * - Round final, scan enables and resets at the reference's depth (274 instances added)
+     - ECO, routed
+     - +0.160
+     - 0
+     - +0.060
+     - 0
+     - 0
+     -
+     - `release 1.0 <2026-12-26-release.rst>`_
 
 From Route 5 on, routed slack is read from RCX parasitics with the corners'
 capacitance scale, as sign-off reads it; the rows before read one nominal
 extraction of the layout tool and are about 0.38 ns optimistic against
 sign-off. The whole sign-off runs are recorded apart: `first sign-off
 <2026-12-25-first-signoff.rst>`_ (three misses) and `second sign-off
-<2026-12-25-second-signoff.rst>`_ (SIGNOFF PASS). The testbench's coverage
+<2026-12-25-second-signoff.rst>`_ (SIGNOFF PASS), and the one ``make
+signoff`` and ``make release`` of all three revisions in `release 1.0
+<2026-12-26-release.rst>`_. The testbench's coverage
 and mutants are in `verification <2026-12-25-verification.rst>`_.

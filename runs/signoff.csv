@@ -44,12 +44,12 @@ lampung_bist-final,core_area_um2,4.64168e+06
 lampung_bist-final,die_area_um2,4.74195e+06
 lampung_bist-final,excepted_endpoints,8796
 lampung_bist-final,exceptions,13
-lampung_bist-final,hold_slack_ns,0.060198
+lampung_bist-final,hold_slack_ns,0.06004
 lampung_bist-final,max_delays_ns,68
 lampung_bist-final,multicycles,3
 lampung_bist-final,period_ns,8
 lampung_bist-final,power_mw,129.768
-lampung_bist-final,setup_slack_ns,0.155472
+lampung_bist-final,setup_slack_ns,0.159705
 lampung_bist-final,synth_cells,80923
 lampung_bist-final,timed_endpoints,90711
-lampung_bist-final,wire_length_um,5.60219e+06
+lampung_bist-final,wire_length_um,5.60452e+06

@@ -19,102 +19,94 @@ top band.
 
 ## Status
 
-The base, eco1 and final revisions are signed off. The base's figures come
-from the layout that the flow builds at commit 0f2d062 (later commits change
-no input of the base flow) and its whole sign-off recorded at commit 0da3a45,
-the eco1 column from the round of commit 173af01 and its sign-off recorded at
-commit b3e57f5. The final column comes from the redrawn round of commit
-20a7588 on eco1's layout (commit f22607a changed the round's scripts and
-rebuilds both rounds byte-identical), its whole sign-off recorded at commit
-d5063bc, and the round's own checks
-(run record [Final round, redrawn](runs/2026-12-25-final-redraw.rst)).
-The release bars (`signoff run --release`, against the recorded figures)
-passed on the base (SIGNOFF PASS, 30 checks, with the current bench) and on
-the final revision (SIGNOFF PASS, 31 checks). eco1's release run is described
-in the release notes.
+Release 1.0: the base, eco1 and final revisions are signed off. Every figure
+below comes from one `make signoff` of a clean checkout of commit a0769ed
+with an empty build folder, which signed off and recorded all three
+revisions, and from the `make release` that followed it, which passed the
+release bars (`signoff run --release`) on all three. The run record
+[Release 1.0 sign-off](runs/2026-12-26-release.rst) gives each step's verdict and wall
+time. The final revision is the round of commit 11cd0de, which joins the new
+flops' scan enables and resets at their reference's depth, so that every
+port of the block keeps its base timing.
 
 | Target | Requirement | Base | eco1 | final | Source |
 | --- | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | PASS (29 checks) | PASS (30 checks) | PASS (30 checks) | `signoff run` |
-| Core clock, slow corner, OCV 5% | 8 ns, setup slack >= 0 | +0.805 ns | +0.805 ns | +0.155 ns (`ac_cmd[18]`, through the held decision) | sign-off, every mode and corner |
+| Sign-off | SIGNOFF PASS | PASS (29 checks) | PASS (30 checks) | PASS (30 checks) | `make signoff` |
+| Release bars | SIGNOFF PASS, nothing open | PASS (30 checks) | PASS (31 checks) | PASS (31 checks) | `make release` |
+| Core clock, slow corner, OCV 5% | 8 ns, setup slack >= 0 | +0.805 ns | +0.805 ns | +0.160 ns | sign-off, every mode and corner |
 | Hold, slow and fast corners | slack >= 0 | +0.060 ns | +0.060 ns | +0.060 ns | sign-off |
-| Flow's routed report against sign-off | within 50 ps | 1 ps setup, 0 ps hold | | 0 ps setup, 0 ps hold | `make timing`, `make eco-timing` |
-| Scan shift and capture | 40 ns | +13.755 ns setup slack | | +13.719 ns | sign-off, `make eco-timing` |
+| Scan shift and capture | 40 ns | +13.755 ns setup slack | +13.755 ns | +13.758 ns | sign-off |
 | Page throughput | <= 128 cycles a page | 128 | 128 | 128 | `FIGURE page_cycles` |
 | Read-retry latency | <= 9 cycles | 8 | 8 | 8 | `FIGURE retry_cycles` (verify attempts) |
 | Wait after a first sweep with a margin | stated, <= 48 cycles | | | 39 or 40 cycles (edge 47 or 48) | bench run `eco` |
-| Idle standard-cell power | <= 15% of full load | 3.61% (4.65 of 128.96 mW) | 3.61% (4.65 of 129.01 mW) | 3.60% (4.65 of 129.33 mW) | `make check-idle-power`, `make eco-idle-power`, typical corner, SRAMs excluded |
+| Idle standard-cell power | <= 15% of full load | 3.61% (4.651 of 128.956 mW) | 3.61% (4.651 of 129.010 mW) | 3.60% (4.653 of 129.328 mW) | `make check-idle-power`, `make eco-idle-power`, typical corner, SRAMs excluded |
 | Static IR drop | <= 3% per rail | 0.81% at 129.4 mW | 0.81% at 129.4 mW | 0.81% (VDD), 0.77% (VSS) at 129.8 mW | sign-off, fed at the 80 TopMetal2 strap ends |
 | Outline | 2:1, long edge south, fixed at RTL freeze | die 3,067.20 x 1,546.02 um (4,741,953 um2) | same | same | lock goal `die_area_um2` |
 | Starting utilization | 55% | 54.84% | | | `make checks` |
-| Size | about 100,000 cells as placed | 96,035 placed (80,520 from synthesis), 12,239 flip-flops, 112 leaf gates | 96,100 placed (80,545 from synthesis) | 96,372 placed (80,923 from synthesis), 12,281 flip-flops | sign-off `placed_cells`, synthesis |
-| ECO round | <= 300 instances added, <= 1% moved | | 66 added, 0 moved | 274 added, 0 moved (26 under the limit, against a plan of 30) | `make check-eco-counts`, sign-off goals |
-| Equivalence | netlist equals its RTL | proved | proved | proved | `make equiv`, `make eco-equiv`, sign-off |
-| Clock skew (`clk`) | fanout <= 8 | 0.191 ns at 1.98 to 2.17 ns insertion | | 0.191 ns | sign-off, `make check-clocks`, `make eco-clocks` |
-| Clock-pin slew | <= 150 ps | | | 130 ps at the worst new sink (slow corner) | `make eco-clocks` |
-| Root-gate enables | setup slack >= 0 | 5.67 to 6.21 ns | | 5.67 to 6.19 ns | `make check-clocks`, `make eco-clocks` |
+| Size | about 100,000 cells as placed | 96,035 placed (80,520 from synthesis), 12,239 flip-flops | 96,100 placed (80,545 from synthesis) | 96,372 placed (80,923 from synthesis), 12,281 flip-flops | sign-off |
+| ECO round | <= 300 instances added, <= 1% moved | | 65 added, 0 moved | 274 added, 0 moved (26 under the limit) | sign-off goals, `make check-eco-counts` |
+| Port timing against the start | `scan_en`, `test_mode` hold within 20 ps | | within 0.2 ps at every corner | `scan_en` within 1.4 ps, `test_mode` within 7.5 ps | `make eco-ports`, three corners |
+| Equivalence | netlist equals its RTL | proved | proved | proved | sign-off, `make eco-equiv` |
+| Clock skew (`clk`) | fanout <= 8 | 0.191 ns at 2.05 ns insertion | 0.191 ns | 0.191 ns | sign-off |
+| Clock-pin slew | <= 150 ps | 68 ps | 68 ps; new sinks 104 ps at most | 84 ps; new sinks 133 ps at most | sign-off; new sinks `make eco-clocks` |
+| Root-gate enables | setup slack >= 0 | 5.67 to 6.21 ns | | 5.67 to 6.20 ns | `make check-clocks`, `make eco-clocks` |
 | ECO room | about 100 cells beside each unit | 378 to 4,473 cells | | | `make check-eco-room` |
 | Routing | no overflow, no DRC | 0 router violations, DRC and LVS clean | 0 router violations, DRC and LVS clean | 0 router violations, DRC and LVS clean | flow, sign-off |
-| Scan | chains <= 790 (<= 800 after an ECO) | 23 chains of 522 to 523, one of 217, all shift | 523 to 524, all shift | all shift | `make check-scan`, `make eco-scan` |
-| Coverage and mutants | 90% lines and branches; mutant bars | 99.8% lines, 99.8% branches; 26 of 30 and 19 of 20 | 99.8% and 99.8%; 27 of 30 and 19 of 20 | 99.8% lines, 99.8% branches; 27 of 30 and 20 of 20 | sign-off |
+| Scan | chains <= 790 (<= 800 after an ECO) | 23 chains of 522 to 523, one of 217, all shift | 523 to 524, all shift | all 24 shift | `make check-scan`, `make eco-scan` |
+| Four-state check and simulator's bench | no unknown control output; bench passes | pass | pass | pass | `make xcheck` (CI), `make eco-simulation` |
+| Hand-off views | every view present, timing views within 20 ps of flat timing | pass, within 7.4 ps | | pass, within 7.4 ps | `make handoff` |
+| Coverage and mutants | 90% lines and branches; mutant bars | 99.8% lines, 99.8% branches; 27 of 30 and 19 of 20 | 99.8% and 99.8%; 27 of 30 and 19 of 20 | 99.8% lines, 99.8% branches; 27 of 30 and 20 of 20 | sign-off |
 
-The base's whole run is described in the run record
+The base's flow is described in the run record
 [Base closure](runs/2026-12-25-closure.rst), with the timing
 correlation, the worst paths by mode, the clock branches, the supply feed and
 the room for the ECO rounds. `runs/signoff.csv` holds each revision's
-recorded figures.
+recorded figures. Continuous integration (`make ci`) took 6,496 s (108 min)
+in the landing check of commit f5abf9e, on a machine that ran nothing else,
+against an aim of 30 minutes; most of it is the sign-off's bench and
+mutant runs and the two rounds' checks.
 
 ### Power figures
 
-Sign-off used to give 40.7 mW of workload power and the idle check 122.46 mW,
-because sign-off averaged the whole workload run, reset and register
-writes included, while the idle check took the span from the first sense
-request to the last page, with the searches' decision gaps and the verify
-reads. Both now take the workload's full-load window (`FIGURE
-full_load_start_ns` and `full_load_end_ns`), from the second to the last page
-of the first coarse sweep, in which all four streams carry back-to-back
-pages: 129.4 mW in sign-off and 128.96 mW in the idle check, which counts
-standard cells only.
+Sign-off and the idle check both take the workload's full-load window
+(`FIGURE full_load_start_ns` and `full_load_end_ns`), from the second to the
+last page of the first coarse sweep, in which all four streams carry
+back-to-back pages. Sign-off counts the SRAMs (129.4 mW on the base), the
+idle check standard cells only (128.956 mW).
 
 ### Open items and known weaknesses
 
-- The final revision's hand-off timing views miss their check: the hold of
-  `scan_en` and `test_mode` in the Liberty views is 85 to 254 ps worse than
-  flat timing of the routed netlist (slow: `scan_en` -1.033 against -0.779 ns,
-  `test_mode` -0.133 against +0.101 ns), so `make handoff BUILD=build/final`
-  fails its timing-view check; every other port matches within 20 ps, and the
-  base's views pass. The round joins the new flops' scan enables to copies of
-  the `scan_en` tree with free fanout near them, which made the flat hold of
-  `scan_en` 83 ps worse than the base's; why the view differs further is not
-  traced. The row stands in `signoff/pending`.
-- One `make signoff` of a clean checkout, about three and a half hours, was
-  not run as a single command in this state. Each revision was signed off by
-  its own runs at this checkout: the final revision recorded and through the
-  release bars, the base through the release bars with the current bench,
-  and eco1 as the release notes say.
 - The final round ties off the `level_begin` pins of the valley search's
   previous offset, since each sweep now takes its start before its first
   result. The base's start-less-stride logic behind those pins stays in the
   netlist and drives nothing that is read (the equivalence run lets off 151
   cells of the round's netlist that only load a net).
+- Of the final round's 69 scan-enable and reset joins that are not tie
+  cells, 26 found no net at their reference's depth with a sink in the new
+  flop's clock leaf box and took the nearest such net beyond it, up to about
+  570 um away for two register-file resets. They meet the slew and
+  capacitance limits.
 - The bench does not run the case that the specification leaves undefined
   (a start above +127 - 2^s with a margin set). Its abort in the margin
   test's wait is placed by timing, and its time-out case reads the time-out
   as counted from the last acknowledge; the exact abort edge is not observed.
-- The four-state check and the simulator's run of the bench cover the base
-  RTL only.
-- The worst new clock sink of the final round has 130 ps of slew against
+- The worst new clock sink of the final round has 133 ps of slew against
   150 ps.
-- Three mutants survive in the final revision's sign-off: two hold a lane's
-  clock-gate enable open, which changes only the latency of a ring response or
-  of the first request after a start, which the interface leaves open, and one
-  forces a record-writer condition, proved to change no output under the
-  lane's page order. See the run record
+- Three of the 30 mutants survive in each revision's sign-off, and one of the
+  20 control mutants in the base's and eco1's: three hold a clock-gate enable
+  open (two lanes' gates and the shared gate), which changes only the latency
+  of a ring response or of the first request after a start, which the
+  interface leaves open, and one forces a record-writer condition, proved to
+  change no output under the lane's page order. See the run record
   [Block start coverage and the surviving mutants](runs/2026-12-25-coverage-and-mutants.rst).
 - The kit's SRAMs are checked as black boxes by DRC and LVS, and their timing
-  rests on the kit's Liberty views. The DRC density rules were not run.
+  rests on the kit's Liberty views. The DRC density rules were not run (they
+  apply after metal fill, which the block leaves to the die), nor the kit's
+  extra DRC rules, which sign-off leaves out of a design of over 10,000 cells.
 - The block's IR drop is its own share; the die's drop up to the strap ends
   adds to it.
+- Continuous integration took about 108 minutes against an aim of 30, before
+  the rounds' port-timing checks of this release added a few minutes more.
 
 ## Documents
 
@@ -145,19 +137,25 @@ flow at full size through detailed routing, the routed-layout checks (router
 DRC, unrouted nets, supplies, macros, unconstrained endpoints, slack against
 `signoff/pending`), timing in every mode, equivalence of the final netlist
 with the RTL, the early sign-off on the placed layout, the floorplan and scan
-target check, the project checks, the two- and three-lane regression with the two-lane `full` run, the
-four-state check, and both ECO rounds from the base it built (the edit, its
-instance counts and names, equivalence with the patched RTL, timing, routing,
-parasitics and clock tree, and the revision's bench and frozen items).
+target check, the project checks, the two- and three-lane regression with the
+two-lane `full` run, the four-state check, and both ECO rounds from the base
+it built (the edit, its instance counts and names, equivalence with the
+patched RTL, timing, routing, parasitics, clock tree, port timing against its
+start, the four-state check and the simulator's bench runs on its RTL, and
+the revision's bench and frozen items).
 
 `make signoff` builds every revision from a clean checkout and signs each one
-off whole, recording its figures in `runs/signoff.csv`, with the project checks
-on each: the base, then the eco1 and final rounds (`make signoff-round
-REVISION=...`). `make release` applies the release bars (`signoff run
---release`) to all three against those records. `make handoff` builds the
-hand-off views of the base; `make handoff BUILD=build/final
-HANDOFF_RTL=build/final/rtl -o build/final/final.def -o build/final/final.gds
--o build/final/final.spef` builds those of the final revision. Other targets:
+off whole, recording its figures in `runs/signoff.csv`: the base, then the
+eco1 and final rounds, one sign-off run at a time. Each revision's project
+checks follow its sign-off, and so do the hand-off views of the base and the
+final revision, beside the next sign-off run. A failed step stops no other
+step (one that needs its files then fails too); the command ends with a table of every step's
+status and wall time and fails if any step failed. `make release` applies the
+release bars (`signoff run --release`) to all three against those records, in
+the same way. `make handoff` builds the hand-off views of the base; `make
+handoff BUILD=build/final HANDOFF_RTL=build/final/rtl -o build/final/final.def
+-o build/final/final.odb -o build/final/final.gds -o build/final/final.spef`
+builds those of the final revision. Other targets:
 `make synth`, `place`, `route`, `final`, `gds`, `checks`, `picture`. Stages
 are redone when the content of their inputs changes. `build/` holds every
 result and is never committed.
