@@ -55,7 +55,11 @@ sim-runs: $(SIM_BUILD)/bench/Vlampung_bist_tb
 	grep -h "^FIGURE" $(SIM_BUILD)/run.workload.log || true; exit $$status
 
 # The same bench in the simulator, four-state, one run
-SIM_POPPY_RUN ?= workload
+# sim-bench-four-state and SIM_FOUR_STATE_RUN name it for the make files outside this folder.
+SIM_FOUR_STATE_RUN ?= workload
+SIM_POPPY_RUN ?= $(SIM_FOUR_STATE_RUN)
+.PHONY: sim-bench-four-state
+sim-bench-four-state: sim-bench-poppy
 sim-bench-poppy: $(SIM_RTL) $(SIM_MODEL) $(SIM_BENCH)
 	@mkdir -p $(SIM_BUILD)/poppy
 	cd $(SIM_BUILD)/poppy && $(POPPY) sim -j $(SIM_THREADS) --threads $(SIM_THREADS) -I$(CURDIR)/tb $(addprefix $(CURDIR)/,$(SIM_RTL) $(SIM_MODEL) tb/lampung_bist_tb.sv) \
