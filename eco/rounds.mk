@@ -230,8 +230,8 @@ ECO_DEFINES_final := REVISION_ECO1 REVISION_FINAL
 ECO_SIMULATION = $(MAKE) $(1) SIM_RTL="$(ECO_RTL)" SIM_BUILD=$(ECO_BUILD)/tb SIM_DEFINES="$(ECO_DEFINES_$(REVISION))"
 eco-simulation: $(ECO_BUILD)/rtl/.patched
 	$(call ECO_SIMULATION,sim-xcheck)
-	$(call ECO_SIMULATION,sim-bench-poppy SIM_POPPY_RUN=workload)
-	$(call ECO_SIMULATION,sim-bench-poppy SIM_POPPY_RUN=eco)
+	$(call ECO_SIMULATION,sim-bench-four-state SIM_FOUR_STATE_RUN=workload)
+	$(call ECO_SIMULATION,sim-bench-four-state SIM_FOUR_STATE_RUN=eco)
 
 # The round's whole sign-off and the project's checks on its layout
 # The sign-off runs ahead of the project's checks, as for the base, so that a count over the limit

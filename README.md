@@ -25,7 +25,9 @@ with an empty build folder, which signed off and recorded all three
 revisions, and from the `make release` that followed it, which passed the
 release bars (`signoff run --release`) on all three. The run record
 [Release 1.0 sign-off](runs/2026-12-26-release.rst) gives each step's verdict and wall
-time. The final revision is the round of commit 11cd0de, which joins the new
+time. Later commits change only documents, a Makefile comment, the tools'
+README, `runs/` and the name of the target by which a round's make file calls
+the simulator's bench run (its commands are unchanged). The final revision is the round of commit 11cd0de, which joins the new
 flops' scan enables and resets at their reference's depth, so that every
 port of the block keeps its base timing.
 
