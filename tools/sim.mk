@@ -24,7 +24,7 @@ VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-
 POPPY ?= poppy
 SIM_DEFINES ?=
 
-.PHONY: sim-model sim-bench sim-runs sim-bench-poppy sim-lanes sim-xcheck sim-all
+.PHONY: sim-model sim-bench sim-runs sim-bench-four-state sim-lanes sim-xcheck sim-all
 
 # Reference model self-check
 $(SIM_BUILD)/model_check/Vmodel_check: $(SIM_MODEL) tests/model_check.sv
@@ -55,18 +55,14 @@ sim-runs: $(SIM_BUILD)/bench/Vlampung_bist_tb
 	grep -h "^FIGURE" $(SIM_BUILD)/run.workload.log || true; exit $$status
 
 # The same bench in the simulator, four-state, one run
-# sim-bench-four-state and SIM_FOUR_STATE_RUN name it for the make files outside this folder.
 SIM_FOUR_STATE_RUN ?= workload
-SIM_POPPY_RUN ?= $(SIM_FOUR_STATE_RUN)
-.PHONY: sim-bench-four-state
-sim-bench-four-state: sim-bench-poppy
-sim-bench-poppy: $(SIM_RTL) $(SIM_MODEL) $(SIM_BENCH)
+sim-bench-four-state: $(SIM_RTL) $(SIM_MODEL) $(SIM_BENCH)
 	@mkdir -p $(SIM_BUILD)/poppy
 	cd $(SIM_BUILD)/poppy && $(POPPY) sim -j $(SIM_THREADS) --threads $(SIM_THREADS) -I$(CURDIR)/tb $(addprefix $(CURDIR)/,$(SIM_RTL) $(SIM_MODEL) tb/lampung_bist_tb.sv) \
-	  $(SIM_MACROS) $(SIM_CELLS) $(addprefix -D,$(SIM_DEFINES)) --top lampung_bist_tb --timescale 1ns/1ps +test=$(SIM_POPPY_RUN) +period_ns=8 \
-	  > $(CURDIR)/$(SIM_BUILD)/poppy.$(SIM_POPPY_RUN).log 2>&1; \
-	  status=$$?; grep -E "^BENCH|^FIGURE" $(CURDIR)/$(SIM_BUILD)/poppy.$(SIM_POPPY_RUN).log; \
-	  grep -q "^BENCH PASS" $(CURDIR)/$(SIM_BUILD)/poppy.$(SIM_POPPY_RUN).log && exit $$status || exit 1
+	  $(SIM_MACROS) $(SIM_CELLS) $(addprefix -D,$(SIM_DEFINES)) --top lampung_bist_tb --timescale 1ns/1ps +test=$(SIM_FOUR_STATE_RUN) +period_ns=8 \
+	  > $(CURDIR)/$(SIM_BUILD)/poppy.$(SIM_FOUR_STATE_RUN).log 2>&1; \
+	  status=$$?; grep -E "^BENCH|^FIGURE" $(CURDIR)/$(SIM_BUILD)/poppy.$(SIM_FOUR_STATE_RUN).log; \
+	  grep -q "^BENCH PASS" $(CURDIR)/$(SIM_BUILD)/poppy.$(SIM_FOUR_STATE_RUN).log && exit $$status || exit 1
 
 # Lane-count regression at two and three lanes
 $(SIM_BUILD)/lanes%/Vlane_count_tb: $(SIM_RTL) $(SIM_MODEL) $(SIM_BENCH) tests/lane_count_tb.sv
