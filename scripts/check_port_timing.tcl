@@ -90,13 +90,13 @@ if {[llength $worse]} {
     read_sdc [file join [file dirname [info script]] handoff_timing.sdc]
 
     # Test ports first, with the controls free, then the functional ports with them off
+    set test_names [lmap object [get_ports $test_ports] { get_full_name $object }]
     set worse [lrange $worse 0 [expr {$reported_paths - 1}]]
     foreach pass {test func} {
         if {$pass eq "func"} { set_case_analysis 0 [get_ports {scan_en test_mode}] }
         foreach change $worse {
             lassign $change port check
-            set is_test [expr {[llength [lmap pattern $test_ports { expr {[string match $pattern $port] ? 1 : [continue]} }]] > 0}]
-            if {$is_test != ($pass eq "test")} continue
+            if {($port in $test_names) != ($pass eq "test")} continue
             set object [get_ports $port]
             set side [expr {[get_property $object direction] eq "input" ? "-from" : "-to"}]
             puts "worst $check path of $port in the round"
