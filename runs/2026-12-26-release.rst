@@ -164,6 +164,18 @@ figures.
    SIGNOFF PASS lampung_bist-eco1: 30 passed; not applicable: rebuilt, levels, faults, record
    SIGNOFF PASS lampung_bist-final: 30 passed; not applicable: rebuilt, levels, faults, record
 
+Lines of the final revision's sign-off report in that run:
+
+::
+
+   PASS  frozen       6 of 6 items passed, 338 s
+   PASS  slack        57 of 57 items passed, 1127 s
+   PASS  goals        5 of 5 items passed, 0 s
+   slack setup/func/slow_1p08V_125C | 0.15971 ns (at least 0), u_register_file.widen_start[6]$_DFFE_PP0P_/Q to u_command_port.ac_cmd[18]$_DFFE_PP_/D
+   goals cells_added | 274 (at most 300)
+   goals cells_moved | 0 (at most 961)
+   frozen clock_tree | 0 changes
+
 The project's checks in the same run:
 
 .. list-table::
@@ -234,3 +246,12 @@ the design has over 10,000 cells.
 
 Not run in this state: a clean-clone run of ``make ci``, which the landing
 check runs.
+
+Two later changes touch what this run ran, and were checked on the same
+layouts: the simulator's bench target of a round now has one tool-neutral
+name (``make eco-simulation`` passes on eco1 and final), and the port
+check's worst-path report classes the scan ports by ``get_ports`` rather
+than by a glob whose brackets matched no scan port, so their paths are now
+reported with the test controls free, as their figures are timed (the
+verdicts are unchanged, and ``scan_out[17]``'s printed path now gives its
+compared slack of 2.178 ns).

@@ -26,8 +26,9 @@ revisions, and from the `make release` that followed it, which passed the
 release bars (`signoff run --release`) on all three. The run record
 [Release 1.0 sign-off](runs/2026-12-26-release.rst) gives each step's verdict and wall
 time. Later commits change only documents, a Makefile comment, the tools'
-README, `runs/` and the name of the target by which a round's make file calls
-the simulator's bench run (its commands are unchanged). The final revision is the round of commit 11cd0de, which joins the new
+README, `runs/`, the name of the simulator's bench target (its commands are
+unchanged) and which scan ports the port check's path report takes as test
+ports (its verdicts are unchanged); the run record says how each was checked. The final revision is the round of commit 11cd0de, which joins the new
 flops' scan enables and resets at their reference's depth, so that every
 port of the block keeps its base timing.
 
