@@ -98,18 +98,47 @@ function automatic int random_range(int low, int high);
 endfunction
 
 // Clocks
-real clock_half_ns = 4.0;
+localparam real RING_PERIOD_NS = 50.0;
 bit clock_stopped = 0;
 longint cycle = 0;
 longint ring_cycle = 0;
 
+// Core clock period in picoseconds, 8000 unless +period_ps gives it
+// Sign-off appends +period_ns to every run, so a period in nanoseconds is taken too, and the two must agree.
+function automatic int core_period_ps();
+  int period_ps;
+  real period_ns;
+  bit given_ps;
+  period_ps = 8000;
+  given_ps = $value$plusargs("period_ps=%d", period_ps);
+  if ($value$plusargs("period_ns=%f", period_ns)) begin
+    if (!given_ps)
+      period_ps = int'(period_ns * 1000.0);
+    else if (period_ns * 1000.0 - period_ps > 0.5 || period_ps - period_ns * 1000.0 > 0.5) begin
+      $display("BENCH FAIL +period_ps=%0d and +period_ns=%0.3f disagree", period_ps, period_ns);
+      $finish;
+    end
+  end
+  if (period_ps <= 0) begin
+    $display("BENCH FAIL core clock period of %0d ps", period_ps);
+    $finish;
+  end
+  return period_ps;
+endfunction
+
+// Shortest reset that the interface allows: four cycles of each clock
+function automatic real reset_minimum_ns();
+  real period_ns;
+  period_ns = core_period_ps() / 1000.0;
+  return 4.0 * (period_ns > RING_PERIOD_NS ? period_ns : RING_PERIOD_NS);
+endfunction
+
 initial begin
-  int period_ns;
-  period_ns = 8;
-  void'($value$plusargs("period_ns=%d", period_ns));
-  clock_half_ns = period_ns / 2.0;
+  real half_ns;
+  half_ns = core_period_ps() / 2000.0;
+  $display("core clock period %0d ps", core_period_ps());
   forever begin
-    #(clock_half_ns);
+    #(half_ns);
     if (!clock_stopped || clk)
       clk = ~clk;
   end
@@ -118,7 +147,7 @@ end
 initial begin
   #(3.7);
   forever begin
-    #(25.0);
+    #(RING_PERIOD_NS / 2.0);
     ring_clk = ~ring_clk;
   end
 end
@@ -501,7 +530,7 @@ always @(posedge ring_clk) begin
       ring_current.first_edge = ring_cycle + 1;
       if (ring_current.mine) begin
         access_first_edge = ring_cycle + 1;
-        access_first_time = $realtime + 50.0;
+        access_first_time = $realtime + RING_PERIOD_NS;
       end
       ring_expected.push_back(ring_current);
     end
@@ -1282,13 +1311,13 @@ endtask
 
 `include "lampung_bist_tests.svh"
 
-// Watchdog
-longint watchdog_ns = 8000000 * PASSES;
+// Watchdog, a million core cycles for each pass
+longint watchdog_cycles = 1000000 * PASSES;
 
 initial begin
-  void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
-  #(watchdog_ns * 1.0);
-  $display("BENCH FAIL watchdog after %0d ns in %s", watchdog_ns, test_name);
+  void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
+  #(watchdog_cycles * core_period_ps() / 1000.0);
+  $display("BENCH FAIL watchdog after %0d core cycles in %s", watchdog_cycles, test_name);
   $finish;
 end
 

@@ -47,10 +47,16 @@ endtask
 
 task automatic test_idle();
   bit [31:0] value;
+  longint ring_start;
   customer_reads = 1;
   foreign_on = 1;
   foreign_gap_max = 0;
+  ring_start = ring_cycle;
   repeat (5000) @(posedge clk);
+
+  // keep the foreign traffic on for 790 ring cycles at least, which 5000 core cycles give only at 8 ns or more
+  while (ring_cycle - ring_start < 790)
+    @(posedge clk);
   foreign_on = 0;
   repeat (400) @(posedge clk);
   if (issued.size() != 0)
@@ -503,7 +509,7 @@ task automatic test_resets();
   while (ac_req !== 1'b1)
     @(posedge clk);
   @(posedge clk);
-  pulse_core_reset(200.0);
+  pulse_core_reset(reset_minimum_ns());
   expected = null;
   write_register(ADDRESS_SEED, 32'h600DF00D);
   expect_register(ADDRESS_SEED, 32'h600DF00D, "SEED after the core reset");
@@ -518,7 +524,7 @@ task automatic test_resets();
   start_test();
   foreign_gap_max = 0;
   repeat (random_range(3000, 6000)) @(posedge clk);
-  pulse_ring_reset(200.0);
+  pulse_ring_reset(reset_minimum_ns());
   expect_register(ADDRESS_ID, 32'h4C420001, "ID on the first edge after the ring reset");
   if (ring_expected.size() > 0 && ring_expected[0].first_edge != ring_send_from + 1 && verbose)
     $display("first packet after the ring reset sampled at %0d", ring_expected[0].first_edge);
@@ -570,7 +576,7 @@ task automatic test_mode_reset();
   core_reset_active = 1;
   flush_controller();
   expected = null;
-  #(200.0);
+  #(reset_minimum_ns());
   rst_n = 1;
   ring_rst_n = 1;
 
@@ -628,18 +634,18 @@ task automatic test_reset_minimum();
           // assert the reset in ring cycle k of the transfer, counted from the edge that samples the first byte
           while (!(access_pending && access_first_time > 0))
             @(posedge ring_clk);
-          pause = access_first_time + 50.0 * k + random_range(1, 40) - $realtime;
+          pause = access_first_time + RING_PERIOD_NS * k + random_range(1, 40) - $realtime;
           #(pause > 0.0 ? pause : 0.0);
           if (verbose)
             $display("%0t: reset kind %0d in ring cycle %0d of the transfer", $time, kind, k);
           if (kind == 1)
-            pulse_core_reset(200.0);
+            pulse_core_reset(reset_minimum_ns());
           else if (kind == 0)
-            pulse_ring_reset(200.0);
+            pulse_ring_reset(reset_minimum_ns());
           else
             fork
-              pulse_core_reset(200.0);
-              pulse_ring_reset(200.0);
+              pulse_core_reset(reset_minimum_ns());
+              pulse_ring_reset(reset_minimum_ns());
             join
         end
       join
@@ -1622,10 +1628,10 @@ task automatic test_eco();
   // a ring reset keeps both, a core reset clears them
   test_name = "eco reset";
   repeat (2000) @(posedge clk);
-  pulse_ring_reset(200.0);
+  pulse_ring_reset(reset_minimum_ns());
   expect_register(ADDRESS_LIMIT, limit_readback(settings), "LIMIT after a ring reset");
   expect_register(ADDRESS_MARGIN, margin_readback(settings), "MARGIN after a ring reset");
-  pulse_core_reset(200.0);
+  pulse_core_reset(reset_minimum_ns());
   expected = null;
   check_reset_values();
 
@@ -1668,7 +1674,7 @@ endtask
 task automatic run_named_test();
   $display("%0t: %s: seed %0d, %0d lanes, revision %s", $time, test_name, seed, LANES, REVISION_NAME);
   check_pattern_states();
-  power_up(test_name == "reset_minimum" ? 200.0 : 300.0);
+  power_up(test_name == "reset_minimum" ? reset_minimum_ns() : reset_minimum_ns() + 100.0);
   case (test_name)
     "workload": test_workload();
     "idle": test_idle();
