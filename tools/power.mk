@@ -50,7 +50,7 @@ $(POWER)/sim/Vidle_power_window: $(POWER_DEF) $(POWER_SOURCES) $(wildcard tb/*.s
 $(POWER)/%.saif: $(POWER)/sim/Vidle_power_window
 	@echo "running $* on the final netlist"
 	@rm -f $@ $(POWER)/$*.raw.saif
-	$< $(POWER_SIM_FLAGS) +test=$* +activity=$(POWER)/$*.raw.saif +period_ns=8 > $(POWER)/$*.log 2>&1; status=$$?; \
+	$< $(POWER_SIM_FLAGS) +test=$* +activity=$(POWER)/$*.raw.saif +period_ps=$(SIM_PERIOD_PS) > $(POWER)/$*.log 2>&1; status=$$?; \
 	  grep "^POWER" $(POWER)/$*.log; \
 	  if [ $$status -ne 0 ] || ! grep -q "^POWER PASS window" $(POWER)/$*.log; then tail -5 $(POWER)/$*.log; exit 1; fi
 	$(call POWER_WINDOW_SAIF,$(POWER)/$*.log,$(POWER)/$*.raw.saif,$@) || (rm -f $@; echo "FAIL idle power: no window in $*"; false)

@@ -23,6 +23,8 @@ VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-
                    --x-initial unique --x-assign unique -Itb
 POPPY ?= poppy
 SIM_DEFINES ?=
+# Core clock period of the bench runs, in picoseconds
+SIM_PERIOD_PS ?= 8000
 
 .PHONY: sim-model sim-bench sim-runs sim-bench-four-state sim-lanes sim-xcheck sim-all
 
@@ -37,7 +39,7 @@ sim-model: $(SIM_BUILD)/model_check/Vmodel_check
 # Sign-off bench, built as sign-off builds it
 $(SIM_BUILD)/bench/Vlampung_bist_tb: $(SIM_RTL) $(SIM_MODEL) $(SIM_BENCH)
 	@mkdir -p $(SIM_BUILD)
-	$(VERILATOR) $(VERILATOR_FLAGS) --top-module lampung_bist_tb -Mdir $(SIM_BUILD)/bench \
+	$(VERILATOR) $(VERILATOR_FLAGS) $(addprefix -D,$(SIM_DEFINES)) --top-module lampung_bist_tb -Mdir $(SIM_BUILD)/bench \
 	  $(SIM_CELLS) $(SIM_MACROS) $(SIM_RTL) $(SIM_MODEL) tb/lampung_bist_tb.sv > $(SIM_BUILD)/bench.build.log 2>&1 \
 	  || (grep -A3 "%Error" $(SIM_BUILD)/bench.build.log | head -30; false)
 sim-bench: $(SIM_BUILD)/bench/Vlampung_bist_tb
@@ -46,7 +48,7 @@ sim-runs: $(SIM_BUILD)/bench/Vlampung_bist_tb
 	@status=0; for run in $(SIM_RUNS); do \
 	  start=$$(date +%s.%N); \
 	  extra=; [ $$run = reset_minimum ] && extra=+verilator+rand+reset+2; \
-	  $< +verilator+seed+1 $$extra +test=$$run +period_ns=8 > $(SIM_BUILD)/run.$$run.log 2>&1; \
+	  $< +verilator+seed+1 $$extra +test=$$run +period_ps=$(SIM_PERIOD_PS) > $(SIM_BUILD)/run.$$run.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(SIM_BUILD)/run.$$run.log | tail -1); \
 	  printf "%-14s %6s s  %s\n" $$run $$(awk -v a=$$start -v b=$$end 'BEGIN { printf "%.1f", b - a }') "$${verdict:-no verdict}"; \
@@ -59,7 +61,7 @@ SIM_FOUR_STATE_RUN ?= workload
 sim-bench-four-state: $(SIM_RTL) $(SIM_MODEL) $(SIM_BENCH)
 	@mkdir -p $(SIM_BUILD)/poppy
 	cd $(SIM_BUILD)/poppy && $(POPPY) sim -j $(SIM_THREADS) --threads $(SIM_THREADS) -I$(CURDIR)/tb $(addprefix $(CURDIR)/,$(SIM_RTL) $(SIM_MODEL) tb/lampung_bist_tb.sv) \
-	  $(SIM_MACROS) $(SIM_CELLS) $(addprefix -D,$(SIM_DEFINES)) --top lampung_bist_tb --timescale 1ns/1ps +test=$(SIM_FOUR_STATE_RUN) +period_ns=8 \
+	  $(SIM_MACROS) $(SIM_CELLS) $(addprefix -D,$(SIM_DEFINES)) --top lampung_bist_tb --timescale 1ns/1ps +test=$(SIM_FOUR_STATE_RUN) +period_ps=$(SIM_PERIOD_PS) \
 	  > $(CURDIR)/$(SIM_BUILD)/poppy.$(SIM_FOUR_STATE_RUN).log 2>&1; \
 	  status=$$?; grep -E "^BENCH|^FIGURE" $(CURDIR)/$(SIM_BUILD)/poppy.$(SIM_FOUR_STATE_RUN).log; \
 	  grep -q "^BENCH PASS" $(CURDIR)/$(SIM_BUILD)/poppy.$(SIM_FOUR_STATE_RUN).log && exit $$status || exit 1
@@ -76,7 +78,7 @@ SIM_LANE_RUNS := 2:lanes 3:lanes 2:full
 sim-lanes: $(SIM_BUILD)/lanes2/Vlane_count_tb $(SIM_BUILD)/lanes3/Vlane_count_tb
 	@status=0; for run in $(SIM_LANE_RUNS); do \
 	  lanes=$${run%%:*}; test=$${run#*:}; log=$(SIM_BUILD)/lanes$$lanes.$$test.log; \
-	  $(SIM_BUILD)/lanes$$lanes/Vlane_count_tb +test=$$test +period_ns=8 > $$log 2>&1; \
+	  $(SIM_BUILD)/lanes$$lanes/Vlane_count_tb +test=$$test +period_ps=$(SIM_PERIOD_PS) > $$log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	  printf "%s lanes, %s: %s\n" $$lanes $$test "$${verdict:-no verdict}"; \
 	  grep -q "^BENCH PASS" $$log || status=1; \
