@@ -4,7 +4,8 @@ DESIGN := lampung_bist
 BUILD ?= build/flow
 RTL ?= $(if $(wildcard rtl/files.f),$(shell grep -v '^\#' rtl/files.f),$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/flow.sdc
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+# The grade's constraints stand beside the base's and stay out of its stage records
+CONSTRAINTS := $(filter-out constraints/grade_%,$(wildcard constraints/*.sdc))
 SETTINGS := flow/settings.tcl
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 STAMPS := $(BUILD)/stamps
@@ -463,3 +464,4 @@ clean:
 
 include tools/power.mk
 include eco/rounds.mk
+include grade/grade.mk

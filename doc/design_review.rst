@@ -323,3 +323,94 @@ reviewed against the requirements and the design as built.
      - The ``eco`` run's case after a core reset with a margin written
        alone: level A's valley near -20 is flagged, level B's above 0
        stands after widening.
+
+150 MHz grade
+-------------
+
+The plan's section on the 150 MHz grade was reviewed before any of the
+grade's RTL, layout or sign-off work. The trial that the last column names
+first is recorded in the run record "150 MHz grade trial" (``make
+grade-trial``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Entry
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR-1
+     - The table of failing paths at 6.666 ns was taken from the base's
+       routed layout (-0.530 ns, 112 endpoints). The final revision's
+       signed-off worst path, ``widen_start`` through the margin wait to
+       ``ac_cmd[18]``, has +0.160 ns at 8 ns and so about -1.17 ns at
+       6.666 ns. The final layout timed at 6.666 ns gave -1.175 ns and about
+       190 failing endpoints, 42 of them on ``ac_cmd``.
+     - High
+     - The table lists both layouts, and a placed trial synthesis of the
+       grade's RTL at 6.666 ns replaces it. The margin path closes with
+       copies of ``MARGIN`` and ``WIDEN_START`` next to the sequencer, which
+       are exact because both fields change only while the engine idles.
+     - The trial's table of failing endpoints by group (701 endpoints before
+       timing repair, none after the placement repair, +0.32 ns at global
+       route). The grade's sign-off slack will cover it once the grade is
+       routed.
+   * - GR-2
+     - A stage on the path from lane S5 to the sequencer's counts would take
+       the retry budget's spare cycle. The interface puts bisection and
+       verify commands on the eighth edge after a page's last word and the
+       margin wait on edges 47 and 48, and the integration notes give these
+       edges to the array controller. With the stage they become 9, 48 and
+       49, and the bench fails the grade.
+     - High
+     - The grade keeps every command edge of the final revision, and S5 to
+       the counts stays one cycle. Only ring read responses, whose latency
+       the interface leaves free, may take longer.
+     - The bench on the grade's RTL and netlist, with ``FIGURE
+       retry_cycles`` and the ``eco`` run's margin-wait edges. At 6.666 ns
+       on the final revision's RTL the bench gives 8 and edges 47 and 48
+       (run record "Bench period in picoseconds").
+   * - GR-3
+     - The plan blamed a 0.73 ns setup at the log SRAMs' data pins, which the
+       slow Liberty gives a negative setup. The miss is 17 cells with a
+       ``nor2_1`` driving 0.1 pF across the top band. Registering address,
+       data and write enable alone leaves the memory enable unregistered, so
+       a write's enable edge sees the previous cycle's read controls, the
+       write is lost, and a ring read then returns the previous entry.
+     - High
+     - The log writer's output logic is placed at the logs and sized first.
+       If a stage is still needed, the wrapper registers address, data and
+       all three enables together, and the read-capture tracking moves one
+       edge later.
+     - The bench's log and ring-read checks, and the grade's slack at the
+       log macros. The trial had no failing endpoint at the log SRAMs.
+   * - GR-4
+     - The base starts at 54.84% of its 4,641,680 um2 core, 7,430 um2 below
+       55%. The final revision adds 37 flip-flops, a ring read register 32
+       and one seed stage 256, about 27,650 um2, so the grade would start at
+       55.4% before any other change.
+     - Medium
+     - The outline is the die's and stays. The grade's starting utilization
+       is counted from its trial synthesis before any layout, fixes are
+       chosen with their area in view, and it may start at up to 56% if
+       global routing shows no overflow.
+     - The trial's starting utilization, 55.02% with the final revision's
+       RTL unchanged, and its global route without overflow. The grade's
+       own utilization check will cover its RTL changes.
+   * - GR-5
+     - Lane 3's path from ``second_partial[1][0]`` to ``second_product[31]``,
+       a four-term 32-bit sum of 38 cells, has +0.964 ns at 8 ns and
+       -0.370 ns at 6.666 ns. Splitting the products by nibble makes that
+       sum eight terms deep and adds 1,024 flip-flops.
+     - Medium
+     - The nibble split is dropped. The products and the sums each get a
+       stage, the shifted operands registered and each sum split over two
+       cycles. The start state loads about 25 edges after the acknowledge
+       and a page's first word comes 32 or more edges after it, so the added
+       cycles fit.
+     - The bench's pattern checks, which fail on a late or wrong start
+       state, and the grade's slack in the seed expander. In the trial the
+       seed expander's 39 failing endpoints (worst -0.245 ns) were closed by
+       the placement repair without an added stage.

@@ -173,6 +173,24 @@ and fix of each change.
      - 0
      -
      - `release 1.0 <2026-12-26-release.rst>`_
+   * - 150 MHz grade trial, final revision's RTL at 6.666 ns, placement before timing repair
+     - placement
+     - -2.683
+     - -493.3
+     - -
+     - -
+     - -
+     - -
+     - `grade trial <2026-12-26-grade-trial.rst>`_
+   * - 150 MHz grade trial, the same through global route
+     - global route
+     - +0.32
+     - 0
+     - +0.10
+     - 0
+     - -
+     - 2,717,686
+     - `grade trial <2026-12-26-grade-trial.rst>`_
 
 From Route 5 on, routed slack is read from RCX parasitics with the corners'
 capacitance scale, as sign-off reads it; the rows before read one nominal
