@@ -67,9 +67,12 @@ sim-bench-four-state: $(SIM_RTL) $(SIM_MODEL) $(SIM_BENCH)
 	  grep -q "^BENCH PASS" $(CURDIR)/$(SIM_BUILD)/poppy.$(SIM_FOUR_STATE_RUN).log && exit $$status || exit 1
 
 # Lane-count regression at two and three lanes
+# The C++ is compiled without optimization: the build then takes about a minute instead of fifteen, and
+# the three runs about a minute and a half together.
+SIM_LANES_FLAGS := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 $(SIM_BUILD)/lanes%/Vlane_count_tb: $(SIM_RTL) $(SIM_MODEL) $(SIM_BENCH) tests/lane_count_tb.sv
 	@mkdir -p $(SIM_BUILD)
-	$(VERILATOR) $(VERILATOR_FLAGS) --top-module lane_count_tb -GLANES=$* -Mdir $(SIM_BUILD)/lanes$* \
+	$(VERILATOR) $(VERILATOR_FLAGS) $(SIM_LANES_FLAGS) --top-module lane_count_tb -GLANES=$* -Mdir $(SIM_BUILD)/lanes$* \
 	  $(SIM_CELLS) $(SIM_MACROS) $(SIM_RTL) $(SIM_MODEL) tests/lane_count_tb.sv > $(SIM_BUILD)/lanes$*.build.log 2>&1 \
 	  || (grep -A3 "%Error" $(SIM_BUILD)/lanes$*.build.log | head -30; false)
 
