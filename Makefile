@@ -21,10 +21,12 @@ export FLOW_SDC := $(SDC)
 all: gds
 
 # Record the content of a stage's inputs; the file changes only when they do
+# Each make writes its own temporary file, so that parts of continuous integration that run side by side
+# can read the same records.
 define record_inputs
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 # Synthesis
@@ -353,9 +355,11 @@ early: $(BUILD)/6_place.def
 check-targets: $(BUILD)/6_place.def
 	CHECK_DEF=$< $(OPENROAD) scripts/check_targets.tcl
 
-# Bench, mutants, coverage and the locked limits, as sign-off runs them
+# Bench, mutants, coverage and the locked limits, as sign-off runs them, on SIGNOFF_JOBS cores if given
+SIGNOFF_JOBS ?=
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench \
+	  $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 # Reference model and RTL at two and three lanes, outside the sign-off bench
 regress: sim-model sim-lanes
@@ -391,11 +395,11 @@ define step
 	  grep -E "^SIGNOFF [A-Z]+" $(STEPS)/$(1).log | tail -1; true
 endef
 
-# Print each step's status and wall time, and fail if any step failed
+# Print each step's status and wall time from a folder of records, and fail if any step failed
 define step_summary
 	@echo "step                 status  wall time"
 	@status=0; for step in $(1); do \
-	  if [ -f $(STEPS)/$$step.status ]; then read name code seconds < $(STEPS)/$$step.status; \
+	  if [ -f $(2)/$$step.status ]; then read name code seconds < $(2)/$$step.status; \
 	  else code=missing; seconds=0; fi; \
 	  printf "%-20s %6s  %d min %02d s\n" $$step $$code $$((seconds / 60)) $$((seconds % 60)); \
 	  [ "$$code" = 0 ] || status=1; \
@@ -432,7 +436,7 @@ step-final-handoff: step-final-checks
 signoff:
 	rm -rf $(STEPS)
 	$(MAKE) -j2 step-final-handoff
-	$(call step_summary,$(SIGNOFF_STEPS))
+	$(call step_summary,$(SIGNOFF_STEPS),$(STEPS))
 
 # The release bars on all three revisions, against their recorded figures: nothing may stand open
 RELEASE_STEPS := base-release eco1-release final-release
@@ -449,15 +453,63 @@ release:
 	$(MAKE) eco REVISION=final $(HELD_BASE)
 	rm -f $(RELEASE_STEPS:%=$(STEPS)/%.status)
 	$(MAKE) step-final-release
-	$(call step_summary,$(RELEASE_STEPS))
+	$(call step_summary,$(RELEASE_STEPS),$(STEPS))
 
-# Everything that continuous integration runs
+# Everything that continuous integration runs, in parts that run side by side
+# The layout and its checks keep cores 0-7 and eight threads, as make signoff lays out, so that both
+# build the same layouts. The sign-off bench runs of the three revisions and the regressions share the
+# other cores, each with a fixed number of jobs. Each part runs its own make serially, as before, except
+# the regressions' two builds. A part that fails stops no other part; make ci fails at the end if any
+# part did.
+CI_STEPS := build/ci-steps
+CI_LAYOUT_CPUS := 0-7
+CI_SIDE_CPUS := 8-14
+CI_PARTS := rtl base-layout base-checks eco1-round final-round base-bench eco1-bench final-bench regress
+.PHONY: $(CI_PARTS:%=ci-part-%)
+
+# Run one part, keep its log, and record its exit status and wall time; a failed part prints its log's end
+define ci_part
+	@mkdir -p $(CI_STEPS)
+	@echo "$$(date -u +%H:%M:%S) part $(1) started"
+	@start=$$(date +%s); (taskset -c $(2) $(3)) > $(CI_STEPS)/$(1).log 2>&1; status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); echo "$(1) $$status $$seconds" > $(CI_STEPS)/$(1).status; \
+	  echo "$$(date -u +%H:%M:%S) part $(1) ended with status $$status after $$seconds s"; \
+	  if [ $$status -ne 0 ]; then tail -40 $(CI_STEPS)/$(1).log; fi; exit $$status
+endef
+
+# Patch both rounds' RTL once, before the parts that read it start
+ci-part-rtl:
+	$(call ci_part,rtl,$(CI_LAYOUT_CPUS),$(MAKE) -j1 eco-rtl REVISION=final)
+
+# Layout of the base, then its checks beside the two rounds
+ci-part-base-layout: ci-part-rtl
+	$(call ci_part,base-layout,$(CI_LAYOUT_CPUS),$(MAKE) -j1 final route-checks timing equiv)
+ci-part-base-checks: ci-part-base-layout
+	$(call ci_part,base-checks,$(CI_LAYOUT_CPUS),$(MAKE) -j1 early check-targets check-targets-bad checks)
+ci-part-eco1-round: ci-part-base-layout
+	$(call ci_part,eco1-round,$(CI_LAYOUT_CPUS),$(MAKE) -j1 ci-round REVISION=eco1)
+ci-part-final-round: ci-part-eco1-round
+	$(call ci_part,final-round,$(CI_LAYOUT_CPUS),$(MAKE) -j1 ci-round REVISION=final)
+
+# Sign-off bench runs, which need the sources alone
+ci-part-base-bench: ci-part-rtl
+	$(call ci_part,base-bench,$(CI_SIDE_CPUS),$(MAKE) -j1 bench SIGNOFF_JOBS=3 CPUS=$(CI_SIDE_CPUS))
+ci-part-eco1-bench: ci-part-rtl
+	$(call ci_part,eco1-bench,$(CI_SIDE_CPUS),$(MAKE) -j1 eco-bench REVISION=eco1 SIGNOFF_JOBS=2 CPUS=$(CI_SIDE_CPUS))
+ci-part-final-bench: ci-part-rtl
+	$(call ci_part,final-bench,$(CI_SIDE_CPUS),$(MAKE) -j1 eco-bench REVISION=final SIGNOFF_JOBS=2 CPUS=$(CI_SIDE_CPUS))
+
+# Reference model, lane-count regression and the four-state check on the base's RTL
+ci-part-regress:
+	$(call ci_part,regress,$(CI_SIDE_CPUS),$(MAKE) -j2 regress xcheck SIM_THREADS=2 CPUS=$(CI_SIDE_CPUS))
+
 ci:
-	$(MAKE) bench
-	$(MAKE) final route-checks timing equiv
-	$(MAKE) early check-targets check-targets-bad checks regress xcheck
-	$(MAKE) ci-round REVISION=eco1
-	$(MAKE) ci-round REVISION=final
+	rm -rf $(CI_STEPS)
+	@$(MAKE) -k -j$(words $(CI_PARTS)) $(CI_PARTS:%=ci-part-%); status=$$?; \
+	  $(MAKE) --no-print-directory ci-summary; exit $$status
+.PHONY: ci-summary
+ci-summary:
+	$(call step_summary,$(CI_PARTS),$(CI_STEPS))
 
 clean:
 	rm -rf $(BUILD)

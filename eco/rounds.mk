@@ -19,7 +19,7 @@ ECO_RTL := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(ECO_BASE_RTL))
 ECO_EDITS := eco/$(REVISION).tcl
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)-$(REVISION).toml
 
-.PHONY: eco-rtl eco-synth eco eco-equiv eco-timing eco-gds check-eco-counts eco-names eco-frozen eco-route-checks \
+.PHONY: eco-bench eco-rtl eco-synth eco eco-equiv eco-timing eco-gds check-eco-counts eco-names eco-frozen eco-route-checks \
         eco-clocks eco-ports eco-scan eco-idle-power eco-simulation ci-round signoff-round
 
 # Define the round's rules only outside its own folder
@@ -214,10 +214,15 @@ eco-idle-power: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.spef
 
 # The round as continuous integration runs it: the edit, its counts, names, proof, timing, routing,
 # clock tree and port timing, the four-state check and the simulator's bench runs on its RTL, and the
-# revision's bench and frozen items
+# revision's frozen items; eco-bench runs the revision's bench beside it
 ci-round:
 	$(MAKE) eco check-eco-counts eco-names eco-equiv eco-timing eco-route-checks eco-clocks eco-ports eco-simulation REVISION=$(REVISION)
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,frozen --out $(ECO_BUILD)/signoff-ci -D start=$(ECO_START)
+	$(MAKE) eco-frozen REVISION=$(REVISION)
+
+# Lock, design and bench of the revision's own sign-off configuration, which need its RTL alone
+eco-bench: $(ECO_BUILD)/rtl/.patched
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(ECO_BUILD)/signoff-bench-ci -D start=$(ECO_START) \
+	  $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 # The project's checks of a signed-off round, as make signoff runs them
 ECO_SIGNOFF_CHECKS := eco-equiv check-eco-counts eco-names eco-clocks eco-ports eco-scan eco-idle-power eco-simulation
