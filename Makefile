@@ -458,7 +458,8 @@ release:
 # Everything that continuous integration runs, in parts that run side by side
 # The layout and its checks keep cores 0-7 and eight threads, as make signoff lays out, so that both
 # build the same layouts. The sign-off bench runs of the three revisions and the regressions share the
-# other cores, each with a fixed number of jobs. Each part runs its own make serially, as before, except
+# other cores, each with a fixed number of jobs. The base's run is the longest of them, so it gets five;
+# each round's run compiles one bench, nearly all of it one large file, and gets one. Each part runs its own make serially, as before, except
 # the regressions' two builds. A part that fails stops no other part; make ci fails at the end if any
 # part did.
 CI_STEPS := build/ci-steps
@@ -493,11 +494,11 @@ ci-part-final-round: ci-part-eco1-round
 
 # Sign-off bench runs, which need the sources alone
 ci-part-base-bench: ci-part-rtl
-	$(call ci_part,base-bench,$(CI_SIDE_CPUS),$(MAKE) -j1 bench SIGNOFF_JOBS=3 CPUS=$(CI_SIDE_CPUS))
+	$(call ci_part,base-bench,$(CI_SIDE_CPUS),$(MAKE) -j1 bench SIGNOFF_JOBS=5 CPUS=$(CI_SIDE_CPUS))
 ci-part-eco1-bench: ci-part-rtl
-	$(call ci_part,eco1-bench,$(CI_SIDE_CPUS),$(MAKE) -j1 eco-bench REVISION=eco1 SIGNOFF_JOBS=2 CPUS=$(CI_SIDE_CPUS))
+	$(call ci_part,eco1-bench,$(CI_SIDE_CPUS),$(MAKE) -j1 eco-bench REVISION=eco1 SIGNOFF_JOBS=1 CPUS=$(CI_SIDE_CPUS))
 ci-part-final-bench: ci-part-rtl
-	$(call ci_part,final-bench,$(CI_SIDE_CPUS),$(MAKE) -j1 eco-bench REVISION=final SIGNOFF_JOBS=2 CPUS=$(CI_SIDE_CPUS))
+	$(call ci_part,final-bench,$(CI_SIDE_CPUS),$(MAKE) -j1 eco-bench REVISION=final SIGNOFF_JOBS=1 CPUS=$(CI_SIDE_CPUS))
 
 # Reference model, lane-count regression and the four-state check on the base's RTL
 ci-part-regress:
