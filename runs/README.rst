@@ -200,4 +200,8 @@ sign-off. The whole sign-off runs are recorded apart: `first sign-off
 <2026-12-25-second-signoff.rst>`_ (SIGNOFF PASS), and the one ``make
 signoff`` and ``make release`` of all three revisions in `release 1.0
 <2026-12-26-release.rst>`_. The testbench's coverage
-and mutants are in `verification <2026-12-25-verification.rst>`_.
+and mutants are in `verification <2026-12-25-verification.rst>`_, the
+bench's change to a period in picoseconds in `bench period
+<2026-12-26-bench-period.rst>`_, and the wall times of continuous
+integration before and after its parts were set side by side in
+`continuous integration <2026-12-26-ci.rst>`_.

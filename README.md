@@ -20,17 +20,32 @@ top band.
 ## Status
 
 Release 1.0: the base, eco1 and final revisions are signed off. Every figure
-below comes from one `make signoff` of a clean checkout of commit a0769ed
-with an empty build folder, which signed off and recorded all three
-revisions, and from the `make release` that followed it, which passed the
-release bars (`signoff run --release`) on all three. The run record
-[Release 1.0 sign-off](runs/2026-12-26-release.rst) gives each step's verdict and wall
-time. Later commits change only documents, a Makefile comment, the tools'
-README, `runs/`, the name of the simulator's bench target (its commands are
-unchanged) and which scan ports the port check's path report takes as test
-ports (its verdicts are unchanged); the run record says how each was checked. The final revision is the round of commit 11cd0de, which joins the new
-flops' scan enables and resets at their reference's depth, so that every
-port of the block keeps its base timing.
+in the table below comes from one `make signoff` of a clean checkout of
+commit a0769ed with an empty build folder, which signed off and recorded all
+three revisions, and from the `make release` that followed it, which passed
+the release bars (`signoff run --release`) on all three. The run record
+[Release 1.0 sign-off](runs/2026-12-26-release.rst) gives each step's verdict
+and wall time. The final revision is the round of commit 11cd0de, which
+joins the new flops' scan enables and resets at their reference's depth, so
+that every port of the block keeps its base timing.
+
+Since release 1.0 the revisions' RTL, layout scripts and constraints are
+unchanged, and these changes landed:
+
+- The testbench takes its core clock period in picoseconds (`+period_ps`,
+  default 8000), and every wait and time-out that follows `clk` follows it.
+  At 8,000 ps every bench run prints the same lines as before on all three
+  revisions; at 6,666 ps every run passes on the final revision's RTL with
+  the same cycle figures. The sign-off function group, power and IR drop of
+  the three revisions were run again with the changed bench
+  ([Bench period in picoseconds](runs/2026-12-26-bench-period.rst)).
+- `make ci` runs its parts side by side, with every check kept
+  ([Continuous integration in parallel parts](runs/2026-12-26-ci.rst)).
+- `make grade-trial` synthesizes the final revision's RTL at 6.666 ns and
+  lays it out in the base's outline and pins through global routing, the
+  first run of the 150 MHz grade
+  ([150 MHz grade trial](runs/2026-12-26-grade-trial.rst)). The grade is not
+  implemented or signed off.
 
 | Target | Requirement | Base | eco1 | final | Source |
 | --- | --- | --- | --- | --- | --- |
@@ -64,10 +79,28 @@ The base's flow is described in the run record
 [Base closure](runs/2026-12-25-closure.rst), with the timing
 correlation, the worst paths by mode, the clock branches, the supply feed and
 the room for the ECO rounds. `runs/signoff.csv` holds each revision's
-recorded figures. Continuous integration (`make ci`) took 6,496 s (108 min)
-in the landing check of commit f5abf9e, on a machine that ran nothing else,
-against an aim of 30 minutes; most of it is the sign-off's bench and
-mutant runs and the two rounds' checks.
+recorded figures. Continuous integration (`make ci`) took 6,598 s (110 min)
+in one timed run of a clean clone of commit 1469b90, and 1,952 s (33 min)
+in one of commit be9c127, after its parts were set side by side, on a
+machine that ran nothing else; the run record
+[Continuous integration in parallel parts](runs/2026-12-26-ci.rst) gives each
+part's wall time before and after.
+
+### 150 MHz grade
+
+The grade, the final revision's function at 6.666 ns in the base's outline
+and pins, has had its trial only: `make grade-trial` at commit b5b889f
+synthesized the final revision's RTL unchanged and laid it out through
+global routing ([150 MHz grade trial](runs/2026-12-26-grade-trial.rst)). It
+is neither routed nor signed off.
+
+| Target | Requirement | Trial | Source |
+| --- | --- | --- | --- |
+| Core clock, slow corner, OCV 5% | 6.666 ns | 701 endpoints fail before timing repair (worst -2.683 ns); +0.76 ns after the placement repair, +0.32 ns at global route | placement and global-route estimates |
+| Starting utilization | at most 56% | 55.02% | `scripts/check_utilization.tcl` |
+| Global-route overflow | none | none | global route |
+| Size | about 100,000 cells as placed | 81,446 synthesized, 92,967 after placement repair, 12,281 flip-flops | synthesis, `scripts/endpoint_groups.tcl` |
+| Outline and pins | the base's | die and all 2,202 signal pins equal to the base's | DEF comparison |
 
 ### Power figures
 
@@ -108,8 +141,22 @@ idle check standard cells only (128.956 mW).
   extra DRC rules, which sign-off leaves out of a design of over 10,000 cells.
 - The block's IR drop is its own share; the die's drop up to the strap ends
   adds to it.
-- Continuous integration took about 108 minutes against an aim of 30, before
-  the rounds' port-timing checks of this release added a few minutes more.
+- Continuous integration took 33 minutes (commit be9c127) against an aim of
+  30 minutes. Its longest part is the base's sign-off bench, mutant and
+  coverage run, nearly all of it the sign-off's Verilator builds of the
+  bench, which with five jobs built its mutant bench after its bench. The
+  base's equivalence proof took 363 s in that run against 101 to 116 s in
+  the other runs of the same netlist, for a reason not found.
+- The project's idle-power check was not run again with the bench's period
+  change. Its bench runs print the same lines on the RTL at 8 ns as before,
+  and the sign-off power check, run again, gave the recorded figures.
+- The 150 MHz grade has only its trial: its timing figures are placement and
+  global-route estimates, and it has no detailed route, extraction, sign-off
+  configuration, per-mode constraints or lock yet. Its constraints carry the
+  base's `scan_en` multicycle over at six core cycles (40 ns) with the same
+  written reason and no proof or assertion of their own, as the base's five
+  cycles have none. Its pins were compared with the base's once, by a
+  command that is not a make target.
 
 ## Documents
 
@@ -145,7 +192,11 @@ two-lane `full` run, the four-state check, and both ECO rounds from the base
 it built (the edit, its instance counts and names, equivalence with the
 patched RTL, timing, routing, parasitics, clock tree, port timing against its
 start, the four-state check and the simulator's bench runs on its RTL, and
-the revision's bench and frozen items).
+the revision's bench and frozen items). These run as nine parts side by side:
+the layout parts on cores 0 to 7 at eight threads, the three revisions'
+sign-off bench runs and the regressions on cores 8 to 14. Each part's log is
+in `build/ci-steps`, and the run ends with a table of each part's status and
+wall time.
 
 `make signoff` builds every revision from a clean checkout and signs each one
 off whole, recording its figures in `runs/signoff.csv`: the base, then the
@@ -159,6 +210,9 @@ the same way. `make handoff` builds the hand-off views of the base; `make
 handoff BUILD=build/final HANDOFF_RTL=build/final/rtl -o build/final/final.def
 -o build/final/final.odb -o build/final/final.gds -o build/final/final.spef`
 builds those of the final revision. Other targets:
-`make synth`, `place`, `route`, `final`, `gds`, `checks`, `picture`. Stages
+`make synth`, `place`, `route`, `final`, `gds`, `checks`, `picture`, and
+`make grade-trial`, the 150 MHz grade's trial in `build/grade`. The bench
+runs at `SIM_PERIOD_PS` (default 8000), for example `make sim-runs
+SIM_PERIOD_PS=6666`. Stages
 are redone when the content of their inputs changes. `build/` holds every
 result and is never committed.
