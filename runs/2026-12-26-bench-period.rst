@@ -151,6 +151,14 @@ the ones listed in the README. The power check confirmed that the workload
 runs ``clk`` at 8 ns, the period that the mode ``func`` signs off. The three
 runs took 48, 97 and 106 minutes side by side on a shared machine.
 
-The project's own idle-power check (``make check-idle-power``), which runs
-the bench's ``workload`` and ``idle`` runs on the routed netlist, was not run
-again; its bench runs print the same lines on the RTL at 8 ns as before.
+The project's own idle-power checks (``make check-idle-power`` and ``make
+eco-idle-power`` for eco1 and final), which run the bench's ``workload`` and
+``idle`` runs on each routed netlist, were run again on the release layouts
+with the changed bench. Each passed with the figures of release 1.0, and
+each failed again on its bad input:
+
+.. code-block:: text
+
+   PASS idle power: idle 4.651 mW, workload 128.956 mW, ratio 3.61% (limit 15%)
+   PASS idle power: idle 4.651 mW, workload 129.010 mW, ratio 3.61% (limit 15%)
+   PASS idle power: idle 4.653 mW, workload 129.328 mW, ratio 3.60% (limit 15%)

@@ -37,7 +37,8 @@ unchanged, and these changes landed:
   At 8,000 ps every bench run prints the same lines as before on all three
   revisions; at 6,666 ps every run passes on the final revision's RTL with
   the same cycle figures. The sign-off function group, power and IR drop of
-  the three revisions were run again with the changed bench
+  the three revisions and the idle-power checks were run again with the
+  changed bench, and every figure equals its record
   ([Bench period in picoseconds](runs/2026-12-26-bench-period.rst)).
 - `make ci` runs its parts side by side, with every check kept
   ([Continuous integration in parallel parts](runs/2026-12-26-ci.rst)).
@@ -147,9 +148,6 @@ idle check standard cells only (128.956 mW).
   bench, which with five jobs built its mutant bench after its bench. The
   base's equivalence proof took 363 s in that run against 101 to 116 s in
   the other runs of the same netlist, for a reason not found.
-- The project's idle-power check was not run again with the bench's period
-  change. Its bench runs print the same lines on the RTL at 8 ns as before,
-  and the sign-off power check, run again, gave the recorded figures.
 - The 150 MHz grade has only its trial: its timing figures are placement and
   global-route estimates, and it has no detailed route, extraction, sign-off
   configuration, per-mode constraints or lock yet. Its constraints carry the
