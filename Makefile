@@ -459,22 +459,21 @@ release:
 # The layout and its checks keep cores 0-7 and eight threads, as make signoff lays out, so that both
 # build the same layouts. The sign-off bench runs of the three revisions and the regressions share the
 # other cores, each with a fixed number of jobs. The base's run is the longest of them, so it gets five;
-# each round's run compiles one bench, nearly all of it one large file, and gets one. Each part runs its own make serially, as before, except
-# the regressions' two builds. A part that fails stops no other part; make ci fails at the end if any
-# part did.
+# each round's run compiles one bench, nearly all of it one large file, and gets one. Each part runs its
+# own make serially, as before, except the regressions' two builds. A part that fails stops no other
+# part; make ci fails at the end if any part did.
 CI_STEPS := build/ci-steps
 CI_LAYOUT_CPUS := 0-7
 CI_SIDE_CPUS := 8-14
 CI_PARTS := rtl base-layout base-checks eco1-round final-round base-bench eco1-bench final-bench regress
 .PHONY: $(CI_PARTS:%=ci-part-%)
 
-# Run one part, keep its log, and record its exit status and wall time; a failed part prints its log's end
+# Run one part on the given cores as a step of make signoff, with its log and record in CI_STEPS, and
+# fail if it failed; a failed part prints its log's end
+$(CI_PARTS:%=ci-part-%): STEPS := $(CI_STEPS)
 define ci_part
-	@mkdir -p $(CI_STEPS)
-	@echo "$$(date -u +%H:%M:%S) part $(1) started"
-	@start=$$(date +%s); (taskset -c $(2) $(3)) > $(CI_STEPS)/$(1).log 2>&1; status=$$?; \
-	  seconds=$$(( $$(date +%s) - start )); echo "$(1) $$status $$seconds" > $(CI_STEPS)/$(1).status; \
-	  echo "$$(date -u +%H:%M:%S) part $(1) ended with status $$status after $$seconds s"; \
+	$(call step,$(1),taskset -c $(2) $(3))
+	@read name status seconds < $(CI_STEPS)/$(1).status; \
 	  if [ $$status -ne 0 ]; then tail -40 $(CI_STEPS)/$(1).log; fi; exit $$status
 endef
 
