@@ -27,8 +27,10 @@ grade-global-route: grade-place
 GRADE_TRIAL := $(GRADE_BUILD)/trial
 grade-trial: grade-global-route
 	@mkdir -p $(GRADE_TRIAL)
+# The utilization is reported against the base's 55% target, which the grade may pass up to 56%, so its
+# verdict stops nothing; a report without its figures does.
 	CHECK_DEF=$(GRADE_BUILD)/3_power_grid.def $(OPENROAD) scripts/check_utilization.tcl > $(GRADE_TRIAL)/utilization.log 2>&1; \
-	  grep -E "^(PASS|FAIL|cells)" $(GRADE_TRIAL)/utilization.log; true
+	  grep -E "^(PASS|FAIL|cells)" $(GRADE_TRIAL)/utilization.log; grep -q "^cells" $(GRADE_TRIAL)/utilization.log
 	$(foreach stage,5_scan_stitch 6_place,FLOW_RESULTS=$(GRADE_BUILD) FLOW_SDC=$(GRADE_SDC) REPORT_STAGE=$(stage) \
 	  $(if $(filter 5_scan_stitch,$(stage)),REPORT_BUFFER=1) \
 	  REPORT_FILE=$(GRADE_TRIAL)/endpoints_$(stage).txt $(LAYOUT) scripts/endpoint_groups.tcl > $(GRADE_TRIAL)/endpoints_$(stage).log 2>&1 \

@@ -62,12 +62,13 @@ dict for {key members} $groups {
     lassign [lindex $members 0] worst start end
     lappend rows [list $worst [llength $members] $key $start $end]
 }
+set rows [lsort -real -index 0 $rows]
 set report [open $::env(REPORT_FILE) w]
 puts $report [format "stage %s, clk %s ns, %d failing endpoints, worst %.3f ns, TNS %.1f ns" $::env(REPORT_STAGE) \
-    [get_property [get_clocks clk] period] [llength $paths] [expr {[llength $rows] ? [lindex [lsort -real -index 0 $rows] 0 0] : 0}] $total]
+    [get_property [get_clocks clk] period] [llength $paths] [expr {[llength $rows] ? [lindex $rows 0 0] : 0}] $total]
 puts $report [format "%d standard cells, %d flops, %.0f um2" $cells $flops $area]
 puts $report [format "%8s %6s  %s" worst count "endpoint group (worst path's start and end)"]
-foreach row [lsort -real -index 0 $rows] {
+foreach row $rows {
     lassign $row worst count key start end
     puts $report [format "%8.3f %6d  %s" $worst $count $key]
     puts $report [format "%16s from %s to %s" "" $start $end]
