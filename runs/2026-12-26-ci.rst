@@ -152,6 +152,11 @@ bed0a98 with jobs of 3, 2 and 2, passed in 2,996 s (base sign-off bench
 second, of the same commit, was stopped after 35 minutes with the base's
 bench build in its 30th minute, which led to its five jobs.
 
+After the parts were made to run through the same step macro as ``make
+signoff``, one more clean-clone run of commit c85f699 on an idle machine
+passed in 1,957 s. Its base flow part took 195 s, with the equivalence
+proof back at its usual time, and the base's sign-off bench run 1,955 s.
+
 The base, eco1 and final layouts that each clean run built are byte-identical
 to the release build's DEF and netlists. The parasitics differ only in their
 date line and the GDS only in the library and structure dates.
