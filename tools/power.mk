@@ -5,6 +5,7 @@ POWER_NETLIST ?= $(BUILD)/final.v
 POWER_DEF ?= $(BUILD)/final.def
 POWER_SPEF ?= $(BUILD)/final.spef
 POWER_RUNS := workload idle
+POWER_MODE_SDC ?= constraints/func.sdc
 POWER_SCOPE := idle_power_window/bench/dut
 POWER_SRAM_MODELS := $(KIT_SRAM)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
                      $(KIT_SRAM)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -56,7 +57,7 @@ $(POWER)/%.saif: $(POWER)/sim/Vidle_power_window
 	$(call POWER_WINDOW_SAIF,$(POWER)/$*.log,$(POWER)/$*.raw.saif,$@) || (rm -f $@; echo "FAIL idle power: no window in $*"; false)
 	@rm -f $(POWER)/$*.raw.saif
 
-POWER_CHECK = POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SDC=constraints/func.sdc POWER_SCOPE=$(POWER_SCOPE) \
+POWER_CHECK = POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(POWER_MODE_SDC) POWER_SCOPE=$(POWER_SCOPE) \
               POWER_WORKLOAD_ACTIVITY=$(POWER)/workload.saif POWER_IDLE_ACTIVITY=$(POWER)/idle.saif \
               $(OPENROAD) scripts/idle_power.tcl
 
