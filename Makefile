@@ -17,7 +17,7 @@ export FLOW_RESULTS := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/$(DESIGN).v
 export FLOW_SDC := $(SDC)
 
-.PHONY: port-timing signoff release ci bench regress xcheck check-targets-bad all synth floorplan place cts global-route route final timing gds route-checks equiv checks check-utilization check-tm2 check-clocks check-scan check-eco-room check-mutant-proofs early check-targets picture clean FORCE
+.PHONY: port-timing signoff release ci bench regress xcheck check-targets-bad all synth floorplan place cts global-route route final timing gds route-checks equiv checks check-utilization check-tm2 check-clocks check-scan check-scan-enable check-eco-room check-mutant-proofs early check-targets picture clean FORCE
 all: gds
 
 # Record the content of a stage's inputs; the file changes only when they do
@@ -320,7 +320,25 @@ check-mutant-proofs: scripts/mutant_proofs/prove.tcl scripts/mutant_proofs/cases
 	  -cases tests/cases/mutant_proof_wrong_claim.tcl > $(BUILD)/mutant-proofs-bad.log 2>&1; then \
 	  echo "FAIL the mutant proofs passed a wrong claim"; exit 1; fi
 
-checks: check-utilization check-tm2 check-clocks check-scan check-eco-room
+# Scan enable multicycle of each flow constraint file against its capture mode, and once on grade
+# constraints that keep the base's five cycles
+SCAN_ENABLE := $(CHECKS)/scan_enable
+SCAN_ENABLE_PAIRS := flow.sdc:capture.sdc grade_flow.sdc:grade_capture.sdc
+SCAN_ENABLE_WRITE = CHECK_STEP=write CHECK_NETLIST=$(BUILD)/$(DESIGN).v CHECK_SDC=$(1) CHECK_OUT=$(SCAN_ENABLE)/$(notdir $(1)) \
+                    $(OPENROAD) scripts/check_scan_enable.tcl > $(SCAN_ENABLE)/write_$(notdir $(1)).log 2>&1 \
+                    || (tail -5 $(SCAN_ENABLE)/write_$(notdir $(1)).log; false)
+SCAN_ENABLE_COMPARE = CHECK_STEP=compare CHECK_FLOW=$(SCAN_ENABLE)/$(notdir $(1)) CHECK_TEST=$(SCAN_ENABLE)/$(2) CHECK_NAME=$(1) \
+                      tclsh scripts/check_scan_enable.tcl
+check-scan-enable: $(BUILD)/$(DESIGN).v scripts/check_scan_enable.tcl tests/cases/scan_enable_five_cycles.sdc \
+                   $(foreach pair,$(SCAN_ENABLE_PAIRS),$(addprefix constraints/,$(subst :, ,$(pair))))
+	@mkdir -p $(SCAN_ENABLE)
+	@$(foreach sdc,$(foreach pair,$(SCAN_ENABLE_PAIRS),$(addprefix constraints/,$(subst :, ,$(pair)))) \
+	  tests/cases/scan_enable_five_cycles.sdc,$(call SCAN_ENABLE_WRITE,$(sdc)) &&) true
+	@status=0; $(foreach pair,$(SCAN_ENABLE_PAIRS), \
+	  $(call SCAN_ENABLE_COMPARE,constraints/$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))) || status=1;) exit $$status
+	$(call expect_failure,scan_enable,tests/cases/scan_enable_five_cycles.sdc,$(call SCAN_ENABLE_COMPARE,tests/cases/scan_enable_five_cycles.sdc,grade_capture.sdc),^FAIL .*5 core cycles)
+
+checks: check-utilization check-tm2 check-clocks check-scan check-scan-enable check-eco-room
 	@echo "all project checks passed"
 
 floorplan: $(BUILD)/3_power_grid.def
