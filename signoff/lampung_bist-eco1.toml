@@ -1,4 +1,4 @@
-include = ["signoff/lampung_bist.limits.toml", "signoff/lampung_bist.common.toml", "signoff/feed_points.toml"]
+include = ["signoff/lampung_bist.limits.toml", "signoff/lampung_bist.common.toml", "signoff/lampung_bist.modes.toml", "signoff/feed_points.toml"]
 name = "lampung_bist-eco1"
 design = "design-eco1.json"
 patience = 3

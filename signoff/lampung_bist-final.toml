@@ -1,4 +1,4 @@
-include = ["signoff/lampung_bist.limits.toml", "signoff/lampung_bist.common.toml", "signoff/feed_points.toml"]
+include = ["signoff/lampung_bist.limits.toml", "signoff/lampung_bist.common.toml", "signoff/lampung_bist.modes.toml", "signoff/feed_points.toml"]
 name = "lampung_bist-final"
 design = "design-final.json"
 patience = 3

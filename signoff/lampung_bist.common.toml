@@ -1,16 +1,4 @@
-# Lampung-BIST sign-off settings common to every revision
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
+# Lampung-BIST sign-off settings common to every revision and grade
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

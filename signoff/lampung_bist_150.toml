@@ -1,0 +1,18 @@
+include = ["signoff/lampung_bist_150.limits.toml", "signoff/lampung_bist.common.toml", "signoff/lampung_bist_150.modes.toml",
+           "signoff/feed_points.toml"]
+design = "design-150.json"
+patience = 3
+
+# The base layout whose outline and pins the grade keeps
+[vars]
+base = "build/flow"
+
+[files]
+synth = "build/grade/lampung_bist.v"
+def = "build/grade/final.def"
+gds = "build/grade/final.gds"
+
+[frozen]
+start = "$base/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade takes the base's place on the die, so its outline and every pin stay where the base has them"
