@@ -391,8 +391,8 @@ check-targets-bad: $(BUILD)/6_place.def
 	  echo "the target check passed a bad settings file"; exit 1; fi
 	@grep -c FAIL $(BUILD)/bad_targets.log | sed 's/$$/ targets failed on the bad settings file, as they must/'
 
-# The whole sign-off of the base and both rounds, each recorded in runs/signoff.csv, with the project's
-# own checks and the hand-off views of base and final
+# The whole sign-off of the base, both rounds and the 150 MHz grade, each recorded in runs/signoff.csv,
+# with the project's own checks and the hand-off views of base, final and grade
 # The sign-off runs go one at a time, base first, and each revision is signed off before its views are
 # built. The layouts, checks and views run beside the sign-off runs, one step at a time. A step that
 # fails stops no other step, and one that needs its files then fails too; make signoff fails at the end
@@ -425,7 +425,7 @@ define step_summary
 endef
 
 SIGNOFF_STEPS := base-layout base-signoff base-checks base-handoff eco1-layout eco1-signoff eco1-checks \
-                 final-layout final-signoff final-checks final-handoff
+                 final-layout final-signoff final-checks final-handoff grade-layout grade-signoff grade-checks grade-handoff
 .PHONY: $(SIGNOFF_STEPS:%=step-%)
 
 step-base-layout:
@@ -451,39 +451,53 @@ step-final-checks: step-final-signoff step-eco1-checks
 step-final-handoff: step-final-checks
 	$(call step,final-handoff,$(MAKE) handoff BUILD=build/final HANDOFF_RTL=build/final/rtl $(HELD_FINAL))
 
+# The grade is laid out after the final round, which patches its RTL, and signed off after it.
+step-grade-layout: step-final-layout
+	$(call step,grade-layout,$(MAKE) grade-layout)
+step-grade-signoff: step-final-signoff step-grade-layout
+	$(call step,grade-signoff,$(SIGNOFF) run $(GRADE_CONFIG) --record)
+step-grade-checks: step-grade-signoff step-final-checks
+	$(call step,grade-checks,$(MAKE) -k grade-flow grade-checks grade-simulation)
+step-grade-handoff: step-grade-checks step-final-handoff
+	$(call step,grade-handoff,$(MAKE) grade-handoff)
+
 signoff:
 	rm -rf $(STEPS)
-	$(MAKE) -j2 step-final-handoff
+	$(MAKE) -j2 step-grade-handoff
 	$(call step_summary,$(SIGNOFF_STEPS),$(STEPS))
 
-# The release bars on all three revisions, against their recorded figures: nothing may stand open
-RELEASE_STEPS := base-release eco1-release final-release
-.PHONY: $(RELEASE_STEPS:%=step-%)
+# The release bars on all four, against their recorded figures: nothing may stand open
+RELEASE_STEPS := base-release eco1-release final-release grade-release
+.PHONY: $(RELEASE_STEPS:%=step-%) $(SIGNOFF_STEPS:%=step-%)
 step-base-release:
 	$(call step,base-release,$(SIGNOFF) run $(SIGNOFF_CONFIG) --release)
 step-eco1-release: step-base-release
 	$(call step,eco1-release,$(SIGNOFF) run signoff/$(DESIGN)-eco1.toml --release -D start=$(ECO_BASE))
 step-final-release: step-eco1-release
 	$(call step,final-release,$(SIGNOFF) run signoff/$(DESIGN)-final.toml --release -D start=build/eco1)
+step-grade-release: step-final-release
+	$(call step,grade-release,$(SIGNOFF) run $(GRADE_CONFIG) --release)
 
 release:
 	$(MAKE) final gds
 	$(MAKE) eco REVISION=final $(HELD_BASE)
+	$(MAKE) grade-layout
 	rm -f $(RELEASE_STEPS:%=$(STEPS)/%.status)
-	$(MAKE) step-final-release
+	$(MAKE) step-grade-release
 	$(call step_summary,$(RELEASE_STEPS),$(STEPS))
 
 # Everything that continuous integration runs, in parts that run side by side
-# The layout and its checks keep cores 0-7 and eight threads, as make signoff lays out, so that both
-# build the same layouts. The sign-off bench runs of the three revisions and the regressions share the
-# other cores, each with a fixed number of jobs. The base's run is the longest of them, so it gets five;
-# each round's run compiles one bench, nearly all of it one large file, and gets one. Each part runs its
-# own make serially, as before, except the regressions' two builds. A part that fails stops no other
-# part; make ci fails at the end if any part did.
+# The layouts and their checks keep cores 0-7 and eight threads, as make signoff lays out, so that both
+# build the same layouts; the grade follows the final round there. The sign-off bench runs and the
+# regressions share the other cores, each with a fixed number of jobs. The base's and the grade's runs
+# add mutants and coverage and get the most; each round's run compiles one bench, nearly all of it one
+# large file, and gets one. Each part runs its own make serially, as before, except the regressions' two
+# builds. A part that fails stops no other part; make ci fails at the end if any part did.
 CI_STEPS := build/ci-steps
 CI_LAYOUT_CPUS := 0-7
 CI_SIDE_CPUS := 8-14
-CI_PARTS := rtl base-layout base-checks eco1-round final-round base-bench eco1-bench final-bench regress
+CI_PARTS := rtl base-layout base-checks eco1-round final-round grade-round base-bench eco1-bench final-bench grade-bench \
+            regress
 .PHONY: $(CI_PARTS:%=ci-part-%)
 
 # Run one part on the given cores as a step of make signoff, with its log and record in CI_STEPS, and
@@ -508,6 +522,8 @@ ci-part-eco1-round: ci-part-base-layout
 	$(call ci_part,eco1-round,$(CI_LAYOUT_CPUS),$(MAKE) -j1 ci-round REVISION=eco1)
 ci-part-final-round: ci-part-eco1-round
 	$(call ci_part,final-round,$(CI_LAYOUT_CPUS),$(MAKE) -j1 ci-round REVISION=final)
+ci-part-grade-round: ci-part-final-round
+	$(call ci_part,grade-round,$(CI_LAYOUT_CPUS),$(MAKE) -j1 grade-flow grade-early grade-frozen)
 
 # Sign-off bench runs, which need the sources alone
 ci-part-base-bench: ci-part-rtl
@@ -516,6 +532,8 @@ ci-part-eco1-bench: ci-part-rtl
 	$(call ci_part,eco1-bench,$(CI_SIDE_CPUS),$(MAKE) -j1 eco-bench REVISION=eco1 SIGNOFF_JOBS=1 CPUS=$(CI_SIDE_CPUS))
 ci-part-final-bench: ci-part-rtl
 	$(call ci_part,final-bench,$(CI_SIDE_CPUS),$(MAKE) -j1 eco-bench REVISION=final SIGNOFF_JOBS=1 CPUS=$(CI_SIDE_CPUS))
+ci-part-grade-bench: ci-part-rtl
+	$(call ci_part,grade-bench,$(CI_SIDE_CPUS),$(MAKE) -j1 grade-bench SIGNOFF_JOBS=3 CPUS=$(CI_SIDE_CPUS))
 
 # Reference model, lane-count regression and the four-state check on the base's RTL
 ci-part-regress:

@@ -1,11 +1,13 @@
 # Constraints for the timing views
 
 set constraints [file join [file dirname [info script]] .. constraints]
+# A grade gives its own core period.
 set clk_period 8.0
+if {[info exists ::env(CORE_PERIOD_NS)] && $::env(CORE_PERIOD_NS) ne ""} { set clk_period $::env(CORE_PERIOD_NS) }
 set ring_period 50.0
 set scan_delay 2.0
-set crossing_delay 8.0
-set reset_delay 8.0
+set crossing_delay $clk_period
+set reset_delay $clk_period
 set control_delay 0.5
 
 # Leave scan_en and test_mode free

@@ -131,7 +131,8 @@ if {$step eq "abstract"} {
     }
     read_db $results/final.odb
     foreach corner {slow fast} { read_spef -corner $corner $results/final_$corner.spef }
-    read_sdc [expr {$step eq "constraints" ? "constraints/$mode.sdc" : $written}]
+    set prefix [expr {[info exists ::env(MODE_SDC_PREFIX)] ? $::env(MODE_SDC_PREFIX) : ""}]
+    read_sdc [expr {$step eq "constraints" ? "constraints/$prefix$mode.sdc" : $written}]
     set slacks [list \
         [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
         [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]

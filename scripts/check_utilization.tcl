@@ -41,7 +41,15 @@ set tolerance 0.005
 puts [format "cells %d, %.0f um2; SRAMs %d, %.0f um2; core %.0f um2" $cells $cell_area $srams $sram_area $core_area]
 set text [format "utilization %.2f%% against %.2f%% (cells and SRAMs at placement start over the core)" \
     [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
-if {abs($utilization - $start_utilization) > $tolerance} {
+if {[info exists ::env(CHECK_UTILIZATION_MAX)]} {
+    # Hold a layout in a fixed outline to its upper bound instead
+    set text [format "utilization %.2f%% against at most %.2f%% (cells and SRAMs at placement start over the core)" \
+        [expr {100 * $utilization}] [expr {100 * $::env(CHECK_UTILIZATION_MAX)}]]
+    set failed [expr {$utilization > $::env(CHECK_UTILIZATION_MAX)}]
+} else {
+    set failed [expr {abs($utilization - $start_utilization) > $tolerance}]
+}
+if {$failed} {
     puts "FAIL $text"
     exit 1
 }

@@ -1,7 +1,9 @@
 # Boundary constraints of the hand-off timing check
 
 set constraints [file join [file dirname [info script]] .. constraints]
+# A grade gives its own core period.
 set clk_period 8.0
+if {[info exists ::env(CORE_PERIOD_NS)] && $::env(CORE_PERIOD_NS) ne ""} { set clk_period $::env(CORE_PERIOD_NS) }
 set ring_period 50.0
 set scan_delay 2.0
 set control_delay 0.5

@@ -17,7 +17,9 @@ foreach corner {slow fast} { read_spef -corner $corner $results/final_$corner.sp
 
 # Read the mode's constraints once the parasitics are in
 # The port budgets pick their reference register from the clock arrivals, which need the parasitics.
-read_sdc constraints/$mode.sdc
+# A grade names its own mode files by a prefix.
+set prefix [expr {[info exists ::env(MODE_SDC_PREFIX)] ? $::env(MODE_SDC_PREFIX) : ""}]
+read_sdc constraints/$prefix$mode.sdc
 
 # Report setup at the slow corner and hold at both
 set setup [sta::worst_slack -corner slow -max]
