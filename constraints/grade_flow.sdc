@@ -7,14 +7,9 @@ set scan_delay 2.0
 set crossing_delay 6.666
 set reset_delay 6.666
 set control_delay 0.5
-set free_test_controls {scan_en}
+set free_test_controls {scan_en test_mode}
 source /opt/signoff/sdc.tcl
 source $constraints/clocks.sdc
-
-# Hold test mode off
-# test_mode is held in every mode that sign-off times, so its paths are never timed there. Left free,
-# its reset bypass paths crossed the die at the core period and were the only misses after the tree.
-set_case_analysis 0 [get_ports test_mode]
 
 source $constraints/core_ports.sdc
 source $constraints/ring_ports.sdc
@@ -33,6 +28,15 @@ set_multicycle_path 5 -hold -from [get_ports scan_en]
 # Give its ring clock loads the same window. They are a crossing from the core clock, and the
 # crossing bound of one core period is shorter than the tester's budget alone.
 set_max_delay [expr {6 * $clk_period}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+
+# Test mode at the test period
+# test_mode is held in every mode that sign-off times, so no signed-off path depends on this. At the
+# core period its select paths into the reset bypass crossed the die and were the only misses after
+# the clock tree. rst_n keeps its bound of one core period through the bypass, whose arcs the hand-off
+# views carry.
+set_multicycle_path 6 -setup -from [get_ports test_mode]
+# Keep its hold check at the launching edge.
+set_multicycle_path 5 -hold -from [get_ports test_mode]
 
 # Library fanout limit on every net
 # Timing repair can leave wider rebuffered nets on the scan enable tree, which the test modes time.

@@ -57,9 +57,34 @@ set name $::env(CHECK_NAME)
 set period {^create_clock -name clk -period ([0-9.]+) }
 set enable_delay {^set_input_delay ([0-9.]+) -clock \[get_clocks \{clk\}\] -max -add_delay \[get_ports \{scan_en\}\]$}
 
+# Find the multiple of each port that a multicycle of one kind starts from
+# The writer merges exceptions of equal multiple into one command over a list of ports.
+proc multiples {path kind} {
+    set found [dict create]
+    foreach line [commands $path] {
+        if {![regexp "^set_multicycle_path -$kind +-from (.*) (\[0-9\]+)\$" $line -> from cycles]} continue
+        if {[regexp -- {-through|-to} $from]} continue
+        foreach {-> port} [regexp -all -inline {get_ports \{([^\}]+)\}} $from] {
+            if {[dict exists $found $port]} {
+                puts "FAIL two $kind multicycles start from $port in $path"
+                exit 1
+            }
+            dict set found $port $cycles
+        }
+    }
+    return $found
+}
+proc multiple {found port} { expr {[dict exists $found $port] ? [dict get $found $port] : ""} }
+
 set flow_period [figure $flow "the core period" $period]
-set setup_cycles [figure $flow "the setup multiple from scan_en" {^set_multicycle_path -setup +-from \[get_ports \{scan_en\}\] ([0-9]+)$}]
-set hold_cycles [figure $flow "the hold multiple from scan_en" {^set_multicycle_path -hold +-from \[get_ports \{scan_en\}\] ([0-9]+)$}]
+set setup_multiples [multiples $flow setup]
+set hold_multiples [multiples $flow hold]
+set setup_cycles [multiple $setup_multiples scan_en]
+set hold_cycles [multiple $hold_multiples scan_en]
+if {$setup_cycles eq "" || $hold_cycles eq ""} {
+    puts "FAIL $name: no setup and hold multicycle from scan_en in $flow"
+    exit 1
+}
 set flow_delay [figure $flow "scan_en's input delay" $enable_delay]
 set test_period [figure $test "the test period" $period]
 set test_delay [figure $test "scan_en's input delay" $enable_delay]
@@ -73,6 +98,23 @@ verdict [expr {abs($window - $test_period) <= 0.005}] \
     [format "%s: %d core cycles are %.4f ns against the test period of %.4f ns" $name $setup_cycles $window $test_period]
 verdict [expr {$hold_cycles == $setup_cycles - 1}] \
     [format "%s: hold multiple %d keeps the hold check at the launching edge" $name $hold_cycles]
+
+# Judge a test_mode multicycle the same way
+# test_mode is held in every signed-off mode, so it has no budget there. Without a multicycle it is timed
+# in one core period, which is stricter.
+set mode_setup [multiple $setup_multiples test_mode]
+set mode_hold [multiple $hold_multiples test_mode]
+if {$mode_setup eq "" && $mode_hold eq ""} {
+    puts "PASS $name: test_mode is timed in one core period"
+} elseif {$mode_setup eq "" || $mode_hold eq ""} {
+    verdict 0 "$name: test_mode has a setup or a hold multiple but not both"
+} else {
+    set mode_window [expr {$mode_setup * $flow_period}]
+    verdict [expr {abs($mode_window - $test_period) <= 0.005}] \
+        [format "%s: test_mode's %d core cycles are %.4f ns against the test period of %.4f ns" $name $mode_setup $mode_window $test_period]
+    verdict [expr {$mode_hold == $mode_setup - 1}] \
+        [format "%s: test_mode's hold multiple %d keeps the hold check at the launching edge" $name $mode_hold]
+}
 
 # A budget that is looser only because the base's file predates this check may stand on the pending list.
 set key scan_enable_budget_[file rootname [file tail $name]]

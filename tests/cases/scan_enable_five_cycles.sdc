@@ -18,4 +18,6 @@ source $constraints/exceptions.sdc
 set_input_delay {*}$core_side -max 8.0 [get_ports scan_en]
 set_multicycle_path 5 -setup -from [get_ports scan_en]
 set_multicycle_path 4 -hold -from [get_ports scan_en]
+set_multicycle_path 6 -setup -from [get_ports test_mode]
+set_multicycle_path 5 -hold -from [get_ports test_mode]
 set_max_fanout 8 [current_design]
