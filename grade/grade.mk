@@ -20,7 +20,8 @@ GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) RTL="$(GRADE_RTL)" ECO_BASE_RTL="$(RTL
 export MODE_SDC_PREFIX CORE_PERIOD_NS
 
 .PHONY: grade-rtl grade-synth grade-place grade-global-route grade-route grade-layout grade-trial grade-flow \
-        grade-early grade-checks grade-simulation grade-handoff grade-bench grade-signoff grade-release grade-tree-cost grade-frozen grade-review-paths
+        grade-early grade-checks grade-simulation grade-handoff grade-bench grade-signoff grade-release grade-tree-cost grade-frozen grade-review-paths \
+        grade-parasitics
 grade-rtl:
 	$(MAKE) eco-rtl REVISION=final
 grade-synth: grade-rtl
@@ -34,9 +35,15 @@ grade-route: grade-global-route
 grade-layout: grade-rtl
 	$(GRADE_MAKE) final gds
 
-# The grade's flow as continuous integration runs it: layout, routing rules, timing by mode and the
-# equivalence proof of its last netlist
-grade-flow: grade-layout
+# The grade's flow as continuous integration runs it: layout, parasitics of every net as sign-off reads
+# them, routing rules, timing by mode and the equivalence proof of its last netlist
+# The parasitics check is the rounds' own, which they show failing on a layout with bare brackets.
+grade-parasitics: grade-layout
+	@mkdir -p $(GRADE_BUILD)/checks
+	CHECK_DEF=$(GRADE_BUILD)/final.def CHECK_SPEF=$(GRADE_BUILD)/final_slow.spef $(OPENROAD) scripts/check_parasitics.tcl \
+	  > $(GRADE_BUILD)/checks/parasitics.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|  )" $(GRADE_BUILD)/checks/parasitics.log; \
+	  exit $$status
+grade-flow: grade-parasitics
 	$(GRADE_MAKE) route-checks timing equiv
 
 # Constraints and taps of the placed layout, and the floorplan and scan targets
