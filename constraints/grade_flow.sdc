@@ -37,6 +37,8 @@ set_max_delay [expr {6 * $clk_period}] -ignore_clock_latency -from [get_ports sc
 set_multicycle_path 6 -setup -from [get_ports test_mode]
 # Keep its hold check at the launching edge.
 set_multicycle_path 5 -hold -from [get_ports test_mode]
+# Give its ring clock loads the same window, as for scan_en.
+set_max_delay [expr {6 * $clk_period}] -ignore_clock_latency -from [get_ports test_mode] -to [get_clocks ring_clk]
 
 # Library fanout limit on every net
 # Timing repair can leave wider rebuffered nets on the scan enable tree, which the test modes time.
