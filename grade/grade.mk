@@ -1,10 +1,11 @@
 # 150 MHz grade
 
 # The grade builds the final revision's function at 6.666 ns in its own folder, with the base's
-# floorplan, outline and pin scripts. Its RTL is the patched copy that the final round builds from.
+# floorplan, outline and pin scripts. Its RTL is the final round's patched copy with the grade's patch.
 GRADE_BUILD := build/grade
-GRADE_SOURCE := build/final/rtl
-GRADE_RTL := $(patsubst rtl/%,$(GRADE_SOURCE)/%,$(RTL))
+GRADE_SOURCE := $(GRADE_BUILD)/rtl
+GRADE_FINAL_RTL := $(patsubst rtl/%,build/final/rtl/%,$(ECO_BASE_RTL))
+GRADE_RTL := $(patsubst rtl/%,$(GRADE_SOURCE)/%,$(ECO_BASE_RTL))
 GRADE_SDC := constraints/grade_flow.sdc
 GRADE_CONSTRAINTS := $(CONSTRAINTS) $(GRADE_SDC)
 GRADE_CONFIG := signoff/$(DESIGN)_150.toml
@@ -22,8 +23,19 @@ export MODE_SDC_PREFIX CORE_PERIOD_NS
 .PHONY: grade-rtl grade-synth grade-place grade-global-route grade-route grade-layout grade-trial grade-flow \
         grade-early grade-checks grade-simulation grade-handoff grade-bench grade-signoff grade-release grade-tree-cost grade-frozen grade-review-paths \
         grade-parasitics
+# Patch the final revision's RTL into the grade's own folder, redone when the content of either changes
+$(GRADE_BUILD)/grade_stamps/rtl.inputs: grade/grade.patch $(GRADE_FINAL_RTL) FORCE
+	$(record_inputs)
+$(GRADE_SOURCE)/.patched: $(GRADE_BUILD)/grade_stamps/rtl.inputs
+	rm -rf $(GRADE_SOURCE)
+	mkdir -p $(GRADE_SOURCE)
+	cp $(GRADE_FINAL_RTL) $(GRADE_SOURCE)/
+	cd $(GRADE_BUILD) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/grade/grade.patch
+	touch $@
+$(GRADE_RTL): $(GRADE_SOURCE)/.patched
 grade-rtl:
 	$(MAKE) eco-rtl REVISION=final
+	$(MAKE) $(GRADE_SOURCE)/.patched
 grade-synth: grade-rtl
 	$(GRADE_MAKE) synth
 grade-place: grade-synth

@@ -3,14 +3,15 @@ include = ["signoff/lampung_bist_150.limits.toml", "signoff/lampung_bist.common.
 design = "design-150.json"
 patience = 3
 
-# The base layout whose outline and pins the grade keeps
+# The grade's build folder, and the base layout whose outline and pins the grade keeps
 [vars]
+grade = "build/grade"
 base = "build/flow"
 
 [files]
-synth = "build/grade/lampung_bist.v"
-def = "build/grade/final.def"
-gds = "build/grade/final.gds"
+synth = "$grade/lampung_bist.v"
+def = "$grade/final.def"
+gds = "$grade/final.gds"
 
 [frozen]
 start = "$base/final.def"
