@@ -135,3 +135,9 @@ grade-tree-cost: grade-layout
 	  REPORT_FILE=$(GRADE_TRIAL)/tree_$(stage).txt $(LAYOUT) scripts/endpoint_groups.tcl > $(GRADE_TRIAL)/tree_$(stage).log 2>&1 \
 	  || (tail -20 $(GRADE_TRIAL)/tree_$(stage).log; false);)
 	@head -12 $(GRADE_TRIAL)/tree_6_place.txt; head -12 $(GRADE_TRIAL)/tree_7_clock_tree.txt
+
+# Small floorplan picture of the grade's routed layout for the README, committed with this rule as its
+# generator
+doc/layout-150.png: $(GRADE_BUILD)/final.def flow/floorplan_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_KLAYOUT) flow/floorplan_picture.py $< $@ 800 $(PICTURE_LEFS)
+
