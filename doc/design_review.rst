@@ -353,10 +353,12 @@ grade-trial``).
        grade's RTL at 6.666 ns replaces it. The margin path closes with
        copies of ``MARGIN`` and ``WIDEN_START`` next to the sequencer, which
        are exact because both fields change only while the engine idles.
-     - The trial's table of failing endpoints by group (701 endpoints before
-       timing repair, none after the placement repair, +0.32 ns at global
-       route). The grade's sign-off slack will cover it once the grade is
-       routed.
+     - The grade's routed layout (run record "150 MHz grade"), with the
+       final revision's stages unchanged: ``widen_start`` to ``ac_cmd``
+       +1.643 ns, the lanes' ``u_sense_queue.pending`` into the sequencer
+       +1.596 ns, into the valley search +1.564 ns and into the command port
+       +1.342 ns (``make grade-review-paths``), and the grade's sign-off
+       setup slack in every mode and corner.
    * - GR-2
      - A stage on the path from lane S5 to the sequencer's counts would take
        the retry budget's spare cycle. The interface puts bisection and
@@ -369,9 +371,12 @@ grade-trial``).
        the counts stays one cycle. Only ring read responses, whose latency
        the interface leaves free, may take longer.
      - The bench on the grade's RTL and netlist, with ``FIGURE
-       retry_cycles`` and the ``eco`` run's margin-wait edges. At 6.666 ns
-       on the final revision's RTL the bench gives 8 and edges 47 and 48
-       (run record "Bench period in picoseconds").
+       retry_cycles`` and the ``eco`` run's margin-wait edges. ``make
+       grade-simulation`` gives page cycles 128, retry cycles 8 and the
+       margin waits on edges 47 and 48 at 6,666 ps, and every run's digest
+       of commands and their edges equals the final revision's RTL at
+       6,666 ps. The grade's sign-off runs the bench and the gate-level
+       runs at 6.666 ns (run record "150 MHz grade").
    * - GR-3
      - The plan blamed a 0.73 ns setup at the log SRAMs' data pins, which the
        slow Liberty gives a negative setup. The miss is 17 cells with a
@@ -385,7 +390,8 @@ grade-trial``).
        all three enables together, and the read-capture tracking moves one
        edge later.
      - The bench's log and ring-read checks, and the grade's slack at the
-       log macros. The trial had no failing endpoint at the log SRAMs.
+       log macros: +0.797 ns at ``u_log0`` ``A_DIN[37]`` on the routed layout
+       (``make grade-review-paths``), so neither fix was needed.
    * - GR-4
      - The base starts at 54.84% of its 4,641,680 um2 core, 7,430 um2 below
        55%. The final revision adds 37 flip-flops, a ring read register 32
@@ -396,9 +402,9 @@ grade-trial``).
        is counted from its trial synthesis before any layout, fixes are
        chosen with their area in view, and it may start at up to 56% if
        global routing shows no overflow.
-     - The trial's starting utilization, 55.02% with the final revision's
-       RTL unchanged, and its global route without overflow. The grade's
-       own utilization check will cover its RTL changes.
+     - The grade's utilization check, 55.01% at placement start against at
+       most 56% (``make grade-checks``), and its global route without
+       overflow.
    * - GR-5
      - Lane 3's path from ``second_partial[1][0]`` to ``second_product[31]``,
        a four-term 32-bit sum of 38 cells, has +0.964 ns at 8 ns and
@@ -411,6 +417,6 @@ grade-trial``).
        and a page's first word comes 32 or more edges after it, so the added
        cycles fit.
      - The bench's pattern checks, which fail on a late or wrong start
-       state, and the grade's slack in the seed expander. In the trial the
-       seed expander's 39 failing endpoints (worst -0.245 ns) were closed by
-       the placement repair without an added stage.
+       state, and the grade's slack in the seed expander: +0.359 ns on the
+       routed layout, from ``word_key`` to ``first_partial``
+       (``make grade-review-paths``), without an added stage.

@@ -12,7 +12,12 @@ Views
 ``make handoff`` writes the base's views into ``build/flow/handoff/``, and
 ``make handoff BUILD=build/final HANDOFF_RTL=build/final/rtl`` (with the
 round's layout files marked as made, as the Makefile shows) writes the final
-revision's into ``build/final/handoff/``:
+revision's into ``build/final/handoff/``. ``make grade-handoff`` writes the
+150 MHz grade's into ``build/grade/handoff/``. The grade takes the base's
+place on the die with the same outline, pins and supply pins, and the final
+revision's function and register map, so its register map file equals the
+final revision's. Its timing views and constraints are written at its 6.666 ns
+core period.
 
 .. list-table::
    :header-rows: 1
@@ -68,8 +73,8 @@ signals over the block below TopMetal1.
 Clocks and resets
 -----------------
 
-``clk`` comes from the die oscillator at 125 MHz and ``ring_clk`` from the
-register ring at 20 MHz. They are asynchronous. Both resets are active low and
+``clk`` comes from the die oscillator at 125 MHz (150 MHz for the grade) and
+``ring_clk`` from the register ring at 20 MHz. They are asynchronous. Both resets are active low and
 may be asserted at any time without a clock. Each must stay low for at least
 four cycles of both clocks, and both clocks must run during that time. The
 constraints time every port from the mean clock arrival at the block's
@@ -128,8 +133,10 @@ Timing budgets
      -
      -
 
-Every minimum delay is 0. In the functional mode the scan ports keep a
-budget of 2.0 ns at 8 ns, which no functional path uses. ``scan_en`` is held
+The budgets are the same in nanoseconds for the 150 MHz grade, because they
+are the die's wires and its neighbours' logic. Every minimum delay is 0. In
+the functional mode the scan ports keep a budget of 2.0 ns, which no
+functional path uses. ``scan_en`` is held
 at 1 in shift and at 0 in the functional mode, and is timed only in capture,
 where it falls ahead of the capture edge. ``test_mode`` is held in every mode
 (1 in shift and capture, 0 in the functional mode), so no mode times it.
@@ -224,7 +231,8 @@ the arcs of every mode: setup and hold arcs on ``scan_en``, ``test_mode`` and
 the same registers in every mode, so its arcs are the functional ones. The
 exception is ``rst_n`` and ``ring_rst_n``, whose setup arcs include the
 recovery of every register through the test-mode reset bypass. In functional
-operation the resets are asynchronous and need only the 8 ns bound on their
+operation the resets are asynchronous and need only the bound of one core
+period (8 ns, or 6.666 ns for the grade) on their
 wires that ``lampung_bist_func.sdc`` sets, so do not time them by those arcs.
 
 ``make check-handoff-timing`` times the block from each view and compares it

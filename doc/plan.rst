@@ -279,6 +279,25 @@ change keep it under 800, and never ends on a synchronizer's first stage.
 Clock gates are ``sg13g2_slgcp_1`` with ``SCE`` driven by ``scan_en``, which
 gets a buffer tree.
 
+The flow times ``scan_en`` over several core cycles, five in the base and six
+in the 150 MHz grade, so that its buffer tree is repaired for the 40 ns test
+period and not for the core period. The multicycle is sound because sign-off
+never depends on it. The functional mode holds ``scan_en`` at 0 and the shift
+mode at 1 by case analysis, so only the capture mode times its paths, in one
+40 ns cycle with the tester's 8 ns input budget. Five cycles of 8 ns and six
+of 6.666 ns both end at the test period, and the hold check stays at the
+launching edge. The grade's flow constraints also give ``scan_en`` the 8 ns
+budget and its ``ring_clk`` loads the same 40 ns window, so the flow never
+gives a ``scan_en`` path more time than the capture mode does. The base's
+flow constraints keep the 0.5 ns input delay of a free test control and give
+those paths 39.5 ns against the capture mode's 32 ns. The capture mode's
+sign-off still times them at 32 ns. The grade's flow also times ``test_mode`` over six core
+cycles. Every signed-off mode holds ``test_mode`` by case analysis, so no
+signed-off path depends on that either, and ``rst_n`` keeps its bound of one
+core period through the test-mode reset bypass. ``make check-scan-enable``
+reads both flow files as the timer holds them and checks each multiple, its
+hold edge and the ``scan_en`` budget, with the base's budget as a listed miss.
+
 Floorplan
 ---------
 
@@ -465,3 +484,44 @@ parameter stays at 4 and the planned size is the counted one, with no
 padding. After the timing changes of the first placements the design
 synthesizes to about 80,500 cells and 12,240 flip-flops, with 112 leaf clock
 gates. The outline, scan chains and idle budget are planned for that size.
+
+150 MHz grade
+-------------
+
+The 150 MHz grade is the final revision's function with ``clk`` at 6.666 ns,
+for dies whose oscillator runs the core at 150 MHz. It takes the base's place
+on the die: the same outline, pins, supply pins, floorplan, power grid, scan
+plan and clock structure, built by the same scripts in ``build/grade``. Its
+port budgets are the base's in nanoseconds, and every command edge that the
+interface states stays where the final revision puts it, so the testbench runs
+unchanged at either period. Its timing budgets at 6.666 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Page data pin to S0
+     - 6.666 - 4.4 - 0.24 = 2.03 ns
+   * - ``ac_ack`` to its register
+     - 6.666 - 3.2 - 0.24 = 3.23 ns
+   * - Register to ``ac_req``, ``ac_cmd``
+     - 6.666 - 3.6 - 0.24 = 2.83 ns
+   * - Ring crossings and reset wires
+     - One core period, 6.666 ns
+   * - SRAM read
+     - Two cycles, 13.33 ns
+
+The grade's RTL is the final revision's with one change, made for sign-off's
+crossing check: each reset synchronizer's test-mode bypass is a library
+multiplexer (``sg13g2_mux2_1``) inside the wrapper, as the clock gate is a
+library cell inside its own. Built from an assignment, the bypass could be
+merged into the logic that reads the synchronized reset, and the raw reset
+then reached registers in functional mode through logic that only
+reconverges to mask it. No timing change was needed: the grade's RTL keeps the
+final revision's stages.
+
+The grade starts placement at 55.01% of the base's core, above the base's
+55% and below the bound of 56% that the die's floorplan leaves, with no
+global-route overflow. Its flow constraints time ``scan_en`` and ``test_mode``
+over six core cycles, as the scan section describes.
