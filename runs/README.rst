@@ -191,6 +191,33 @@ and fix of each change.
      - -
      - 2,717,686
      - `grade trial <2026-12-26-grade-trial.rst>`_
+   * - 150 MHz grade, layout 1, ``test_mode`` held in the flow (sign-off: partial parasitics on one net)
+     - routed
+     - +0.445
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 2,695,471
+     - `150 MHz grade <2026-12-27-grade.rst>`_
+   * - 150 MHz grade, layout 2, ``test_mode`` over six cycles (sign-off: crossing check failed)
+     - routed
+     - +0.438
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 2,693,471
+     - `150 MHz grade <2026-12-27-grade.rst>`_
+   * - 150 MHz grade, layout 3, library reset bypass (signed off)
+     - routed
+     - +0.228
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 2,713,824
+     - `150 MHz grade <2026-12-27-grade.rst>`_
 
 From Route 5 on, routed slack is read from RCX parasitics with the corners'
 capacitance scale, as sign-off reads it; the rows before read one nominal
@@ -199,7 +226,8 @@ sign-off. The whole sign-off runs are recorded apart: `first sign-off
 <2026-12-25-first-signoff.rst>`_ (three misses) and `second sign-off
 <2026-12-25-second-signoff.rst>`_ (SIGNOFF PASS), and the one ``make
 signoff`` and ``make release`` of all three revisions in `release 1.0
-<2026-12-26-release.rst>`_. The testbench's coverage
+<2026-12-26-release.rst>`_, and the 150 MHz grade's sign-off and release
+runs in `150 MHz grade <2026-12-27-grade.rst>`_. The testbench's coverage
 and mutants are in `verification <2026-12-25-verification.rst>`_, the
 bench's change to a period in picoseconds in `bench period
 <2026-12-26-bench-period.rst>`_, and the wall times of continuous
