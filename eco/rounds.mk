@@ -11,6 +11,8 @@ ECO_PREVIOUS_eco1 := $(ECO_BASE)
 ECO_PREVIOUS_final := build/eco1
 ECO_SOURCE_eco1 := rtl
 ECO_SOURCE_final := build/eco1/rtl
+ECO_PATCH_eco1 := eco/eco1.patch
+ECO_PATCH_final := eco/final.patch
 
 ECO_BUILD := build/$(REVISION)
 ECO_STAMPS := $(ECO_BUILD)/round_stamps
@@ -32,14 +34,15 @@ ifneq ($(BUILD),$(ECO_BUILD))
 # The round's records stand apart from the base's stamps, whose rules also run on a round's folder.
 
 # Patch the revision before into the revision's own RTL folder
+# The 150 MHz grade patches the final revision's RTL by the same rule.
 define eco_rtl_rule
-build/$(1)/round_stamps/rtl.inputs: eco/$(1).patch $(patsubst rtl/%,$(ECO_SOURCE_$(1))/%,$(ECO_BASE_RTL)) FORCE
+build/$(1)/round_stamps/rtl.inputs: $(ECO_PATCH_$(1)) $(patsubst rtl/%,$(ECO_SOURCE_$(1))/%,$(ECO_BASE_RTL)) FORCE
 	$$(record_inputs)
 build/$(1)/rtl/.patched: build/$(1)/round_stamps/rtl.inputs
 	rm -rf build/$(1)/rtl
 	mkdir -p build/$(1)/rtl
 	cp $(patsubst rtl/%,$(ECO_SOURCE_$(1))/%,$(ECO_BASE_RTL)) build/$(1)/rtl/
-	cd build/$(1) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/$(1).patch
+	cd build/$(1) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(ECO_PATCH_$(1))
 	touch $$@
 $(patsubst rtl/%,build/$(1)/rtl/%,$(ECO_BASE_RTL)): build/$(1)/rtl/.patched
 endef

@@ -4,7 +4,6 @@
 # floorplan, outline and pin scripts. Its RTL is the final round's patched copy with the grade's patch.
 GRADE_BUILD := build/grade
 GRADE_SOURCE := $(GRADE_BUILD)/rtl
-GRADE_FINAL_RTL := $(patsubst rtl/%,build/final/rtl/%,$(ECO_BASE_RTL))
 GRADE_RTL := $(patsubst rtl/%,$(GRADE_SOURCE)/%,$(ECO_BASE_RTL))
 GRADE_SDC := constraints/grade_flow.sdc
 GRADE_CONSTRAINTS := $(CONSTRAINTS) $(GRADE_SDC)
@@ -23,16 +22,10 @@ export MODE_SDC_PREFIX CORE_PERIOD_NS
 .PHONY: grade-rtl grade-synth grade-place grade-global-route grade-route grade-layout grade-trial grade-flow \
         grade-early grade-checks grade-simulation grade-handoff grade-bench grade-signoff grade-release grade-tree-cost grade-frozen grade-review-paths \
         grade-parasitics
-# Patch the final revision's RTL into the grade's own folder, redone when the content of either changes
-$(GRADE_BUILD)/grade_stamps/rtl.inputs: grade/grade.patch $(GRADE_FINAL_RTL) FORCE
-	$(record_inputs)
-$(GRADE_SOURCE)/.patched: $(GRADE_BUILD)/grade_stamps/rtl.inputs
-	rm -rf $(GRADE_SOURCE)
-	mkdir -p $(GRADE_SOURCE)
-	cp $(GRADE_FINAL_RTL) $(GRADE_SOURCE)/
-	cd $(GRADE_BUILD) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/grade/grade.patch
-	touch $@
-$(GRADE_RTL): $(GRADE_SOURCE)/.patched
+# Patch the final revision's RTL into the grade's own folder by the rounds' rule
+ECO_SOURCE_grade := build/final/rtl
+ECO_PATCH_grade := grade/grade.patch
+$(eval $(call eco_rtl_rule,grade))
 grade-rtl:
 	$(MAKE) eco-rtl REVISION=final
 	$(MAKE) $(GRADE_SOURCE)/.patched
