@@ -74,9 +74,10 @@ Clocks and resets
 -----------------
 
 ``clk`` comes from the die oscillator at 125 MHz (150 MHz for the grade) and
-``ring_clk`` from the register ring at 20 MHz. They are asynchronous. Both resets are active low and
-may be asserted at any time without a clock. Each must stay low for at least
-four cycles of both clocks, and both clocks must run during that time. The
+``ring_clk`` from the register ring at 20 MHz. They are asynchronous. Both
+resets are active low and asynchronous to the clocks, and each takes effect
+through two flip-flops of its clock. Each must stay low for at least four
+cycles of both clocks, and both clocks must run during that time. The
 constraints time every port from the mean clock arrival at the block's
 registers, so the die's clock tree can treat the block's clock pins as single
 sinks with the insertion delay given in the Liberty view.

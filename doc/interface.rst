@@ -183,7 +183,11 @@ is in reset. In ``test_mode`` the synchronizers are bypassed.
      - 4 cycles of ``clk`` and 4 of ``ring_clk``
      - Stops the engine, clears the registers and tables' pointers, lowers
        ``ac_req`` and clears ``ac_cmd`` on one edge. Ring accesses return an
-       error status until the reset has ended.
+       error status until the reset has ended. The controller can still take
+       a command on the two edges on which ``ac_req`` is high while
+       ``ac_ack`` is ignored, and the reset does not withdraw commands that
+       the controller has accepted. Start the next test only after the
+       controller has finished or abandoned them.
    * - ``ring_rst_n``
      - 4 cycles of ``ring_clk`` and 4 of ``clk``
      - Clears the ring node and the ring side of the access handshake and
@@ -247,7 +251,7 @@ Commands
      - Word line in the block
    * - 21
      - page
-     - 0 lower page, 1 upper page
+     - 0 lower page, 1 upper page. 0 in a level sense
    * - 20:19
      - level
      - Level sense: 0 read level A, 1 B, 2 C. Otherwise 0
@@ -312,7 +316,7 @@ For each page a lane counts:
 Expected pattern
 ~~~~~~~~~~~~~~~~
 
-The expected page is a sequence s[t], t = 0 to 65535, from a linear feedback
+The expected page is a sequence s[t], t = 0, 1, ..., from a linear feedback
 shift register with the primitive trinomial x^521 + x^32 + 1::
 
     s[t + 521] = s[t + 32] XOR s[t]
@@ -407,8 +411,9 @@ response pending passes through unchanged, so you see your own request come
 back. Responses are sent as soon as no passing packet is half sent and the
 pass-through buffer holds at most one byte. Passing packets wait in that buffer
 (eight bytes) while a response is sent, and the buffer drains in the next idle
-cycles of ``ring_in_vld``, so the latency through the node can grow to eight
-cycles and never drops a byte.
+cycles of ``ring_in_vld`` and while the node takes a request of its own, so a
+response never waits for an idle cycle. The latency through the node can grow
+to eight cycles, and no byte is dropped.
 
 Access handshake
 ~~~~~~~~~~~~~~~~
@@ -428,9 +433,9 @@ The response code follows these rules, in order:
 2. No completion within 64 ``ring_clk`` cycles (``clk`` stopped): error. The
    ring side then keeps its request raised and its holding registers
    unchanged until the core finishes that access, so a timed-out write is
-   still performed when ``clk`` resumes, and a timed-out read's data is
-   dropped. Until the handshake is idle again, each further request is
-   answered at once with an error.
+   still performed when ``clk`` resumes, and rule 3 then applies to it as to
+   any write. A timed-out read's data is dropped. Until the handshake is idle
+   again, each further request is answered at once with an error.
 3. A write to a read-only register or a table, a read or write of an address
    that is not mapped, or a write of a configuration register while a test is
    running: error, and nothing changes.
@@ -464,8 +469,9 @@ apply after a core reset.
      - ``STATUS``
      - RO
      - 0
-     - [0] busy, [1] done, [2] aborted, [3] timed out, [7:4] page table full
-       per lane, [8] log full, [9] protocol error seen
+     - [0] busy, [1] done, [2] aborted, [3] timed out, [7:4] a record of
+       lane L (bit 4 + L) was dropped because its page table was full, [8] a
+       log record was dropped, [9] protocol error seen
    * - ``0x0003``
      - ``SEED``
      - RW
@@ -475,12 +481,14 @@ apply after a core reset.
      - ``BLOCKS``
      - RW
      - 0
-     - [9:0] first block, [26:16] block count, 0 to 1024
+     - [9:0] first block, [26:16] block count, 0 to 1024. Block numbers
+       wrap at 1024
    * - ``0x0005``
      - ``WORDLINES``
      - RW
      - 0
-     - [7:0] first word line, [16:8] word line count, 0 to 256
+     - [7:0] first word line, [16:8] word line count, 0 to 256. Word line
+       numbers wrap at 256
    * - ``0x0006``
      - ``PLANES``
      - RW
@@ -554,7 +562,7 @@ apply after a core reset.
      - Step table L
      - RO
      - kept
-     - Entry a = {level[1:0], step[5:0]}, ones count in [16:0]
+     - Entry a = {level[1:0], step[5:0]}, ones count in [16:0], [31:17] 0
    * - ``0x2000`` + 1024L + 2e + h
      - Page table L
      - RO
@@ -570,9 +578,10 @@ Lanes L of ``N_LANES`` and above are not mapped. Writing 1 to ``CONTROL``
 start while the engine is idle clears ``STATUS``, ``PAGE_COUNT``,
 ``LOG_COUNT`` and ``PROGRESS`` and starts a test; while a test runs it is
 ignored. Writing 1 to abort while a test runs stops it: no new command is
-issued, the outstanding pages are taken and dropped, then ``STATUS`` shows
-aborted and done. Neither a start nor an abort changes a configuration
-register.
+issued, the outstanding pages are taken and dropped (their level-sense counts
+still enter the step table), then ``STATUS`` shows aborted and done. An abort
+while the engine is idle has no effect. Neither a start nor an abort changes a
+configuration register.
 
 The configuration registers (``SEED`` to ``TIMEOUT``) can be written only while
 the engine is idle. A write while a test runs is answered with an error and
@@ -627,8 +636,9 @@ For each read level A, B and C in turn:
    the lane mask. The histogram is h(k) = ``|C(k) - C(k-1)|`` for k = 1 to
    steps - 1, and k* is the smallest k with the least h(k).
 2. Bisection, s times. The bracket starts at lo = o(k* - 1), hi = o(k*), with
-   their sums. Each time, a level sense at m = (lo + hi) / 2 gives C(m); if
-   ``|C(m) - C(lo)| <= |C(hi) - C(m)|`` then hi = m, else lo = m, with its sum.
+   their sums. Each time, a level sense at m = lo + (hi - lo) / 2, in 8-bit
+   arithmetic, gives C(m); if ``|C(m) - C(lo)| <= |C(hi) - C(m)|`` then
+   hi = m, else lo = m, with its sum.
 3. The valley offset of the level is lo.
 
 The search decides from the live sums alone. Each level sense's ones count is
@@ -636,8 +646,9 @@ also written into the lane's step table at {level, step}, with step = k for
 the sweep and 48 + i for bisection sense i (0 to s - 1).
 
 After a test, ``LEAST_BIN``, ``BELOW_BIN`` and ``ABOVE_BIN`` hold the bins
-of its last coarse sweep. While a sweep runs, and after an abort or a
-time-out in a sweep, their value is not defined.
+of its last coarse sweep. A test without a coarse sweep leaves them unchanged.
+While a sweep runs, and after an abort or a time-out in a sweep, their value
+is not defined.
 
 Valley margin (final)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -776,7 +787,8 @@ One per tested page and lane in the mask, appended to the lane's page table.
    * - 39:37
      - Level flags (final): [37] A, [38] B, [39] C. 0 in base and eco1
    * - 36
-     - Protocol error in any sense of the word line, in this lane
+     - Protocol error in any page of the word line that this lane took up to
+       this record (level senses and page-read attempts)
    * - 35
      - Uncorrectable
    * - 34:32
@@ -802,8 +814,10 @@ Log records
      - 1
    * - 61:0
      - [61:60] plane, [59:50] block, [49:42] word line, [41] page, [40:37]
-       failing codewords, [36:34] retries, [33] protocol error, [32:17] page
-       fail count held at 65535, [16:0] 0
+       failing codewords, [36:34] retries, [33] protocol error in any page
+       of the word line that this lane took up to this record (level senses
+       and page-read attempts), [32:17] page fail count held at 65535,
+       [16:0] 0
      - [61:58] planes marked bad, [57:48] block, [47:40] least and [39:32]
        greatest valley A offset, [31:24] and [23:16] of B, [15:8] and [7:0]
        of C, over the block's word lines and passes, signed
