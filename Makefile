@@ -17,7 +17,7 @@ export FLOW_RESULTS := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/$(DESIGN).v
 export FLOW_SDC := $(SDC)
 
-.PHONY: port-timing signoff release ci bench regress xcheck check-targets-bad all synth floorplan place cts global-route route final timing gds route-checks equiv checks check-utilization check-tm2 check-clocks check-scan check-scan-enable check-eco-room check-mutant-proofs early check-targets picture clean FORCE
+.PHONY: port-timing signoff release ci bench regress xcheck check-targets-bad all synth floorplan place cts global-route route final timing gds check-parasitics route-checks equiv checks check-utilization check-tm2 check-clocks check-scan check-scan-enable check-eco-room check-mutant-proofs early check-targets picture clean FORCE
 all: gds
 
 # Record the content of a stage's inputs; the file changes only when they do
@@ -119,10 +119,7 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/stream_gds.py
 gds: $(BUILD)/final.gds
 
 # Hand-off views for chip integration
-# BUILD names the routed layout and HANDOFF_RTL the RTL of the same revision. A layout that the
-# engineering change scripts wrote has no flow stamps, so mark it as made to keep the flow from
-# rebuilding it: make handoff BUILD=build/final HANDOFF_RTL=build/final/rtl -o build/final/final.def
-# -o build/final/final.gds
+# BUILD names the routed layout and HANDOFF_RTL the RTL of the same revision (make final-handoff).
 HANDOFF := $(BUILD)/handoff
 HANDOFF_RTL ?= rtl
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -133,7 +130,7 @@ HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/corners.tcl $(SETTINGS)
 
 # Each view is redone when the layout's content changes, not its date
-# A round's layout files are marked as made (-o), which also keeps make from comparing their dates,
+# A caller may mark the layout's files as made (-o), which also keeps make from comparing their dates,
 # so the views follow a record of their content.
 HANDOFF_LAYOUT := $(HANDOFF)/stamps/layout.inputs
 $(HANDOFF_LAYOUT): $(addprefix $(BUILD)/,final.def final.gds final.spef final_slow.spef final_fast.spef) FORCE
@@ -189,7 +186,7 @@ $(HANDOFF)/$(DESIGN)_registers.csv: scripts/register_map.py $(addprefix $(HANDOF
 
 # Each view present and filled, the abstract against the netlist and the die, the timing views read back
 .PHONY: handoff handoff-views check-handoff-timing check-register-map
-# The checks run in this make, not a recursive one, so that -o on a round's layout files holds for them too
+# The checks run in this make, not a recursive one, so that -o on the layout's files holds for them too
 handoff: handoff-views check-handoff-timing check-register-map
 handoff-views: $(HANDOFF_VIEWS)
 	HANDOFF_STEP=check $(OPENROAD) flow/handoff.tcl > $(HANDOFF_LOGS)/check.log 2>&1; status=$$?; \
@@ -232,6 +229,21 @@ route-checks: $(BUILD)/final.spef scripts/check_route.tcl
 	CHECK_ODB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef CHECK_DRC=$(BUILD)/9_route_drc.rpt \
 	  $(LAYOUT) scripts/check_route.tcl > $(BUILD)/route_checks.log 2>&1; status=$$?; \
 	  grep -E "^(PASS|FAIL|routed slack|  )" $(BUILD)/route_checks.log; exit $$status
+
+# Parasitics of every loaded net, read from the DEF by the reader that sign-off uses, and once on the
+# layout with three registers and their output nets named with bare brackets
+# The layout tool's reader also matches names that the extraction spelled otherwise, so the route
+# checks and the timing by mode agree with sign-off only where this check passes.
+PARASITICS_CHECK = CHECK_DEF=$(1) CHECK_SPEF=$(BUILD)/final_slow.spef $(OPENROAD) scripts/check_parasitics.tcl
+check-parasitics: $(BUILD)/final.spef scripts/check_parasitics.tcl tests/cases/eco_names_unescaped.tcl
+	@mkdir -p $(CHECKS)
+	$(call PARASITICS_CHECK,$(BUILD)/final.def) > $(CHECKS)/parasitics.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|  )" $(CHECKS)/parasitics.log; exit $$status
+	grep -E '^ *sg13g2_s?df[a-z0-9_]+ +\\[^ ]*\[' $(BUILD)/final.v | head -3 | awk '{ sub(/^\\/, "", $$2); print "new " $$2 }' \
+	  > $(CHECKS)/parasitics_bare.txt
+	tclsh tests/cases/eco_names_unescaped.tcl $(BUILD)/final.def $(CHECKS)/parasitics_bare.txt $(CHECKS)/parasitics_bare.def
+	$(call expect_failure,parasitics,tests/cases/eco_names_unescaped.tcl,$(call PARASITICS_CHECK,$(CHECKS)/parasitics_bare.def),^FAIL .* partial parasitics)
+	rm -f $(CHECKS)/parasitics_bare.def
 
 # Equivalence of the final netlist with the RTL
 EQUIV := $(BUILD)/equiv
@@ -391,7 +403,7 @@ check-targets-bad: $(BUILD)/6_place.def
 	  echo "the target check passed a bad settings file"; exit 1; fi
 	@grep -c FAIL $(BUILD)/bad_targets.log | sed 's/$$/ targets failed on the bad settings file, as they must/'
 
-# The whole sign-off of the base, both rounds and the 150 MHz grade, each recorded in runs/signoff.csv,
+# The whole sign-off of the base, both revisions and the 150 MHz grade, each recorded in runs/signoff.csv,
 # with the project's own checks and the hand-off views of base, final and grade
 # The sign-off runs go one at a time, base first, and each revision is signed off before its views are
 # built. The layouts, checks and views run beside the sign-off runs, one step at a time. A step that
@@ -400,8 +412,6 @@ check-targets-bad: $(BUILD)/6_place.def
 STEPS := build/steps
 # Later steps hold the layouts that earlier steps made, so that no two steps visit the same stages.
 HELD_BASE := $(addprefix -o build/flow/,final.def final.odb final.v final.gds final.spef)
-HELD_ECO1 := $(addprefix -o build/eco1/,final.def final.odb final.v final.gds final.spef)
-HELD_FINAL := $(addprefix -o build/final/,final.def final.odb final.v final.gds final.spef)
 
 # Run one step, keep its log, and record its exit status and wall time
 define step
@@ -433,25 +443,25 @@ step-base-layout:
 step-base-signoff: step-base-layout
 	$(call step,base-signoff,$(SIGNOFF) run $(SIGNOFF_CONFIG) --record)
 step-eco1-layout: step-base-layout
-	$(call step,eco1-layout,$(MAKE) eco REVISION=eco1 $(HELD_BASE))
+	$(call step,eco1-layout,$(MAKE) eco1-layout)
 step-final-layout: step-eco1-layout
-	$(call step,final-layout,$(MAKE) eco REVISION=final $(HELD_BASE) $(HELD_ECO1))
+	$(call step,final-layout,$(MAKE) final-layout)
 step-base-checks: step-base-signoff step-final-layout
 	$(call step,base-checks,$(MAKE) -k checks check-idle-power check-mutant-proofs)
 step-base-handoff: step-base-checks
 	$(call step,base-handoff,$(MAKE) handoff $(HELD_BASE))
 step-eco1-signoff: step-base-signoff step-eco1-layout
-	$(call step,eco1-signoff,$(SIGNOFF) run signoff/$(DESIGN)-eco1.toml --record -D start=$(ECO_BASE))
+	$(call step,eco1-signoff,$(MAKE) eco1-signoff)
 step-eco1-checks: step-eco1-signoff step-base-handoff
-	$(call step,eco1-checks,$(MAKE) -k $(ECO_SIGNOFF_CHECKS) REVISION=eco1 $(HELD_BASE) $(HELD_ECO1))
+	$(call step,eco1-checks,$(MAKE) -k eco1-flow eco1-checks eco1-simulation)
 step-final-signoff: step-eco1-signoff step-final-layout
-	$(call step,final-signoff,$(SIGNOFF) run signoff/$(DESIGN)-final.toml --record -D start=build/eco1)
+	$(call step,final-signoff,$(MAKE) final-signoff)
 step-final-checks: step-final-signoff step-eco1-checks
-	$(call step,final-checks,$(MAKE) -k $(ECO_SIGNOFF_CHECKS) REVISION=final $(HELD_BASE) $(HELD_ECO1) $(HELD_FINAL))
+	$(call step,final-checks,$(MAKE) -k final-flow final-checks final-simulation)
 step-final-handoff: step-final-checks
-	$(call step,final-handoff,$(MAKE) handoff BUILD=build/final HANDOFF_RTL=build/final/rtl $(HELD_FINAL))
+	$(call step,final-handoff,$(MAKE) final-handoff)
 
-# The grade is laid out after the final round, which patches its RTL, and signed off after it.
+# The grade is laid out after the final revision, whose RTL it patches, and signed off after it.
 step-grade-layout: step-final-layout
 	$(call step,grade-layout,$(MAKE) grade-layout)
 step-grade-signoff: step-final-signoff step-grade-layout
@@ -472,31 +482,30 @@ RELEASE_STEPS := base-release eco1-release final-release grade-release
 step-base-release:
 	$(call step,base-release,$(SIGNOFF) run $(SIGNOFF_CONFIG) --release)
 step-eco1-release: step-base-release
-	$(call step,eco1-release,$(SIGNOFF) run signoff/$(DESIGN)-eco1.toml --release -D start=$(ECO_BASE))
+	$(call step,eco1-release,$(MAKE) eco1-release)
 step-final-release: step-eco1-release
-	$(call step,final-release,$(SIGNOFF) run signoff/$(DESIGN)-final.toml --release -D start=build/eco1)
+	$(call step,final-release,$(MAKE) final-release)
 step-grade-release: step-final-release
 	$(call step,grade-release,$(SIGNOFF) run $(GRADE_CONFIG) --release)
 
 release:
 	$(MAKE) final gds
-	$(MAKE) eco REVISION=final $(HELD_BASE)
-	$(MAKE) grade-layout
+	$(MAKE) eco1-layout final-layout grade-layout
 	rm -f $(RELEASE_STEPS:%=$(STEPS)/%.status)
 	$(MAKE) step-grade-release
 	$(call step_summary,$(RELEASE_STEPS),$(STEPS))
 
 # Everything that continuous integration runs, in parts that run side by side
 # The layouts and their checks keep cores 0-7 and eight threads, as make signoff lays out, so that both
-# build the same layouts; the grade follows the final round there. The sign-off bench runs and the
-# regressions share the other cores, each with a fixed number of jobs. The base's and the grade's runs
-# add mutants and coverage and get the most; each round's run compiles one bench, nearly all of it one
-# large file, and gets one. Each part runs its own make serially, as before, except the regressions' two
+# build the same layouts; the revisions and the grade follow the base there. The sign-off bench runs and
+# the regressions share the other cores, each with a fixed number of jobs. The base's and the grade's
+# runs add mutants and coverage and get the most; each revision's run compiles one bench, nearly all of
+# it one large file, and gets one. Each part runs its own make serially, as before, except the regressions' two
 # builds. A part that fails stops no other part; make ci fails at the end if any part did.
 CI_STEPS := build/ci-steps
 CI_LAYOUT_CPUS := 0-7
 CI_SIDE_CPUS := 8-14
-CI_PARTS := rtl base-layout base-checks eco1-round final-round grade-round base-bench eco1-bench final-bench grade-bench \
+CI_PARTS := rtl base-layout base-checks eco1-layout final-layout grade-round base-bench eco1-bench final-bench grade-bench \
             regress
 .PHONY: $(CI_PARTS:%=ci-part-%)
 
@@ -509,29 +518,29 @@ define ci_part
 	  if [ $$status -ne 0 ]; then tail -40 $(CI_STEPS)/$(1).log; fi; exit $$status
 endef
 
-# Patch both rounds' RTL once, before the parts that read it start
+# Patch the revisions' and the grade's RTL once, before the parts that read it start
 ci-part-rtl:
-	$(call ci_part,rtl,$(CI_LAYOUT_CPUS),$(MAKE) -j1 eco-rtl REVISION=final)
+	$(call ci_part,rtl,$(CI_LAYOUT_CPUS),$(MAKE) -j1 grade-rtl)
 
-# Layout of the base, then its checks beside the two rounds
+# Layout of the base, then its checks beside the revisions' layouts
 ci-part-base-layout: ci-part-rtl
-	$(call ci_part,base-layout,$(CI_LAYOUT_CPUS),$(MAKE) -j1 final route-checks timing equiv)
+	$(call ci_part,base-layout,$(CI_LAYOUT_CPUS),$(MAKE) -j1 final check-parasitics route-checks timing equiv)
 ci-part-base-checks: ci-part-base-layout
 	$(call ci_part,base-checks,$(CI_LAYOUT_CPUS),$(MAKE) -j1 early check-targets check-targets-bad checks)
-ci-part-eco1-round: ci-part-base-layout
-	$(call ci_part,eco1-round,$(CI_LAYOUT_CPUS),$(MAKE) -j1 ci-round REVISION=eco1)
-ci-part-final-round: ci-part-eco1-round
-	$(call ci_part,final-round,$(CI_LAYOUT_CPUS),$(MAKE) -j1 ci-round REVISION=final)
-ci-part-grade-round: ci-part-final-round
+ci-part-eco1-layout: ci-part-base-layout
+	$(call ci_part,eco1-layout,$(CI_LAYOUT_CPUS),$(MAKE) -j1 eco1-flow eco1-early eco1-frozen eco1-simulation)
+ci-part-final-layout: ci-part-eco1-layout
+	$(call ci_part,final-layout,$(CI_LAYOUT_CPUS),$(MAKE) -j1 final-flow final-early final-frozen final-simulation)
+ci-part-grade-round: ci-part-final-layout
 	$(call ci_part,grade-round,$(CI_LAYOUT_CPUS),$(MAKE) -j1 grade-flow grade-early grade-frozen)
 
 # Sign-off bench runs, which need the sources alone
 ci-part-base-bench: ci-part-rtl
 	$(call ci_part,base-bench,$(CI_SIDE_CPUS),$(MAKE) -j1 bench SIGNOFF_JOBS=5 CPUS=$(CI_SIDE_CPUS))
 ci-part-eco1-bench: ci-part-rtl
-	$(call ci_part,eco1-bench,$(CI_SIDE_CPUS),$(MAKE) -j1 eco-bench REVISION=eco1 SIGNOFF_JOBS=1 CPUS=$(CI_SIDE_CPUS))
+	$(call ci_part,eco1-bench,$(CI_SIDE_CPUS),$(MAKE) -j1 eco1-bench SIGNOFF_JOBS=1 CPUS=$(CI_SIDE_CPUS))
 ci-part-final-bench: ci-part-rtl
-	$(call ci_part,final-bench,$(CI_SIDE_CPUS),$(MAKE) -j1 eco-bench REVISION=final SIGNOFF_JOBS=1 CPUS=$(CI_SIDE_CPUS))
+	$(call ci_part,final-bench,$(CI_SIDE_CPUS),$(MAKE) -j1 final-bench SIGNOFF_JOBS=1 CPUS=$(CI_SIDE_CPUS))
 ci-part-grade-bench: ci-part-rtl
 	$(call ci_part,grade-bench,$(CI_SIDE_CPUS),$(MAKE) -j1 grade-bench SIGNOFF_JOBS=3 CPUS=$(CI_SIDE_CPUS))
 
@@ -551,5 +560,5 @@ clean:
 	rm -rf $(BUILD)
 
 include tools/power.mk
-include eco/rounds.mk
+include eco/revisions.mk
 include grade/grade.mk

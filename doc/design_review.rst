@@ -168,9 +168,11 @@ Second review
 Engineering-change review
 -------------------------
 
-The eco1 and final revisions are those of the specification
-(Engineering-change rounds). ``check-eco-counts`` is the make target that
-counts each round's added and moved instances.
+The eco1 and final revisions are those of the specification (Revisions).
+This review concerned the engineering-change rounds that built them on the
+base's routed database. The make targets named below (``check-eco-counts``
+counts each round's added and moved instances) run with those rounds at
+commit 00ef0d1; the revisions are now laid out by the flow.
 
 .. list-table::
    :header-rows: 1

@@ -10,9 +10,8 @@ Views
 -----
 
 ``make handoff`` writes the base's views into ``build/flow/handoff/``, and
-``make handoff BUILD=build/final HANDOFF_RTL=build/final/rtl`` (with the
-round's layout files marked as made, as the Makefile shows) writes the final
-revision's into ``build/final/handoff/``. ``make grade-handoff`` writes the
+``make final-handoff`` writes the final revision's into
+``build/final/handoff/``. ``make grade-handoff`` writes the
 150 MHz grade's into ``build/grade/handoff/``. The grade takes the base's
 place on the die with the same outline, pins and supply pins, and the final
 revision's function and register map, so its register map file equals the
@@ -192,8 +191,7 @@ views give the same figures within 1 ps (Timing views, below).
 
 So ``scan_en`` must stay stable for at least 0.70 ns after the ``clk`` edge
 at the block's pin at the slow corner, and ``test_mode`` may change at the
-edge. An engineering change round may not worsen either figure by more than
-20 ps (``make eco-ports``, which also lists every other port's change).
+edge.
 
 Timing views
 ------------

@@ -340,10 +340,10 @@ the grid shares, so the lane outputs leave each column northward into the top
 band rather than across a strip.
 
 Placement keeps density headroom next to each lane's S4 logic, the valley
-search and the register file, where the engineering changes place their
-cells. Global placement pads the cells of these groups, so that each group
-keeps room for about a hundred new cells within 20 um and a round moves only
-the few cells in its way.
+search and the register file, where an engineering change on a routed
+database would place its cells. Global placement pads the cells of these
+groups, so that each group keeps room for about a hundred new cells within
+20 um and such a change moves only the few cells in its way.
 
 Power grid
 ----------
@@ -400,17 +400,18 @@ RTL freeze
 
 The RTL was frozen once the first full pass (clock tree, routing, GDS and a
 whole sign-off) had run and the testbench covered more than 90% of the RTL's
-lines and branches. From the freeze on, the outline above stays fixed and a
-functional change comes only as an engineering-change patch on the frozen
-design.
+lines and branches. From the freeze on, the outline above stays fixed. A
+functional change comes as a patch in ``eco/`` on the revision before it. A
+repair of a fault that every revision carries changes ``rtl/`` and the
+patches together, and every revision is then laid out anew.
 
-Engineering-change rounds
--------------------------
+Revisions
+---------
 
 Three revisions ship: base, eco1 (base with the spare exclusion) and final
 (eco1 with the valley margin), whose function the interface document gives
 (Lampung-BIST interface, Revisions). The directory ``rtl/`` always holds the
-base. Each round's RTL change is a patch in ``eco/`` on the revision before
+base. Each revision's RTL change is a patch in ``eco/`` on the revision before
 it, and make applies it to a copy in the revision's build folder
 (``build/eco1/rtl``, ``build/final/rtl``), so one checkout builds all three.
 The reference model and the testbench are single sources that take the
@@ -420,58 +421,36 @@ revision as a define (``REVISION_ECO1``, and for final also
 .. list-table::
    :header-rows: 1
 
-   * - Round
+   * - Revision
      - Change
-     - Cells placed next to
-     - Flip-flops join
+     - Placed next to
    * - eco1
      - ``SPARE_EXCLUDE`` register bit, a copy of it in each lane
        (``spare_copy``), and the accumulator enable, which leaves out
        columns 112 to 127 while the copy is set
      - Each lane's S4 codeword accumulator, the register file
-     - Register-file leaves (1), each lane's S4 leaves (1 a lane)
    * - final
      - ``MARGIN`` register with ``WIDEN_START``, the margin test, one widened
        sweep and the level flags in the record and ``VALLEYS``
      - The valley search, the register file
-     - Register-file leaves (16, at most two a leaf), valley search leaves
-       (18), sequencer leaves (3)
 
 The lane copy sits next to S4, so the long wire from the register file stays
 out of the accumulator's one-cycle loop. It loads every cycle, like the
 lane's copy of the limit, and the bit changes only while the engine is idle.
 The margin test is made on the registered bins after a sweep's last result,
 one bit of one neighbour a cycle, and software writes the widened sweep's
-start, so the round needs no live compare and no start arithmetic. The
+start, so the revision needs no live compare and no start arithmetic. The
 command after a level's first sweep waits for the test while a margin is
 set. With ``MARGIN`` at 0 no test is made and every command keeps the base's
 edge.
 
-Each round starts from the routed and filled database of the revision before
-it, which the flow rebuilds exactly from committed files. A new synthesis of
-the patched RTL would bring whole fan-in cones, about 100 cells a lane for
-the accumulator alone, past the instance limit. The round therefore builds
-only the difference into the database: the new flip-flops and the few gates
-that change an existing net. New cells are placed by query next to the logic
-they serve and legalized with all other cells locked. New flip-flops join
-spare sinks of existing clock leaves and enter the nearest existing scan
-chain of their domain, which stays under 800 flip-flops. A new flip-flop's
-scan enable and reset join the tree of its reference register's pin at that
-pin's depth, so that the die, which takes the hold of ``scan_en`` and
-``test_mode`` from the block's flat timing, sees no change at the pins. Fill is removed
-around the change, the touched nets are routed incrementally, antennas are
-repaired and fill is put back. Macros, pins, the outline and the clock tree
-do not change.
-
-A round adds at most 300 instances and moves at most 1% of the instances of
-its start database. ``make check-eco-counts`` counts both against the start
-database and fails above either limit, and the round's sign-off configuration
-bounds the same counts and holds ports, pins, pin order, outline and clock
-tree frozen. Flat timing at every port is compared with the start's, and
-the hold of ``scan_en`` and ``test_mode`` may not get worse by more than
-20 ps. Each round's netlist is proved equivalent to its patched RTL,
-signed off whole and checked for the idle limit. Base and final each get the
-hand-off views.
+Each revision is laid out by the base's flow in its own folder (``make
+eco1-layout``, ``make final-layout``), with the base's floorplan, outline, pin,
+grid, scan and clock-tree scripts at the base's period. Its sign-off
+configuration holds the outline and every pin to the base layout's, so the
+three revisions take the same place on the die. Each revision's netlist is
+proved equivalent to its patched RTL, signed off whole and checked for the
+idle limit. Base and final each get the hand-off views.
 
 Size
 ----

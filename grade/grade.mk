@@ -1,7 +1,7 @@
 # 150 MHz grade
 
 # The grade builds the final revision's function at 6.666 ns in its own folder, with the base's
-# floorplan, outline and pin scripts. Its RTL is the final round's patched copy with the grade's patch.
+# floorplan, outline and pin scripts. Its RTL is the final revision's patched copy with the grade's patch.
 GRADE_BUILD := build/grade
 GRADE_SOURCE := $(GRADE_BUILD)/rtl
 GRADE_RTL := $(patsubst rtl/%,$(GRADE_SOURCE)/%,$(ECO_BASE_RTL))
@@ -12,7 +12,7 @@ GRADE_PERIOD_PS := 6666
 GRADE_DEFINES := REVISION_ECO1 REVISION_FINAL
 
 # Run a base target on the grade's folder, RTL, constraints, period and sign-off configuration
-# The rounds' rules patch from the base's RTL list, which the grade's RTL must not replace.
+# The patch rules read the base's RTL list, which the grade's RTL must not replace.
 GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) RTL="$(GRADE_RTL)" ECO_BASE_RTL="$(RTL)" SDC=$(GRADE_SDC) \
              CONSTRAINTS="$(GRADE_CONSTRAINTS)" MODE_SDC_PREFIX=grade_ CORE_PERIOD_NS=6.666 \
              SIM_PERIOD_PS=$(GRADE_PERIOD_PS) POWER_MODE_SDC=constraints/grade_func.sdc \
@@ -20,14 +20,13 @@ GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) RTL="$(GRADE_RTL)" ECO_BASE_RTL="$(RTL
 export MODE_SDC_PREFIX CORE_PERIOD_NS
 
 .PHONY: grade-rtl grade-synth grade-place grade-global-route grade-route grade-layout grade-trial grade-flow \
-        grade-early grade-checks grade-simulation grade-handoff grade-bench grade-signoff grade-release grade-tree-cost grade-frozen grade-review-paths \
-        grade-parasitics
-# Patch the final revision's RTL into the grade's own folder by the rounds' rule
+        grade-early grade-checks grade-simulation grade-handoff grade-bench grade-signoff grade-release grade-tree-cost grade-frozen grade-review-paths
+# Patch the final revision's RTL into the grade's own folder by the revisions' rule
 ECO_SOURCE_grade := build/final/rtl
 ECO_PATCH_grade := grade/grade.patch
 $(eval $(call eco_rtl_rule,grade))
 grade-rtl:
-	$(MAKE) eco-rtl REVISION=final
+	$(MAKE) final-rtl
 	$(MAKE) $(GRADE_SOURCE)/.patched
 grade-synth: grade-rtl
 	$(GRADE_MAKE) synth
@@ -42,14 +41,8 @@ grade-layout: grade-rtl
 
 # The grade's flow as continuous integration runs it: layout, parasitics of every net as sign-off reads
 # them, routing rules, timing by mode and the equivalence proof of its last netlist
-# The parasitics check is the rounds' own, which they show failing on a layout with bare brackets.
-grade-parasitics: grade-layout
-	@mkdir -p $(GRADE_BUILD)/checks
-	CHECK_DEF=$(GRADE_BUILD)/final.def CHECK_SPEF=$(GRADE_BUILD)/final_slow.spef $(OPENROAD) scripts/check_parasitics.tcl \
-	  > $(GRADE_BUILD)/checks/parasitics.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|  )" $(GRADE_BUILD)/checks/parasitics.log; \
-	  exit $$status
-grade-flow: grade-parasitics
-	$(GRADE_MAKE) route-checks timing equiv
+grade-flow: grade-layout
+	$(GRADE_MAKE) check-parasitics route-checks timing equiv
 
 # Constraints and taps of the placed layout, and the floorplan and scan targets
 grade-early: grade-rtl
