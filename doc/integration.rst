@@ -351,9 +351,11 @@ Test
 The block has full scan with 24 muxed chains, ``scan_in[23:0]`` and
 ``scan_out[23:0]``. Chains 0 to 22 are clocked by ``clk`` and chain 23 by
 ``ring_clk``. In shift and capture modes both clocks run at 25 MHz,
-``test_mode`` is high, and ``scan_en`` selects shift. ``test_mode`` bypasses
-both reset synchronizers, so the resets act directly during a test. The
-SRAMs' own BIST ports are tied off and are not reachable from the pins.
+``test_mode`` is high, and ``scan_en`` selects shift. In a capture cycle your
+patterns must pulse only one of the two clocks (``clk`` or ``ring_clk``), never
+both, because the capture mode checks no hold between them. ``test_mode``
+bypasses both reset synchronizers, so the resets act directly during a test.
+The SRAMs' own BIST ports are tied off and are not reachable from the pins.
 
 Power
 -----
