@@ -18,7 +18,9 @@ SIM_BENCH := tb/lampung_bist_tb.sv tb/lampung_bist_bench.svh tb/lampung_bist_tes
 SIM_RUNS := workload idle retry valley full ring abort resets reset_minimum clock_stop protocol eco
 
 VERILATOR ?= verilator
-VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+# Compile without optimization: the bench's own module becomes one C++ file of about 13 MB, which takes
+# over half an hour at Verilator's default -Os and about a minute at -O0, while its runs take minutes.
+VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) -MAKEFLAGS OPT_FAST=-O0 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
                    --x-initial unique --x-assign unique -Itb
 POPPY ?= poppy
