@@ -228,6 +228,12 @@ the controller sees it high for one more edge and must not acknowledge it
 again. The next command raises ``ac_req`` no earlier than the edge after that.
 A high ``ac_ack`` while ``ac_req`` is low is ignored.
 
+A time-out (see Block end) withdraws a waiting request: ``ac_req`` falls
+without waiting for ``ac_ack``, and is sampled high on two more edges after
+the last edge whose acknowledge counts. An ``ac_ack`` sampled on an edge that
+still samples ``ac_req`` high transfers the command, whose pages the engine
+drops, and ``ac_req`` may then be low on the next edge.
+
 Commands
 ~~~~~~~~
 
@@ -762,8 +768,30 @@ the log. Every block of the range gets a record, also one in which no word
 line was tested (``PLANES`` or the word line count 0); its valley fields then
 hold least ``0x7F`` and greatest ``0x80``. A test ends after the last block,
 or at an abort or a time-out. A time-out is a raised ``ac_req`` without
-``ac_ack``, or an outstanding page without a word, for ``TIMEOUT`` cycles; the
-test then stops as for an abort and ``STATUS`` also shows timed out.
+``ac_ack``, or an outstanding page without a word, for ``TIMEOUT`` cycles. The
+test then stops as for an abort, and ``STATUS`` also shows timed out. A
+time-out does not wait for the outstanding pages. Each lane closes its window
+at once, so words of those pages that arrive later are dropped. Start the next
+test only after the controller has finished or abandoned every command that it
+accepted.
+
+A request times out unless ``ac_ack`` is sampled high on one of the first
+``TIMEOUT`` edges that sample ``ac_req`` high. For example, with ``TIMEOUT``
+500 and ``ac_req`` first sampled high on edge 2935, the last acknowledge that
+counts is sampled on edge 3434.
+
+A page times out unless a lane of the mask accepts a word on one of the first
+``TIMEOUT`` edges on which some lane of the mask waits for a page. A lane
+waits from the third edge after its command transfers to the edge that
+samples the last word of its last outstanding page. Every accepted word, in
+any lane of the mask, starts the count again. With two pages outstanding, a
+lane that has ended its first page and waits for the second therefore does
+not time out while a slower lane still takes words of its first. With
+``TIMEOUT`` 400 and a read transferred on edge N, the first word of its page
+must be sampled by edge N + 402.
+
+``TIMEOUT`` 0 times out every request and every page at once, so no command
+transfers.
 
 Records
 -------
@@ -900,6 +928,7 @@ by a core reset and kept through a ring reset.
        word line writes no record. A time-out cannot occur in the wait,
        since nothing is outstanding
    * - Abort or time-out during a widened sweep or its bisection
-     - As for any abort: no new command, the outstanding pages are taken
-       and dropped, and the word line writes no record. ``VALLEYS`` keeps
+     - No new command, and the word line writes no record. An abort takes
+       and drops the outstanding pages, and a time-out drops them as they
+       arrive (Block end). ``VALLEYS`` keeps
        the offsets and flags of the last complete word line

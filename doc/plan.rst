@@ -50,7 +50,8 @@ Units
    * - Cross-lane sum
      - ``cross_lane_sum``
      - shared root gate
-     - Sum of the masked lanes' ones counts, uncorrectable lanes
+     - Sum of the masked lanes' ones counts, uncorrectable lanes, with up to
+       two page results a lane held in command order
    * - Sequencer
      - ``sequencer``
      - shared root gate
@@ -152,10 +153,21 @@ to the next sense request, counted at the ports.
      - The controller samples ``ac_req`` high
 
 That leaves one spare cycle of the nine. Any stage added for timing comes out
-of it. Pages may arrive back to back on all four streams. The lanes have no
-stall, so everything that a page end triggers finishes within 128 cycles. The
-sequencer issues sweep senses ahead, up to two outstanding, so the sweep runs
-at one page per plane every 128 cycles.
+of it. Pages may arrive back to back on all four streams. The sequencer
+issues sweep senses ahead, up to two outstanding, so the sweep runs at one
+page per plane every 128 cycles. The lanes have no stall, and a page ends
+early when the controller breaks the column rule, down to one word, so every
+unit that takes page results accepts one on every cycle. The streams are
+independent, so a lane can end both outstanding pages before a slower lane
+ends the first. The cross-lane sum therefore holds up to two results a lane
+and forms a command's sum when every lane of the mask has its result for it,
+and the valley search loads the terms that judge the next sweep result from
+the current result itself.
+
+A time-out stops the test at once. The sequencer flushes every lane, which
+empties its sense queue, closes its window and drops the words in its
+pipeline and its seed expansion, so nothing of the stopped test remains for
+the next one.
 
 Memories
 --------

@@ -39,7 +39,7 @@
    logic [7:0]                  sweep_start;
    logic [2:0]                  sweep_stride_exp;
    logic [5:0]                  sweep_steps;
-@@ -319,6 +320,7 @@
+@@ -321,6 +322,7 @@
      .wordlines_count   (wordlines_count),
      .planes            (planes),
      .limit             (limit),
@@ -47,14 +47,14 @@
      .sweep_start       (sweep_start),
      .sweep_stride_exp  (sweep_stride_exp),
      .sweep_steps       (sweep_steps),
-@@ -379,6 +381,7 @@
+@@ -381,6 +383,7 @@
        .pg_dat          (lane_dat),
        .seed            (seed),
        .limit           (limit),
 +      .spare_exclude   (spare_exclude),
        .clear           (lane_clear),
+       .flush           (lane_flush),
        .sense_push      (sense_push[L]),
-       .sense_kind      (sense_kind),
 --- a/rtl/plane_lane.sv
 +++ b/rtl/plane_lane.sv
 @@ -11,6 +11,7 @@
@@ -63,9 +63,9 @@
    input  logic [13:0]  limit,
 +  input  logic         spare_exclude,
    input  logic         clear,
+   input  logic         flush,
    input  logic         sense_push,
-   input  logic         sense_kind,
-@@ -124,6 +125,7 @@
+@@ -127,6 +128,7 @@
    logic         clear_local;
    logic [31:0]  seed_local;
    logic [13:0]  limit_local;
@@ -73,7 +73,7 @@
    logic         read_table;
    logic [9:0]   read_address;
    logic [31:0]  read_data;
-@@ -284,6 +286,7 @@
+@@ -317,6 +319,7 @@
      .column      (s3_tag.column),
      .fails       (s3_fails),
      .limit       (limit_local),
@@ -81,7 +81,7 @@
      .failed      (failed),
      .worst_index (worst_index),
      .worst_count (worst_count)
-@@ -337,11 +340,12 @@
+@@ -370,11 +373,12 @@
    end
  
    // Copy the configuration at the lane

@@ -17,7 +17,7 @@
    logic [18:0]                 least_bin;
    logic [18:0]                 below_bin;
    logic [18:0]                 above_bin;
-@@ -120,6 +123,7 @@
+@@ -121,6 +124,7 @@
    logic [5:0]                  sense_step;
    logic [N_LANES-1:0]          rec_write;
    logic [23:0]                 rec_valleys;
@@ -25,13 +25,14 @@
    logic [2:0]                  rec_retries;
  
    // lane results
-@@ -160,10 +164,14 @@
+@@ -162,10 +166,15 @@
    logic [5:0]                  search_step;
    logic                        result_decides;
    logic                        result_bisects;
 +  logic                        search_release;
 +  logic                        search_resume;
 +  logic                        one_outstanding;
++  logic                        search_stop;
    logic [7:0]                  bisect_offset;
    logic [7:0]                  valley_a;
    logic [7:0]                  valley_b;
@@ -40,7 +41,7 @@
    logic                        log_page_write;
    logic                        log_block_write;
    logic [9:0]                  record_block;
-@@ -310,6 +318,7 @@
+@@ -312,6 +321,7 @@
      .page_count        (lane_rec_count),
      .log_count         (log_count),
      .valleys           (valleys),
@@ -48,7 +49,7 @@
      .least_bin         (least_bin),
      .below_bin         (below_bin),
      .above_bin         (above_bin),
-@@ -326,6 +335,8 @@
+@@ -328,6 +338,8 @@
      .sweep_steps       (sweep_steps),
      .retry_max         (retry_max),
      .retry_step        (retry_step),
@@ -57,7 +58,7 @@
      .timeout           (timeout)
    );
  
-@@ -403,6 +414,7 @@
+@@ -407,6 +419,7 @@
        .protocol_seen   (lane_protocol_seen[L]),
        .rec_write       (rec_write[L]),
        .rec_valleys     (rec_valleys),
@@ -65,7 +66,7 @@
        .rec_retries     (rec_retries),
        .rec_count       (lane_rec_count[L]),
        .rec_full        (lane_rec_full[L]),
-@@ -469,6 +481,7 @@
+@@ -474,6 +487,7 @@
      .progress_wordline (progress_wordline),
      .progress_pass     (progress_pass),
      .valleys           (valleys),
@@ -73,15 +74,15 @@
      .lane_plane        (lane_plane),
      .lane_mask         (lane_mask),
      .lane_clear        (lane_clear),
-@@ -481,6 +494,7 @@
+@@ -487,6 +501,7 @@
      .sense_step        (sense_step),
      .rec_write         (rec_write),
      .rec_valleys       (rec_valleys),
 +    .rec_flags         (rec_flags),
      .rec_retries       (rec_retries),
-     .pending           (lane_pending),
+     .waiting           (lane_waiting),
      .word_seen         (lane_word_seen),
-@@ -495,10 +509,14 @@
+@@ -501,10 +516,14 @@
      .search_step       (search_step),
      .result_decides    (result_decides),
      .result_bisects    (result_bisects),
@@ -96,7 +97,18 @@
      .log_page_write    (log_page_write),
      .log_block_write   (log_block_write),
      .record_block      (record_block),
-@@ -519,23 +537,29 @@
+@@ -519,29 +538,41 @@
+     .cmd_taken         (cmd_taken)
+   );
+ 
++  // Stop the margin test with the engine
++  // An abort stops it at once. A time-out stops it when busy falls, which is before the shared clock
++  // stops and before any later test.
++  assign search_stop = abort_request || !busy;
++
+   valley_search u_valley_search (
+     .clk              (shared_clk),
+     .rst_n            (core_reset_n),
      .sweep_start      (sweep_start),
      .sweep_stride_exp (sweep_stride_exp),
      .sweep_steps      (sweep_steps),
@@ -108,6 +120,7 @@
      .search_result    (search_result),
 +    .search_resume    (search_resume),
 +    .one_outstanding  (one_outstanding),
++    .search_stop      (search_stop),
      .sum_ones         (sum_ones),
      .sweep_remaining  (sweep_remaining),
      .sweep_offset     (sweep_offset),
@@ -153,7 +166,7 @@
  endmodule
 --- a/rtl/plane_lane.sv
 +++ b/rtl/plane_lane.sv
-@@ -33,6 +33,7 @@
+@@ -35,6 +35,7 @@
    output logic         protocol_seen,
    input  logic         rec_write,
    input  logic [23:0]  rec_valleys,
@@ -161,7 +174,7 @@
    input  logic [2:0]   rec_retries,
    output logic [9:0]   rec_count,
    output logic         rec_full,
-@@ -400,6 +401,7 @@
+@@ -433,6 +434,7 @@
      .page_worst_count (worst_count),
      .rec_write        (rec_write),
      .rec_valleys      (rec_valleys),
@@ -232,15 +245,15 @@
  
    // lanes
    output logic [N_LANES-1:0][1:0]  lane_plane,
-@@ -44,6 +45,7 @@
+@@ -45,6 +46,7 @@
    output logic [5:0]               sense_step,
    output logic [N_LANES-1:0]       rec_write,
    output logic [23:0]              rec_valleys,
 +  output logic [2:0]               rec_flags,
    output logic [2:0]               rec_retries,
-   input  logic [N_LANES-1:0]       pending,
+   input  logic [N_LANES-1:0]       waiting,
    input  logic [N_LANES-1:0]       word_seen,
-@@ -62,10 +64,14 @@
+@@ -63,10 +65,14 @@
    input  logic [5:0]               search_step,
    input  logic                     result_decides,
    input  logic                     result_bisects,
@@ -255,7 +268,7 @@
  
    // log writer
    output logic                     log_page_write,
-@@ -207,7 +213,8 @@
+@@ -210,7 +216,8 @@
    assign result = sum_valid && !stop_now && ((phase == PHASE_SEARCH) || (phase == PHASE_VERIFY));
    assign search_result = result && (phase == PHASE_SEARCH);
    assign decide = result && ((phase == PHASE_VERIFY) || result_decides);
@@ -265,15 +278,15 @@
    assign verify_decide = decide && (phase == PHASE_VERIFY);
    assign retry = (sum_uncorrectable != '0) && (attempt < retry_max);
    assign page_final = verify_decide && !retry;
-@@ -335,6 +342,7 @@
+@@ -338,6 +345,7 @@
    assign level_begin = line_enter || (search_decide && !result_bisects && (level != 2'd2));
    assign search_level = level;
    assign sense_taken = taken && (phase == PHASE_SEARCH);
 +  assign one_outstanding = outstanding == 2'd1;
  
    // Watch the controller and the page streams
-   assign request_stall = in_flight && !cmd_taken;
-@@ -572,6 +580,7 @@
+   // The page count holds the number of the edge that the lanes report, so it restarts at 1. A page then
+@@ -592,6 +600,7 @@
    end
  
    assign rec_valleys = {valley_a, valley_b, valley_c};
@@ -281,7 +294,7 @@
  
    // Progress and the last word line's valleys
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -580,6 +589,7 @@
+@@ -600,6 +609,7 @@
        progress_wordline <= '0;
        progress_pass <= '0;
        valleys <= '0;
@@ -289,7 +302,7 @@
        lane_clear <= 1'b0;
      end else begin
        lane_clear <= phase == PHASE_PREPARE;
-@@ -594,6 +604,7 @@
+@@ -614,6 +624,7 @@
        end
        if (line_final) begin
          valleys <= {valley_c, valley_b, valley_a};
@@ -299,7 +312,7 @@
    end
 --- a/rtl/valley_search.sv
 +++ b/rtl/valley_search.sv
-@@ -6,23 +6,29 @@
+@@ -6,23 +6,30 @@
    input  logic [7:0]  sweep_start,
    input  logic [2:0]  sweep_stride_exp,
    input  logic [5:0]  sweep_steps,
@@ -311,6 +324,7 @@
    input  logic        search_result,
 +  input  logic        search_resume,
 +  input  logic        one_outstanding,
++  input  logic        search_stop,
    input  logic [18:0] sum_ones,
    output logic        sweep_remaining,
    output logic [7:0]  sweep_offset,
@@ -330,7 +344,7 @@
  );
  
    logic [5:0]         step_count;
-@@ -65,18 +71,53 @@
+@@ -68,18 +75,54 @@
    logic [7:0]         bisect_valley;
    logic               store_valley;
    logic [7:0]         valley;
@@ -348,6 +362,7 @@
 +  logic               test_start;
 +  logic               test_run;
 +  logic               test_end;
++  logic               test_done;
 +  logic               test_side;
 +  logic [4:0]         test_bit;
 +  logic [4:0]         bin_index;
@@ -386,7 +401,7 @@
        issue_step <= '0;
      end else if (sense_taken && !bisecting) begin
        issue_step <= issue_step + 6'd1;
-@@ -84,22 +125,45 @@
+@@ -87,22 +130,46 @@
    end
  
    always_ff @(posedge clk) begin
@@ -406,13 +421,14 @@
 +  assign issue_last = &({~issue_offset[7], issue_offset[6:0]} | stride_below);
 +
 +  // A new sweep clears the end by its zero step count, since level_begin comes too late in the cycle.
-+  // The level's first sense is then still in flight, so no sweep sense is lost.
++  // The level's first sense is then still in flight, so no sweep sense is lost. A stop clears it as
++  // well, because the first sense of the next test is issued from the sweep and not by a decision.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      issue_done <= 1'b0;
 +    end else if (sense_taken && !bisecting && margin_set && issue_last) begin
 +      issue_done <= 1'b1;
-+    end else if (restart || (issue_step == 6'd0)) begin
++    end else if (restart || search_stop || (issue_step == 6'd0)) begin
 +      issue_done <= 1'b0;
 +    end
 +  end
@@ -436,8 +452,8 @@
 +  assign result_bisects = bisecting ? ({1'b0, bisect_count} < ({1'b0, stride_exp} - 4'd1)) : (stride_exp != 3'd0);
  
    // Test the sweep bin against the least so far
-   // The bounds hold sum_previous -/+ bin_min, so a strict minimum is one window compare.
-@@ -142,31 +206,43 @@
+   // The least bin is the smaller of the least before the previous result and the previous bin, so the
+@@ -158,31 +225,43 @@
        bisecting <= 1'b0;
        bisect_count <= '0;
        right_pending <= 1'b0;
@@ -492,7 +508,7 @@
        sum_previous <= sum_ones;
      end
    end
-@@ -206,9 +282,9 @@
+@@ -222,9 +301,9 @@
          sum_low <= sum_ones;
        end
      end
@@ -504,7 +520,7 @@
        half <= half >> 1;
      end
    end
-@@ -216,7 +292,7 @@
+@@ -232,7 +311,7 @@
    // Store the valley of the level
    assign sweep_valley = new_minimum ? previous_offset : low_offset;
    assign bisect_valley = high_side ? low_offset : mid_offset;
@@ -513,7 +529,7 @@
    assign valley = bisecting ? bisect_valley : sweep_valley;
  
    always_ff @(posedge clk) begin
-@@ -235,4 +311,103 @@
+@@ -251,4 +330,105 @@
    assign below_bin = bin_left;
    assign above_bin = bin_right;
  
@@ -528,7 +544,8 @@
 +  end
 +
 +  // Margin test on the registered bins
-+  // A level's start ends a test that a stop left running, so that it cannot widen the next test.
++  // A stop or a level's start ends the test, and a test end in the stop's first cycle is dropped, so
++  // that no release, restart or flag of a stopped test acts later.
 +  // Bit-serial from bit 0, on the lower neighbour and then the upper one: a neighbour passes when it
 +  // is at least bin_min + MARGIN. A missing neighbour is all ones, which no bin reaches, and fails.
 +  assign test_start = search_result && !bisecting && sweep_last && margin_set;
@@ -552,7 +569,7 @@
 +      test_side <= 1'b0;
 +      test_bit <= '0;
 +    end else begin
-+      test_end <= test_run && test_side && test_last_bit && !level_begin;
++      test_end <= test_run && test_side && test_last_bit && !level_begin && !search_stop;
 +      if (test_start) begin
 +        test_run <= 1'b1;
 +        test_side <= 1'b0;
@@ -564,7 +581,7 @@
 +      end else begin
 +        test_bit <= test_bit + 5'd1;
 +      end
-+      if (level_begin) begin
++      if (level_begin || search_stop) begin
 +        test_run <= 1'b0;
 +      end
 +    end
@@ -591,13 +608,14 @@
 +  // also needs the search out of bisection, which the held decision always is, so that the decision
 +  // never meets a bisection result.
 +  assign can_widen = !(&({~widen_start[7], widen_start[6:0]} | {stride_below[6:0], 1'b1}));
-+  assign search_release = test_end && !widened && !bisecting && (!test_fails || !can_widen);
-+  assign restart = test_end && !widened && test_fails && can_widen;
++  assign test_done = test_end && !search_stop;
++  assign search_release = test_done && !widened && !bisecting && (!test_fails || !can_widen);
++  assign restart = test_done && !widened && test_fails && can_widen;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      widened <= 1'b0;
-+    end else if (level_begin) begin
++    end else if (level_begin || search_stop) begin
 +      widened <= 1'b0;
 +    end else if (restart) begin
 +      widened <= 1'b1;
@@ -611,7 +629,7 @@
 +      level_flags <= '0;
 +    end else if (!margin_set) begin
 +      level_flags <= '0;
-+    end else if (test_end && !restart) begin
++    end else if (test_done && !restart) begin
 +      level_flags <= {test_fails, level_flags[2:1]};
 +    end
 +  end

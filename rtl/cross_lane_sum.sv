@@ -5,6 +5,7 @@ module cross_lane_sum #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      flush,
   input  logic [N_LANES-1:0]        lane_mask,
   input  logic [N_LANES-1:0]        res_valid,
   input  logic [N_LANES-1:0][16:0]  res_ones,
@@ -14,34 +15,81 @@ module cross_lane_sum #(
   output logic [N_LANES-1:0]        sum_uncorrectable
 );
 
-  logic [N_LANES-1:0] arrived;
-  logic [N_LANES-1:0] arrived_next;
-  logic               complete;
-  logic [3:0][16:0]   term;
-  logic [17:0]        pair_low;
-  logic [17:0]        pair_high;
-  logic [N_LANES-1:0] failing;
+  logic [N_LANES-1:0][1:0]    held;
+  logic [N_LANES-1:0][1:0]    held_next;
+  logic [N_LANES-1:0][16:0]   held_ones [2];
+  logic [N_LANES-1:0]         held_failing [2];
+  logic [N_LANES-1:0]         present;
+  logic [N_LANES-1:0]         push;
+  logic [N_LANES-1:0]         pop;
+  logic                       complete;
+  logic [3:0][16:0]           term;
+  logic [17:0]                pair_low;
+  logic [17:0]                pair_high;
+  logic [N_LANES-1:0]         failing;
 
-  // Collect the page ends of the masked lanes
-  // A lane outside the mask never counts, and a cleared mask empties the collection.
-  assign arrived_next = (arrived | res_valid) & lane_mask;
-  assign complete = ((arrived_next | ~lane_mask) == '1) && ((res_valid & lane_mask) != '0);
+  // Complete a command once every masked lane has its page result
+  // A lane can end the pages of both outstanding commands before a slower lane ends the first, so each
+  // lane holds up to two results in command order. A result that completes its command is used at once.
+  always_comb begin
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      present[lane] = (held[lane] != 2'd0) || res_valid[lane];
+    end
+  end
 
+  assign complete = ((present | ~lane_mask) == '1) && ((res_valid & lane_mask) != '0) && !flush;
+
+  always_comb begin
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      pop[lane] = complete && (held[lane] != 2'd0);
+      push[lane] = res_valid[lane] && lane_mask[lane] && !(complete && (held[lane] == 2'd0));
+      held_next[lane] = held[lane] + {1'b0, push[lane]} - {1'b0, pop[lane]};
+    end
+  end
+
+  // Count the held results
+  // A lane outside the mask never counts, and a cleared mask or a flush empties the lane.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      arrived <= '0;
+      held <= '0;
       sum_valid <= 1'b0;
     end else begin
-      arrived <= complete ? '0 : arrived_next;
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        held[lane] <= (lane_mask[lane] && !flush) ? held_next[lane] : 2'd0;
+      end
       sum_valid <= complete;
     end
   end
 
-  // Mask the lane counts, padded to four terms
+  // Shift out the head and append at the tail
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      if (pop[lane]) begin
+        held_ones[0][lane] <= held_ones[1][lane];
+        held_failing[0][lane] <= held_failing[1][lane];
+      end
+      if (push[lane] && (held[lane] == (pop[lane] ? 2'd1 : 2'd0))) begin
+        held_ones[0][lane] <= res_ones[lane];
+        held_failing[0][lane] <= res_cw_fails[lane] != 4'd0;
+      end
+      if (push[lane] && (held[lane] == (pop[lane] ? 2'd2 : 2'd1))) begin
+        held_ones[1][lane] <= res_ones[lane];
+        held_failing[1][lane] <= res_cw_fails[lane] != 4'd0;
+      end
+    end
+  end
+
+  // Mask the head counts, padded to four terms
   always_comb begin
     term = '0;
     for (int lane = 0; lane < N_LANES; lane++) begin
-      term[lane] = lane_mask[lane] ? res_ones[lane] : 17'd0;
+      if (!lane_mask[lane]) begin
+        term[lane] = 17'd0;
+      end else if (held[lane] != 2'd0) begin
+        term[lane] = held_ones[0][lane];
+      end else begin
+        term[lane] = res_ones[lane];
+      end
     end
   end
 
@@ -52,7 +100,13 @@ module cross_lane_sum #(
   // Flag lanes with a failing codeword
   always_comb begin
     for (int lane = 0; lane < N_LANES; lane++) begin
-      failing[lane] = lane_mask[lane] && (res_cw_fails[lane] != 4'd0);
+      if (!lane_mask[lane]) begin
+        failing[lane] = 1'b0;
+      end else if (held[lane] != 2'd0) begin
+        failing[lane] = held_failing[0][lane];
+      end else begin
+        failing[lane] = res_cw_fails[lane] != 4'd0;
+      end
     end
   end
 

@@ -110,6 +110,7 @@ module lampung_bist #(
   logic [N_LANES-1:0][1:0]     lane_plane;
   logic [N_LANES-1:0]          lane_mask;
   logic                        lane_clear;
+  logic                        lane_flush;
   logic [N_LANES-1:0]          sense_push;
   logic                        sense_kind;
   logic [9:0]                  sense_block;
@@ -123,6 +124,7 @@ module lampung_bist #(
 
   // lane results
   logic [N_LANES-1:0]          lane_pending;
+  logic [N_LANES-1:0]          lane_waiting;
   logic [N_LANES-1:0]          lane_word_seen;
   logic [N_LANES-1:0]          lane_res_valid;
   logic [N_LANES-1:0][16:0]    lane_res_ones;
@@ -380,6 +382,7 @@ module lampung_bist #(
       .seed            (seed),
       .limit           (limit),
       .clear           (lane_clear),
+      .flush           (lane_flush),
       .sense_push      (sense_push[L]),
       .sense_kind      (sense_kind),
       .sense_plane     (lane_plane[L]),
@@ -389,6 +392,7 @@ module lampung_bist #(
       .sense_level     (sense_level),
       .sense_step      (sense_step),
       .pending         (lane_pending[L]),
+      .waiting         (lane_waiting[L]),
       .word_seen       (lane_word_seen[L]),
       .res_valid       (lane_res_valid[L]),
       .res_ones        (lane_res_ones[L]),
@@ -433,6 +437,7 @@ module lampung_bist #(
   ) u_cross_lane_sum (
     .clk               (shared_clk),
     .rst_n             (core_reset_n),
+    .flush             (lane_flush),
     .lane_mask         (lane_mask),
     .res_valid         (lane_res_valid),
     .res_ones          (lane_res_ones),
@@ -469,6 +474,7 @@ module lampung_bist #(
     .lane_plane        (lane_plane),
     .lane_mask         (lane_mask),
     .lane_clear        (lane_clear),
+    .lane_flush        (lane_flush),
     .sense_push        (sense_push),
     .sense_kind        (sense_kind),
     .sense_block       (sense_block),
@@ -479,7 +485,7 @@ module lampung_bist #(
     .rec_write         (rec_write),
     .rec_valleys       (rec_valleys),
     .rec_retries       (rec_retries),
-    .pending           (lane_pending),
+    .waiting           (lane_waiting),
     .word_seen         (lane_word_seen),
     .sum_valid         (sum_valid),
     .sum_uncorrectable (sum_uncorrectable),

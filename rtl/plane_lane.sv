@@ -12,6 +12,7 @@ module plane_lane #(
   input  logic [31:0]  seed,
   input  logic [13:0]  limit,
   input  logic         clear,
+  input  logic         flush,
   input  logic         sense_push,
   input  logic         sense_kind,
   input  logic [1:0]   sense_plane,
@@ -21,6 +22,7 @@ module plane_lane #(
   input  logic [1:0]   sense_level,
   input  logic [5:0]   sense_step,
   output logic         pending,
+  output logic         waiting,
   output logic         word_seen,
   output logic         res_valid,
   output logic [16:0]  res_ones,
@@ -71,6 +73,7 @@ module plane_lane #(
   logic [5:0]   head_step;
   logic [20:0]  key_address;
   logic         s0_valid;
+  logic         s0_window;
   logic [6:0]   s0_column;
   logic [511:0] s0_data;
   logic         accept;
@@ -135,6 +138,7 @@ module plane_lane #(
     .clk        (clk),
     .rst_n      (rst_n),
     .check_rst_n (check_rst_n),
+    .flush      (flush),
     .push       (sense_push),
     .kind       (sense_kind),
     .plane      (sense_plane),
@@ -158,8 +162,10 @@ module plane_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s0_valid <= 1'b0;
+      s0_window <= 1'b0;
     end else begin
       s0_valid <= pg_vld && pending;
+      s0_window <= pending;
     end
   end
 
@@ -177,13 +183,12 @@ module plane_lane #(
     if (!rst_n) begin
       expected_column <= '0;
       in_page <= 1'b0;
-      protocol_seen <= 1'b0;
-    end else begin
-      protocol_seen <= accept && column_error;
-      if (accept) begin
-        expected_column <= s0_column + 7'd1;
-        in_page <= !page_end;
-      end
+    end else if (flush) begin
+      expected_column <= '0;
+      in_page <= 1'b0;
+    end else if (accept) begin
+      expected_column <= s0_column + 7'd1;
+      in_page <= !page_end;
     end
   end
 
@@ -207,6 +212,8 @@ module plane_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_loaded <= 1'b0;
+    end else if (flush) begin
+      head_loaded <= 1'b0;
     end else if (page_end) begin
       head_loaded <= expander_ready && head_loaded;
     end else if (expander_ready) begin
@@ -217,6 +224,7 @@ module plane_lane #(
   seed_expander u_seed_expander (
     .clk         (clk),
     .rst_n       (rst_n),
+    .clear       (flush),
     .start       (expander_start),
     .key         (seed_local ^ {11'd0, key_address}),
     .consume     (load_generator),
@@ -236,8 +244,13 @@ module plane_lane #(
   // Count ones and fail bits (S1 to S3)
   assign fail_bits = s0_data ^ expected;
 
+  // Drop the words in flight at a flush, so no result of the stopped pages comes out
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+    end else if (flush) begin
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
@@ -248,7 +261,27 @@ module plane_lane #(
     end
   end
 
+  // Report the S1 word's edge to the time-out count
+  // word_seen tells whether a word came on that edge, and waiting whether a page was outstanding across it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+    end else begin
+      waiting <= s0_window && pending;
+    end
+  end
+
   assign word_seen = s1_valid;
+
+  // Flag a column error from S1
+  // The flag is taken a stage late, so that a flush drops it with the word.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      protocol_seen <= 1'b0;
+    end else begin
+      protocol_seen <= s1_valid && s1_tag.error && !flush;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (accept) begin
@@ -305,7 +338,7 @@ module plane_lane #(
     if (!rst_n) begin
       s4_end <= 1'b0;
     end else begin
-      s4_end <= s3_valid && s3_tag.last;
+      s4_end <= s3_valid && s3_tag.last && !flush;
     end
   end
 
@@ -321,7 +354,7 @@ module plane_lane #(
     if (!rst_n) begin
       res_valid <= 1'b0;
     end else begin
-      res_valid <= s4_end;
+      res_valid <= s4_end && !flush;
     end
   end
 

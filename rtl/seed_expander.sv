@@ -3,6 +3,7 @@
 module seed_expander (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         clear,
   input  logic         start,
   input  logic [31:0]  key,
   input  logic         consume,
@@ -36,6 +37,8 @@ module seed_expander (
     if (!rst_n) begin
       key_valid <= 1'b0;
       key_index <= '0;
+    end else if (clear) begin
+      key_valid <= 1'b0;
     end else if (start) begin
       key_valid <= 1'b1;
       key_index <= '0;
@@ -59,6 +62,11 @@ module seed_expander (
   // the next stage, so no stage holds a whole 32-bit multiplier.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      first_partial_valid <= 1'b0;
+      first_valid <= 1'b0;
+      second_partial_valid <= 1'b0;
+      second_valid <= 1'b0;
+    end else if (clear) begin
       first_partial_valid <= 1'b0;
       first_valid <= 1'b0;
       second_partial_valid <= 1'b0;
@@ -98,6 +106,9 @@ module seed_expander (
   // Store each word in its slot
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      word_index <= '0;
+      ready <= 1'b0;
+    end else if (clear) begin
       word_index <= '0;
       ready <= 1'b0;
     end else if (start) begin

@@ -4,6 +4,7 @@ module sense_queue (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        check_rst_n,
+  input  logic        flush,
   input  logic        push,
   input  logic        kind,
   input  logic [1:0]  plane,
@@ -57,6 +58,9 @@ module sense_queue (
   // Open the window while a page is outstanding
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      count <= '0;
+      pending <= 1'b0;
+    end else if (flush) begin
       count <= '0;
       pending <= 1'b0;
     end else begin

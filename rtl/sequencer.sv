@@ -35,6 +35,7 @@ module sequencer #(
   output logic [N_LANES-1:0][1:0]  lane_plane,
   output logic [N_LANES-1:0]       lane_mask,
   output logic                     lane_clear,
+  output logic                     lane_flush,
   output logic [N_LANES-1:0]       sense_push,
   output logic                     sense_kind,
   output logic [9:0]               sense_block,
@@ -45,7 +46,7 @@ module sequencer #(
   output logic [N_LANES-1:0]       rec_write,
   output logic [23:0]              rec_valleys,
   output logic [2:0]               rec_retries,
-  input  logic [N_LANES-1:0]       pending,
+  input  logic [N_LANES-1:0]       waiting,
   input  logic [N_LANES-1:0]       word_seen,
 
   // cross-lane sum
@@ -116,6 +117,8 @@ module sequencer #(
   logic [1:0]                   outstanding;
   logic [15:0]                  request_wait;
   logic [15:0]                  page_wait;
+  logic [15:0]                  page_wait_next;
+  logic                         page_late;
   logic [1:0]                   settle;
   logic                         wordline_final;
   logic                         block_final;
@@ -337,17 +340,32 @@ module sequencer #(
   assign sense_taken = taken && (phase == PHASE_SEARCH);
 
   // Watch the controller and the page streams
+  // The page count holds the number of the edge that the lanes report, so it restarts at 1. A page then
+  // times out on the TIMEOUT-th edge in a row that some lane waits across without a word, and at once
+  // with TIMEOUT 0. The compare is registered a cycle ahead to keep it off the path from the lanes.
   assign request_stall = in_flight && !cmd_taken;
-  assign page_stall = ((pending & lane_mask) != '0) && ((word_seen & lane_mask) == '0);
-  assign timeout_hit = busy && !timeout_seen && ((request_stall && (request_wait == timeout)) || (page_stall && (page_wait == timeout)));
+  assign page_stall = ((waiting & lane_mask) != '0) && ((word_seen & lane_mask) == '0);
+  assign page_wait_next = (busy && page_stall) ? page_wait + 16'd1 : 16'd1;
+  assign timeout_hit = busy && !timeout_seen && ((request_stall && (request_wait == timeout)) || (page_stall && page_late));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_wait <= '0;
-      page_wait <= '0;
+      page_wait <= 16'd1;
+      page_late <= 1'b0;
     end else begin
       request_wait <= (busy && request_stall) ? request_wait + 16'd1 : 16'd0;
-      page_wait <= (busy && page_stall) ? page_wait + 16'd1 : 16'd0;
+      page_wait <= page_wait_next;
+      page_late <= page_wait_next >= timeout;
+    end
+  end
+
+  // Empty the lanes at a time-out
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_flush <= 1'b0;
+    end else begin
+      lane_flush <= timeout_hit;
     end
   end
 
@@ -521,11 +539,13 @@ module sequencer #(
   end
 
   // Push the transferred sense to the lanes of the pass
+  // A page time-out can meet a transfer in one cycle. That command is dropped with the rest, so
+  // it opens no window.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sense_push <= '0;
     end else begin
-      sense_push <= taken_data ? lane_mask : '0;
+      sense_push <= (taken_data && !timeout_hit) ? lane_mask : '0;
     end
   end
 

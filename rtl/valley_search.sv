@@ -51,9 +51,12 @@ module valley_search (
   logic               sum_flat;
   logic signed [20:0] bound_low;
   logic signed [20:0] bound_high;
+  logic signed [20:0] latest_low;
+  logic signed [20:0] latest_high;
   logic               first_bin;
   logic               sweep_last;
   logic signed [20:0] sum_signed;
+  logic signed [20:0] sum_reflected;
   logic               new_minimum;
   logic [19:0]        sum_twice;
   logic               high_side;
@@ -102,9 +105,10 @@ module valley_search (
   assign result_bisects = bisecting ? ({1'b0, bisect_count} < ({1'b0, sweep_stride_exp} - 4'd1)) : (sweep_stride_exp != 3'd0);
 
   // Test the sweep bin against the least so far
-  // The bounds hold sum_previous -/+ bin_min, so a strict minimum is one window compare.
+  // The least bin is the smaller of the least before the previous result and the previous bin, so the
+  // bin is a new minimum when the sum lies inside both windows around sum_previous.
   assign sum_signed = {2'b00, sum_ones};
-  assign new_minimum = first_bin || ((sum_signed > bound_low) && (sum_signed < bound_high));
+  assign new_minimum = first_bin || ((sum_signed > bound_low) && (sum_signed < bound_high) && (sum_signed > latest_low) && (sum_signed < latest_high));
 
   // Test the bisection midpoint
   // |C(m) - C(lo)| <= |C(hi) - C(m)| holds when 2C(m) - C(lo) - C(hi) and C(hi) - C(lo) differ in
@@ -114,26 +118,38 @@ module valley_search (
   assign low_moves = bisecting ? !high_side : new_minimum;
   assign bisect_offset = low_moves ? candidate_move : candidate_stay;
 
-  // Precompute the candidates and bounds for the next result
-  // They follow their sources one cycle late, well ahead of the next page result.
+  // Bisection candidates
+  assign candidate_stay = bisecting ? low_offset + (half >> 1) : low_offset + half_first;
+  assign candidate_move = bisecting ? low_offset + half + (half >> 1) : previous_offset + half_first;
+
+  // Precompute the bracket terms
+  // They follow the bracket one cycle late. Only a bisection result reads them, and its sense is issued
+  // on the decision of the result before, so it never comes on the next cycle.
   always_ff @(posedge clk) begin
-    if (bisecting) begin
-      candidate_stay <= low_offset + (half >> 1);
-      candidate_move <= low_offset + half + (half >> 1);
-    end else begin
-      candidate_stay <= low_offset + half_first;
-      candidate_move <= previous_offset + half_first;
-    end
     sum_total <= {1'b0, sum_low} + {1'b0, sum_high};
     sum_rising <= sum_high > sum_low;
     sum_flat <= sum_high == sum_low;
-    bound_low <= $signed({2'b00, sum_previous}) - $signed({2'b00, bin_min});
-    bound_high <= $signed({2'b00, sum_previous}) + $signed({2'b00, bin_min});
   end
 
   // Histogram bin of this result
   assign difference = $signed({1'b0, sum_ones}) - $signed({1'b0, sum_previous});
   assign magnitude = difference[19] ? 19'(-difference) : difference[18:0];
+
+  // Windows for the next sweep result
+  // They are loaded from this result's own terms, because the next result can follow on the next cycle,
+  // and none of them waits for the minimum test. This sum -/+ this bin are the previous sum and the
+  // previous sum reflected about this one. The window of the least bin stays open after the first bin,
+  // which has no least bin before it.
+  assign sum_reflected = $signed({1'b0, sum_ones, 1'b0}) - $signed({2'b00, sum_previous});
+
+  always_ff @(posedge clk) begin
+    if (search_result && !bisecting) begin
+      latest_low <= difference[19] ? sum_reflected : $signed({2'b00, sum_previous});
+      latest_high <= difference[19] ? $signed({2'b00, sum_previous}) : sum_reflected;
+      bound_low <= first_bin ? -21'sd1 : sum_signed - $signed({2'b00, bin_min});
+      bound_high <= first_bin ? 21'sh0FFFFF : sum_signed + $signed({2'b00, bin_min});
+    end
+  end
 
   // Result side of the sweep and the bisection state
   always_ff @(posedge clk or negedge rst_n) begin
