@@ -67,15 +67,15 @@
       "+test=workload",
       "+test=idle",
       "+test=retry",
-      "+test=valley",
+      "+test=valley +then=lagging",
       "+test=full",
       "+test=ring",
-      "+test=abort",
+      "+test=abort +then=timeout",
       "+test=resets",
       "+verilator+rand+reset+2 +test=reset_minimum",
       "+test=clock_stop",
-      "+test=protocol",
-      "+test=eco"
+      "+test=protocol +then=page_ends",
+      "+test=eco +then=wait_abort"
     ]
   },
   "spec": "doc/interface.rst",

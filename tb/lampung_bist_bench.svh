@@ -171,6 +171,7 @@ class stream_page;
   longint last_edge;
   int command_index;
   int position;
+  bit late;
 endclass
 
 class issued_command;
@@ -210,12 +211,31 @@ int request_wait = 0;
 int request_delay = 0;
 bit transfer_last_edge = 0;
 longint transfer_edge_last = -10;
+longint request_fall = 0;
+
+// Page delay per plane, and one command whose pages come a set number of edges after its transfer, or are
+// held until abandon_late_pages when late_cycles is negative. Customer reads may go ahead of such a page once
+// customer_before_late is set.
+int stream_delay[4] = '{0, 0, 0, 0};
+int late_index = -1;
+int late_cycles = 0;
+bit customer_before_late = 0;
+
+// One command acknowledged on a set edge, counted from the first edge that samples its ac_req high
+int exact_ack_index = -1;
+int exact_ack_edge = 0;
 
 initial
   foreach (customer_pool[i])
     customer_pool[i] = nand_array::random_word(64'(i) * 64'h51 + 64'h77);
 
 function automatic bit plane_busy(int plane);
+  stream_page head;
+  if (customer_before_late && !plane_reserved[plane] && stream_queue[plane].size() > 0) begin
+    head = stream_queue[plane][0];
+    if (head.late && head.position == 0 && cycle + 2 < head.earliest)
+      return 0;
+  end
   return plane_reserved[plane] || stream_queue[plane].size() > 0;
 endfunction
 
@@ -265,7 +285,10 @@ task automatic accept_command(bit [47:0] bits, longint tick);
           page.data = expected.entry[index].data[p];
         else
           page.data = array.read(command, p, index);
-        page.earliest = tick + 32 + random_range(0, page_jitter_max);
+        page.earliest = tick + 32 + random_range(0, page_jitter_max) + stream_delay[p];
+        page.late = index == late_index;
+        if (page.late)
+          page.earliest = late_cycles < 0 ? 64'h7FFFFFFFFFFFFFFF : tick + late_cycles;
         page.command_index = index;
         page.position = 0;
         stream_queue[p].push_back(page);
@@ -298,12 +321,27 @@ task automatic flush_controller();
   ac_ack <= 0;
 endtask
 
+// Give up the pages that were held back for ever
+task automatic abandon_late_pages();
+  issued_command item;
+  for (int p = 0; p < 4; p++)
+    for (int i = stream_queue[p].size() - 1; i >= 0; i--)
+      if (stream_queue[p][i].late && stream_queue[p][i].position == 0) begin
+        item = issued[stream_queue[p][i].command_index];
+        item.pages_left--;
+        if (item.pages_left == 0)
+          outstanding_data--;
+        stream_queue[p].delete(i);
+      end
+endtask
+
 bit [47:0] held_command;
 
 always @(posedge clk) begin
   bit request;
   bit [47:0] command;
   bit acknowledge;
+  bit answer;
   longint tick;
 
   request = ac_req;
@@ -323,6 +361,8 @@ always @(posedge clk) begin
       fail("ac_req unknown");
     if (request && !request_previous)
       request_rise = tick;
+    if (!request && request_previous)
+      request_fall = tick;
     if (transfer_last_edge && (!request || command != held_command))
       fail("ac_req or ac_cmd changed on the edge after the transfer");
     if (request && request_previous && !transfer_last_edge && command != held_command)
@@ -345,7 +385,11 @@ always @(posedge clk) begin
       if (request && !transfer_last_edge) begin
         if (request_wait == 0)
           request_delay = random_range(ack_delay_min, ack_delay_max);
-        if (request_wait >= request_delay && issued.size() != refuse_index && !hold_ack) begin
+        if (issued.size() == exact_ack_index)
+          answer = tick + 1 == request_rise + exact_ack_edge;
+        else
+          answer = request_wait >= request_delay && issued.size() != refuse_index;
+        if (answer && !hold_ack) begin
           ac_ack <= 1;
           for (int p = 0; p < 4; p++)
             if (command[47:44] != OP_MARK && command[40 + p])

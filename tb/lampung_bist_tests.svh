@@ -1240,10 +1240,11 @@ function automatic int first_wait(int wordline);
 endfunction
 
 // Abort in the wait after level A's first sweep. The sweep's last page is held at its last word on every
-// stream until the abort write is on the ring, and released 24 edges after the edge that samples the write's
-// first byte. The core cannot take the write before its seventh byte, 37 edges after the first, so the abort
-// lands after the last word; no request may follow, so it lands before the waiting command.
-task automatic abort_in_wait(test_config_t settings, nand_array pages);
+// stream until the abort write is on the ring, and released release_delay edges (24 unless given) after the
+// edge that samples the write's first byte. The core cannot take the write before its seventh byte, 37 edges
+// after the first, so with a delay below 37 the abort lands after the last word; no request may follow, so it
+// lands before the waiting command.
+task automatic abort_in_wait(test_config_t settings, nand_array pages, int release_delay = 24);
   bit [31:0] status;
   bit [31:0] value;
   bit [31:0] valleys_before;
@@ -1290,7 +1291,7 @@ task automatic abort_in_wait(test_config_t settings, nand_array pages);
         @(posedge clk);
       while ($realtime < access_first_time)
         @(posedge clk);
-      release_edge = cycle + 1 + 24;
+      release_edge = cycle + 1 + release_delay;
       for (int p = 0; p < 4; p++)
         foreach (stream_queue[p][i])
           if (stream_queue[p][i].command_index == waiting - 1)
@@ -1315,7 +1316,7 @@ task automatic abort_in_wait(test_config_t settings, nand_array pages);
   expect_register(ADDRESS_VALLEYS, valleys_before, "VALLEYS after an abort in the wait");
   expect_register(ADDRESS_MARGIN, margin_readback(settings), "MARGIN after an abort in the wait");
   $display("%0t: %s: last word of command %0d on edge %0d, abort write's first byte on edge %0d, STATUS %h, %0d commands",
-           $time, test_name, waiting - 1, release_edge, release_edge - 24, status, issued.size());
+           $time, test_name, waiting - 1, release_edge, release_edge - release_delay, status, issued.size());
 endtask
 
 // Stop the second word line in level A's widened sweep, by an abort or by a refused acknowledge. The first
@@ -1671,10 +1672,540 @@ task automatic test_eco();
   test_name = "eco";
 endtask
 
-task automatic run_named_test();
-  $display("%0t: %s: seed %0d, %0d lanes, revision %s", $time, test_name, seed, LANES, REVISION_NAME);
-  check_pattern_states();
-  power_up(test_name == "reset_minimum" ? reset_minimum_ns() : reset_minimum_ns() + 100.0);
+// Page ends out of step, time-outs and a stop in the margin wait
+
+// Level senses of the chosen planes end early: their first words as read, then one word with column 127.
+// A set of offsets limits this to the senses at those offsets.
+class short_page_array extends nand_array;
+  bit [3:0] short_planes;
+  int short_words;
+  bit short_offset[bit [7:0]];
+
+  function new(bit [31:0] pattern_seed);
+    super.new(pattern_seed);
+    short_planes = 0;
+    short_words = PAGE_WORDS;
+  endfunction
+
+  virtual function page_data read(command_t command, int plane, int index);
+    page_data full;
+    page_data data;
+    full = super.read(command, plane, index);
+    if (command.opcode != OP_SENSE || !short_planes[plane])
+      return full;
+    if (short_offset.num() > 0 && !short_offset.exists(command.offset0))
+      return full;
+    data = new();
+    for (int j = 0; j < short_words - 1; j++)
+      data.push(full.word[j], full.column[j]);
+    data.push(full.word[full.word.size() - 1], 7'd127);
+    return data;
+  endfunction
+endclass
+
+// Run one test and compare it with the model. A test that never ends has been reported, and its tables are
+// not read.
+task automatic finished_test(test_config_t settings, nand_array pages, longint limit_cycles);
+  bit [31:0] status;
+  prepare(settings, pages);
+  configure(settings);
+  start_test();
+  wait_done(limit_cycles, status);
+  if (status[0])
+    return;
+  check_results(status, 1);
+  remember_steps();
+endtask
+
+// Free an engine that a failed case left busy, so that the next case starts idle
+task automatic end_hung_test();
+  bit [31:0] status;
+  read_register(ADDRESS_STATUS, status);
+  if (!status[0])
+    return;
+  $display("%0t: %s: STATUS %h, the engine is still busy and is reset", $time, test_name, status);
+  pulse_core_reset(reset_minimum_ns());
+  expected = null;
+endtask
+
+task automatic wait_commands(int count, longint limit_cycles);
+  longint start;
+  start = cycle;
+  while (issued.size() < count && cycle - start < limit_cycles)
+    @(posedge clk);
+  if (issued.size() < count)
+    fail($sformatf("%0d commands after %0d cycles, expected %0d", issued.size(), limit_cycles, count));
+endtask
+
+function automatic int first_read();
+  foreach (expected.entry[i])
+    if (expected.entry[i].kind == KIND_READ)
+      return i;
+  return -1;
+endfunction
+
+// Hold a case to its intent: plane early ends the second page before plane late ends the first
+task automatic check_overtaken(int early, int late);
+  longint second_end;
+  longint first_end;
+  if (issued.size() < 2) begin
+    fail("fewer than two commands, so no plane could end two pages");
+    return;
+  end
+  second_end = issued[1].last_word_edge[early];
+  first_end = issued[0].last_word_edge[late];
+  if (second_end < 0 || first_end < 0 || second_end >= first_end)
+    fail($sformatf("plane %0d ended the second page on edge %0d, plane %0d the first on edge %0d, expected the second first",
+                   early, second_end, late, first_end));
+  else
+    $display("%0t: %s: plane %0d ended the second page on edge %0d, plane %0d the first on edge %0d", $time,
+             test_name, early, second_end, late, first_end);
+endtask
+
+// A plane whose pages trail the others' by a page, then one whose level senses end after 40 words with the
+// streams in step. In both, a lane ends its second page before the slowest lane of the mask ends the first.
+task automatic test_lagging();
+  test_config_t settings;
+  short_page_array pages;
+  int lagging;
+
+  settings = base_config();
+  settings.first_wordline = 90;
+  settings.sweep_start = 8'hEC;
+  settings.stride_exp = 1;
+  settings.steps = 3;
+  settings.retry_max = 1;
+  ack_delay_max = 0;
+  page_jitter_max = 0;
+
+  // the last plane of the first pass lags
+  lagging = LANES == 4 ? 3 : 2;
+  stream_delay[lagging] = PAGE_WORDS + 72;
+  test_name = "lagging plane";
+  finished_test(settings, new_array(settings), 20000);
+  check_overtaken(0, lagging);
+  stream_delay[lagging] = 0;
+  end_hung_test();
+
+  // plane 0 ends its pages early by protocol errors
+  settings.first_wordline = 91;
+  pages = new(settings.seed);
+  pages.short_planes = 4'b0001;
+  pages.short_words = 40;
+  test_name = "lagging short pages";
+  finished_test(settings, pages, 20000);
+  check_overtaken(0, lagging);
+  end_hung_test();
+  test_name = "lagging";
+endtask
+
+// Run a test whose odd sweep steps return pages of one word, and check that each such page starts on the edge
+// after the page before it ends on every stream
+task automatic consecutive_ends(test_config_t settings, short_page_array pages);
+  bit [31:0] status;
+  int joined;
+  int read_index;
+
+  prepare(settings, pages);
+  configure(settings);
+  start_test();
+  wait_done(40000, status);
+
+  joined = 0;
+  for (int i = 1; i < issued.size() && i < expected.entry.size(); i++)
+    if (expected.entry[i].kind == KIND_SWEEP && expected.entry[i].step % 2 == 1)
+      for (int p = 0; p < 4; p++)
+        if (issued[i].command.planes[p]) begin
+          if (issued[i].first_word_edge[p] != issued[i - 1].last_word_edge[p] + 1)
+            fail($sformatf("plane %0d: one-word page of command %0d on edge %0d, the page before ended on edge %0d",
+                           p, i, issued[i].first_word_edge[p], issued[i - 1].last_word_edge[p]));
+          else
+            joined++;
+        end
+  $display("%0t: %s: %0d one-word pages on the edge after the page before", $time, test_name, joined);
+  if (joined == 0)
+    fail("no one-word page followed the page before on the next edge");
+
+  read_index = first_read();
+  if (read_index >= 0 && read_index < issued.size() &&
+      issued[read_index].command.offset0 != expected.entry[read_index].command.offset0)
+    fail($sformatf("lower page read at offset0 %0d, valley B of the sums as accepted is %0d",
+                   signed'(issued[read_index].command.offset0), signed'(expected.entry[read_index].command.offset0)));
+  check_results(status, 1);
+endtask
+
+// Page ends on consecutive edges: every odd sweep step returns a page of one word with column 127
+task automatic test_page_ends();
+  test_config_t settings;
+  short_page_array pages;
+
+  settings = base_config();
+  settings.first_wordline = 95;
+  settings.sweep_start = 8'hEC;
+  settings.stride_exp = 0;
+  settings.steps = 6;
+  settings.retry_max = 0;
+  ack_delay_max = 0;
+  page_jitter_max = 0;
+  pages = new(settings.seed);
+  pages.short_planes = 4'hF;
+  pages.short_words = 1;
+  for (int k = 1; k < settings.steps; k += 2)
+    pages.short_offset[8'(settings.sweep_start + (k << settings.stride_exp))] = 1;
+  test_name = "page ends stride 1";
+  consecutive_ends(settings, pages);
+  end_hung_test();
+
+  // stride 2, so that the bisection starts from a sweep whose last page ends next to the one before
+  settings.first_wordline = 96;
+  settings.stride_exp = 1;
+  pages = new(settings.seed);
+  pages.short_planes = 4'hF;
+  pages.short_words = 1;
+  for (int k = 1; k < settings.steps; k += 2)
+    pages.short_offset[8'(settings.sweep_start + (k << settings.stride_exp))] = 1;
+  test_name = "page ends stride 2";
+  consecutive_ends(settings, pages);
+  end_hung_test();
+  test_name = "page_ends";
+endtask
+
+// Poll STATUS from the acknowledge of a page that does not come. A read answered before the time-out must
+// show busy, and one sent 40 cycles after it must show done.
+task automatic wait_time_out(longint acknowledge, int timeout, output bit [31:0] status);
+  longint asked;
+  forever begin
+    asked = cycle;
+    read_register(ADDRESS_STATUS, status);
+    if (status[1] && !status[0]) begin
+      if (cycle < acknowledge + timeout)
+        fail($sformatf("STATUS %h answered %0d cycles after the acknowledge, before the time-out of %0d", status,
+                       cycle - acknowledge, timeout));
+      break;
+    end
+    if (asked > acknowledge + timeout + 40) begin
+      fail($sformatf("STATUS %h in a read sent %0d cycles after the acknowledge, time-out %0d", status,
+                     asked - acknowledge, timeout));
+      break;
+    end
+  end
+  $display("%0t: %s: STATUS %h answered %0d cycles after the acknowledge", $time, test_name, status,
+           cycle - acknowledge);
+endtask
+
+// Nothing of a stopped test may remain: no record, no protocol error, no further command
+task automatic check_stopped(int commands, string what);
+  bit [31:0] status;
+  read_register(ADDRESS_STATUS, status);
+  if (status != 32'hE)
+    fail($sformatf("STATUS %h %s, expected 0000000E", status, what));
+  for (int lane = 0; lane < LANES; lane++)
+    expect_register(ADDRESS_PAGE_COUNT + 16'(lane), 0, $sformatf("PAGE_COUNT%0d %s", lane, what));
+  expect_register(ADDRESS_LOG_COUNT, 0, $sformatf("LOG_COUNT %s", what));
+  if (issued.size() != commands)
+    fail($sformatf("%0d commands %s, expected %0d", issued.size(), what, commands));
+  $display("%0t: %s: STATUS %h and %0d commands %s", $time, test_name, status, issued.size(), what);
+endtask
+
+// The lower page read is acknowledged and its page comes late cycles after the acknowledge, or never when late
+// is negative. Customer reads run on its streams once the time-out shows.
+task automatic page_time_out(test_config_t settings, int late);
+  bit [31:0] status;
+  int read_index;
+  longint customer_before;
+
+  prepare(settings, new_array(settings));
+  read_index = first_read();
+  late_index = read_index;
+  late_cycles = late;
+  configure(settings);
+  start_test();
+  wait_commands(read_index + 1, 40000);
+  if (issued.size() > read_index) begin
+    wait_time_out(issued[read_index].transfer_edge, settings.timeout, status);
+    if (status != 32'hE)
+      fail($sformatf("STATUS %h after the page time-out, expected 0000000E", status));
+  end
+
+  customer_before = customer_words;
+  customer_before_late = 1;
+  if (late >= 0 && issued.size() > read_index)
+    while (issued[read_index].pages_left > 0)
+      @(posedge clk);
+  repeat (1000) @(posedge clk);
+  customer_before_late = 0;
+  abandon_late_pages();
+  late_index = -1;
+  if (customer_words == customer_before)
+    fail("no customer read after the time-out");
+  check_stopped(read_index + 1, late >= 0 ? "after the late page and customer reads" : "after customer reads");
+endtask
+
+// The lower page read's page starts on the given edge after its transfer. The lanes wait from the third
+// edge, so the first word counts up to edge TIMEOUT + 2, and a page that starts later is dropped.
+task automatic page_on_edge(test_config_t settings, int edge_number);
+  bit [31:0] status;
+  int read_index;
+  longint first_word;
+
+  prepare(settings, new_array(settings));
+  read_index = first_read();
+  late_index = read_index;
+  late_cycles = edge_number;
+  configure(settings);
+  start_test();
+  wait_done(40000, status);
+  if (issued.size() > read_index)
+    while (issued[read_index].pages_left > 0)
+      @(posedge clk);
+  late_index = -1;
+  if (issued.size() <= read_index) begin
+    fail($sformatf("the lower page read was not transferred, STATUS %h", status));
+    return;
+  end
+  for (int p = 0; p < 4; p++) begin
+    first_word = issued[read_index].first_word_edge[p];
+    if (issued[read_index].command.planes[p] && first_word - issued[read_index].transfer_edge != edge_number)
+      fail($sformatf("plane %0d: first word of the lower page sampled %0d edges after the transfer, intended %0d", p,
+                     first_word - issued[read_index].transfer_edge, edge_number));
+  end
+  if (edge_number <= settings.timeout + 2) begin
+    check_results(status, 1);
+    return;
+  end
+  if (status != 32'hE)
+    fail($sformatf("STATUS %h with the first word %0d edges after the transfer, expected 0000000E", status,
+                   edge_number));
+  repeat (500) @(posedge clk);
+  check_stopped(read_index + 1, "after the page that started too late");
+endtask
+
+// Acknowledge the lower page read on the given edge of its request, counted from 0 on the first edge that
+// samples ac_req high. Edges 0 to TIMEOUT - 1 count; a later acknowledge transfers a command whose pages the
+// engine drops.
+task automatic acknowledge_on_edge(test_config_t settings, int edge_number);
+  bit [31:0] status;
+  int read_index;
+  int high_edges;
+
+  prepare(settings, new_array(settings));
+  read_index = first_read();
+  exact_ack_index = read_index;
+  exact_ack_edge = edge_number;
+  configure(settings);
+  start_test();
+  wait_done(40000, status);
+  exact_ack_index = -1;
+  if (issued.size() <= read_index) begin
+    fail($sformatf("the lower page read was not transferred, STATUS %h", status));
+    return;
+  end
+  if (issued[read_index].transfer_edge - issued[read_index].rise_edge != edge_number)
+    fail($sformatf("acknowledge sampled on edge %0d of the request, intended %0d",
+                   issued[read_index].transfer_edge - issued[read_index].rise_edge, edge_number));
+  if (edge_number < settings.timeout) begin
+    check_results(status, 1);
+    return;
+  end
+
+  // the request times out, and the pages of the late acknowledge are dropped
+  high_edges = int'(request_fall - issued[read_index].rise_edge);
+  $display("%0t: %s: acknowledge on edge %0d of the request, ac_req sampled high on %0d edges", $time, test_name,
+           edge_number, high_edges);
+  if (high_edges != settings.timeout + 2)
+    fail($sformatf("ac_req sampled high on %0d edges, expected %0d with TIMEOUT %0d", high_edges, settings.timeout + 2,
+                   settings.timeout));
+  if (status != 32'hE)
+    fail($sformatf("STATUS %h after an acknowledge on edge %0d, expected 0000000E", status, edge_number));
+  while (issued[read_index].pages_left > 0)
+    @(posedge clk);
+  repeat (500) @(posedge clk);
+  check_stopped(read_index + 1, "after the pages of the late acknowledge");
+endtask
+
+// With TIMEOUT 0 the first request times out at once
+task automatic time_out_zero(test_config_t settings);
+  bit [31:0] status;
+  longint started;
+  int high_edges;
+
+  prepare(settings, new_array(settings));
+  configure(settings);
+  started = cycle;
+  hold_ack = 1;
+  start_test();
+  wait_done(20000, status);
+  hold_ack = 0;
+  high_edges = int'(request_fall - request_rise);
+  $display("%0t: %s: ac_req sampled high on %0d edges", $time, test_name, high_edges);
+  if (request_rise <= started || high_edges != 2)
+    fail($sformatf("ac_req sampled high on %0d edges from edge %0d with TIMEOUT 0, expected 2 from a request after edge %0d",
+                   high_edges, request_rise, started));
+  repeat (500) @(posedge clk);
+  check_stopped(0, "with TIMEOUT 0");
+endtask
+
+// Page and request time-outs, each followed by a clean test
+task automatic test_timeout();
+  test_config_t settings;
+  test_config_t clean;
+
+  settings = base_config();
+  settings.sweep_start = 8'hF0;
+  settings.stride_exp = 1;
+  settings.steps = 4;
+  settings.retry_max = 0;
+  clean = settings;
+  clean.timeout = 400;
+
+  // acknowledges on the last counting edge of a request and on the edge after it
+  settings.timeout = 100;
+  settings.first_wordline = 110;
+  test_name = "timeout last counting acknowledge";
+  acknowledge_on_edge(settings, 99);
+  end_hung_test();
+  settings.first_wordline = 111;
+  test_name = "timeout late acknowledge";
+  acknowledge_on_edge(settings, 100);
+  end_hung_test();
+  clean.first_wordline = 112;
+  test_name = "timeout late acknowledge, next test";
+  full_test(clean, new_array(clean), 40000);
+  end_hung_test();
+
+  settings.timeout = 0;
+  settings.first_wordline = 113;
+  test_name = "timeout 0";
+  time_out_zero(settings);
+  end_hung_test();
+  clean.first_wordline = 114;
+  test_name = "timeout 0, next test";
+  full_test(clean, new_array(clean), 40000);
+  end_hung_test();
+
+  // the lower page's first word on the last edge that counts and on the edge after it
+  settings.timeout = 400;
+  settings.first_wordline = 115;
+  test_name = "timeout page on the last edge";
+  page_on_edge(settings, 402);
+  end_hung_test();
+  settings.first_wordline = 116;
+  test_name = "timeout page an edge late";
+  page_on_edge(settings, 403);
+  end_hung_test();
+  clean.first_wordline = 117;
+  test_name = "timeout page an edge late, next test";
+  full_test(clean, new_array(clean), 40000);
+  end_hung_test();
+
+  // a lane waiting 200 cycles for its pages while the others take words does not time out
+  settings.timeout = 100;
+  settings.first_wordline = 118;
+  settings.steps = 3;
+  ack_delay_max = 0;
+  page_jitter_max = 0;
+  stream_delay[LANES == 4 ? 3 : 2] = PAGE_WORDS + 72;
+  test_name = "timeout lagging plane";
+  finished_test(settings, new_array(settings), 20000);
+  stream_delay[LANES == 4 ? 3 : 2] = 0;
+  ack_delay_max = 3;
+  page_jitter_max = 4;
+  settings.steps = 4;
+  end_hung_test();
+
+  // the lower page comes 1,000 cycles after its acknowledge
+  settings.timeout = 400;
+  settings.first_wordline = 119;
+  test_name = "timeout late page";
+  page_time_out(settings, 1000);
+  end_hung_test();
+  clean.first_wordline = 120;
+  test_name = "timeout late page, next test";
+  full_test(clean, new_array(clean), 40000);
+  end_hung_test();
+
+  // the lower page never comes
+  settings.first_wordline = 121;
+  test_name = "timeout lost page";
+  page_time_out(settings, -1);
+  end_hung_test();
+  clean.first_wordline = 122;
+  test_name = "timeout lost page, next test";
+  full_test(clean, new_array(clean), 40000);
+  test_name = "timeout";
+endtask
+
+// Run a test at margin 0 right after an abort, whose first sense must be the sweep start and whose search the
+// base's
+task automatic margin_zero_after_abort(test_config_t settings);
+  bit [31:0] status;
+  prepare(settings, new_array(settings));
+  configure(settings);
+  write_register(ADDRESS_MARGIN, margin_word(settings));
+  start_test();
+  wait_done(40000, status);
+  if (issued.size() == 0)
+    fail("no command after the start");
+  else if (issued[0].command.offset0 != settings.sweep_start)
+    fail($sformatf("first sense at offset0 %0d after an abort in the margin wait, expected the sweep start %0d",
+                   signed'(issued[0].command.offset0), signed'(settings.sweep_start)));
+  check_results(status, 1);
+endtask
+
+// Abort in the wait after a first sweep that would widen, at eight points four edges apart across the wait.
+// After each, with no reset, a test at margin 0 must search as the base does.
+task automatic test_wait_abort();
+  test_config_t settings;
+  test_config_t follow;
+  nand_array pages;
+  int delays[8];
+
+  if (!HAS_MARGIN_FIELD) begin
+    $display("%0t: %s: revision %s has no valley margin, so there is no wait to abort in", $time, test_name,
+             REVISION_NAME);
+    return;
+  end
+
+  // flat counts, so k* = 1 and the test fails for the missing lower neighbour
+  settings = base_config();
+  settings.planes = 4'hA;
+  settings.sweep_start = 8'hC4;
+  settings.stride_exp = 2;
+  settings.steps = 6;
+  settings.retry_max = 0;
+  settings.margin = 255;
+  settings.widen_start = 8'h9C;
+  pages = new_array(settings);
+  pages.exact_reads = 1;
+  for (int level = 0; level < 3; level++)
+    pages.shape_level(level, 20000, 0, '{}, '{}, '{});
+
+  follow = base_config();
+  follow.planes = 4'hA;
+  follow.sweep_start = 8'd20;
+  follow.stride_exp = 0;
+  follow.steps = 2;
+  follow.retry_max = 0;
+  follow.margin = 0;
+  follow.widen_start = 8'h9C;
+
+  // edges from the abort write's first byte to the sweep's last word
+  foreach (delays[i])
+    delays[i] = 34 - 4 * i;
+  foreach (delays[i]) begin
+    settings.first_wordline = 120 + 2 * i;
+    test_name = $sformatf("wait abort %0d", delays[i]);
+    abort_in_wait(settings, pages, delays[i]);
+    end_hung_test();
+    follow.first_wordline = 121 + 2 * i;
+    test_name = $sformatf("wait abort %0d, margin 0 after it", delays[i]);
+    margin_zero_after_abort(follow);
+    end_hung_test();
+  end
+  test_name = "wait_abort";
+endtask
+
+task automatic run_test();
   case (test_name)
     "workload": test_workload();
     "idle": test_idle();
@@ -1689,6 +2220,28 @@ task automatic run_named_test();
     "protocol": test_protocol();
     "lanes": test_lanes();
     "eco": test_eco();
+    "lagging": test_lagging();
+    "timeout": test_timeout();
+    "wait_abort": test_wait_abort();
+    "page_ends": test_page_ends();
     default: fail($sformatf("no test named %s", test_name));
   endcase
+endtask
+
+task automatic run_named_test();
+  string next_test;
+
+  $display("%0t: %s: seed %0d, %0d lanes, revision %s", $time, test_name, seed, LANES, REVISION_NAME);
+  check_pattern_states();
+  power_up(test_name == "reset_minimum" ? reset_minimum_ns() : reset_minimum_ns() + 100.0);
+  run_test();
+
+  // Run a second test after a fresh reset
+  // Sign-off takes at most twelve runs, so a run may carry the test of a related case after its own.
+  if ($value$plusargs("then=%s", next_test)) begin
+    test_name = next_test;
+    $display("%0t: %s: after the first test, from a fresh reset", $time, test_name);
+    power_up(reset_minimum_ns() + 100.0);
+    run_test();
+  end
 endtask
