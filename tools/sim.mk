@@ -14,8 +14,10 @@ SIM_CELLS := $(SIM_CELL_DIR)/sg13g2_udp.v $(SIM_CELL_DIR)/sg13g2_stdcell.v
 SIM_MODEL := model/lampung_bist_model_pkg.sv tb/lampung_bist_array_pkg.sv
 SIM_BENCH := tb/lampung_bist_tb.sv tb/lampung_bist_bench.svh tb/lampung_bist_tests.svh
 
-# Runs of the sign-off bench, one test each, as design.json lists them; reset_minimum starts from random state
-SIM_RUNS := workload idle retry valley full ring abort resets reset_minimum clock_stop protocol eco
+# Runs of the sign-off bench, as design.json lists them; reset_minimum starts from random state
+# A run written test:next runs the second test after the first, from a fresh reset (+then).
+SIM_RUNS := workload idle retry valley:lagging full ring abort:timeout resets reset_minimum clock_stop protocol:page_ends \
+            eco:wait_abort
 
 VERILATOR ?= verilator
 # Compile without optimization: the bench's own module becomes one C++ file of about 13 MB, which takes
@@ -50,10 +52,11 @@ sim-runs: $(SIM_BUILD)/bench/Vlampung_bist_tb
 	@status=0; for run in $(SIM_RUNS); do \
 	  start=$$(date +%s.%N); \
 	  extra=; [ $$run = reset_minimum ] && extra=+verilator+rand+reset+2; \
-	  $< +verilator+seed+1 $$extra +test=$$run +period_ps=$(SIM_PERIOD_PS) > $(SIM_BUILD)/run.$$run.log 2>&1; \
+	  case $$run in *:*) extra="$$extra +then=$${run#*:}";; esac; \
+	  $< +verilator+seed+1 $$extra +test=$${run%%:*} +period_ps=$(SIM_PERIOD_PS) > $(SIM_BUILD)/run.$$run.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(SIM_BUILD)/run.$$run.log | tail -1); \
-	  printf "%-14s %6s s  %s\n" $$run $$(awk -v a=$$start -v b=$$end 'BEGIN { printf "%.1f", b - a }') "$${verdict:-no verdict}"; \
+	  printf "%-22s %6s s  %s\n" $$run $$(awk -v a=$$start -v b=$$end 'BEGIN { printf "%.1f", b - a }') "$${verdict:-no verdict}"; \
 	  grep -q "^BENCH PASS" $(SIM_BUILD)/run.$$run.log || status=1; \
 	done; \
 	grep -h "^FIGURE" $(SIM_BUILD)/run.workload.log || true; exit $$status
@@ -78,8 +81,9 @@ $(SIM_BUILD)/lanes%/Vlane_count_tb: $(SIM_RTL) $(SIM_MODEL) $(SIM_BENCH) tests/l
 	  $(SIM_CELLS) $(SIM_MACROS) $(SIM_RTL) $(SIM_MODEL) tests/lane_count_tb.sv > $(SIM_BUILD)/lanes$*.build.log 2>&1 \
 	  || (grep -A3 "%Error" $(SIM_BUILD)/lanes$*.build.log | head -30; false)
 
-# Runs as lanes:test, the full run at two lanes for its two passes into one page table
-SIM_LANE_RUNS := 2:lanes 3:lanes 2:full
+# Runs as lanes:test, the full run at two lanes for its two passes into one page table, and a lagging
+# plane at two lanes, where lane 1 serves the lagging plane 2 in its first pass
+SIM_LANE_RUNS := 2:lanes 3:lanes 2:full 2:lagging
 sim-lanes: $(SIM_BUILD)/lanes2/Vlane_count_tb $(SIM_BUILD)/lanes3/Vlane_count_tb
 	@status=0; for run in $(SIM_LANE_RUNS); do \
 	  lanes=$${run%%:*}; test=$${run#*:}; log=$(SIM_BUILD)/lanes$$lanes.$$test.log; \
