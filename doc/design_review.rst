@@ -422,3 +422,58 @@ grade-trial``).
        state, and the grade's slack in the seed expander: +0.359 ns on the
        routed layout, from ``word_key`` to ``first_partial``
        (``make grade-review-paths``), without an added stage.
+
+Repair review
+-------------
+
+The repair of four engine faults (the cross-lane sum's results of a lagging
+plane, the time-out's flush of the lanes, the valley search's windows for
+results on consecutive cycles and the stop of the margin test) and the new
+layout of every revision were reviewed once, by reading, against the
+requirements, the plan and the interface document as changed, with cycle
+models of the cross-lane sum (3,000 random cases with lagging streams, masks
+and one-cycle delays) and of the sweep compare (200,000 random sweeps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Entry
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - The requirements build each engineering change as a script on the
+       frozen, routed database (at most 300 instances added and 1% moved,
+       clock tree frozen). The repaired eco1 and final are synthesized and
+       laid out anew, so every instance is placed again and the clock tree
+       is rebuilt, and their sign-off configurations no longer bound added
+       and moved instances or freeze the clock tree.
+     - High
+     - None in this repair. The faults lie in the base's RTL, so no
+       revision's netlist is the frozen one any more, and the round scripts
+       name nets of release 1.0's databases by their synthesized numbers.
+       Each revision keeps the base's outline, pins, macros, power grid and
+       scripts, and its sign-off holds the outline and every pin to the base
+       layout's. Rounds on the repaired base were not attempted.
+     - Each revision's sign-off ``frozen`` items against the base layout.
+   * - RR-2
+     - The integration notes and the README gave port hold, instance counts
+       and new-sink slew measured on the release 1.0 rounds, which the flow
+       no longer builds.
+     - Medium
+     - The figures are measured again on the new layouts, and the rows that
+       only a round has are removed.
+     - The README's table and the integration notes' port table, each
+       naming its run.
+   * - RR-3
+     - With ``TIMEOUT`` 0 the interface said that no command transfers, but
+       ``ac_req`` is still sampled high on two edges after it rises, and an
+       acknowledge on either transfers the command from the controller's
+       side.
+     - Low
+     - The interface now says so, and that such a command's pages are
+       dropped, as for any withdrawn request.
+     - The ``timeout`` test's case at ``TIMEOUT`` 0, which counts the edges
+       with ``ac_req`` high.

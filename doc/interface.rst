@@ -790,8 +790,9 @@ not time out while a slower lane still takes words of its first. With
 ``TIMEOUT`` 400 and a read transferred on edge N, the first word of its page
 must be sampled by edge N + 402.
 
-``TIMEOUT`` 0 times out every request and every page at once, so no command
-transfers.
+``TIMEOUT`` 0 times out every request and every page at once. The request is
+still sampled high on two edges, and a command acknowledged on either has its
+pages dropped, as for any withdrawn request.
 
 Records
 -------
