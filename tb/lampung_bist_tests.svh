@@ -2159,6 +2159,7 @@ task automatic test_wait_abort();
   test_config_t follow;
   nand_array pages;
   int delays[8];
+  int access_edges;
 
   if (!HAS_MARGIN_FIELD) begin
     $display("%0t: %s: revision %s has no valley margin, so there is no wait to abort in", $time, test_name,
@@ -2190,8 +2191,12 @@ task automatic test_wait_abort();
   follow.widen_start = 8'h9C;
 
   // edges from the abort write's first byte to the sweep's last word
+  // The core takes the write six ring cycles after its first byte, 37 edges at 8 ns, so the delays grow
+  // with the edges that a shorter core period puts into those cycles and the aborts land on the same
+  // edges of the wait.
+  access_edges = int'($floor(6.0 * RING_PERIOD_NS * 1000.0 / core_period_ps()));
   foreach (delays[i])
-    delays[i] = 34 - 4 * i;
+    delays[i] = 34 - 4 * i + access_edges - 37;
   foreach (delays[i]) begin
     settings.first_wordline = 120 + 2 * i;
     test_name = $sformatf("wait abort %0d", delays[i]);
