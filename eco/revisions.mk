@@ -43,7 +43,7 @@ REVISION_SIMULATION = $(MAKE) $(2) SIM_RTL="$(call REVISION_RTL,$(1))" SIM_BUILD
 # design and bench of its sign-off configuration, which need its RTL alone.
 define revision_rules
 .PHONY: $(1)-rtl $(1)-layout $(1)-flow $(1)-early $(1)-frozen $(1)-checks $(1)-simulation $(1)-bench $(1)-handoff \
-        $(1)-signoff $(1)-release
+        $(1)-signoff $(1)-release $(1)-port-timing
 $(1)-rtl: build/$(1)/rtl/.patched
 $(1)-layout: $(1)-rtl
 	$(call REVISION_MAKE,$(1)) final gds
@@ -64,6 +64,8 @@ $(1)-bench: $(1)-rtl
 	  $$(if $$(SIGNOFF_JOBS),-j $$(SIGNOFF_JOBS))
 $(1)-handoff: $(1)-layout
 	$(call REVISION_MAKE,$(1)) handoff
+$(1)-port-timing: $(1)-layout
+	$(call REVISION_MAKE,$(1)) port-timing
 $(1)-signoff: $(1)-layout
 	$(SIGNOFF) run signoff/$(DESIGN)-$(1).toml --record
 $(1)-release: $(1)-layout
