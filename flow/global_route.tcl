@@ -14,11 +14,13 @@ global_route -congestion_report_file $results/8_congestion.rpt
 
 # Repair timing on the global routes and route the changed nets again
 # Hold into the SRAM data pins reads worse on routed wires than on the placement estimate.
+# Detailed routes run a little longer than the global ones, so the design repair keeps the placement
+# stage's slew and capacitance margins.
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental
 
