@@ -154,8 +154,9 @@ buffer tree. The die must give them the hold that flat timing of the shipped
 layouts asks for at the block's pins. The figures below are the worst hold
 slack of each port with the port changing exactly at the ``clk`` edge at the
 block's ``clk`` pin, both controls free, no derate and no clock uncertainty,
-from the flat timing that ``make eco-ports`` ran in the ``make signoff`` of
-commit a0769ed (run record Release 1.0 sign-off).
+from the flat timing that ``make port-timing`` and ``make final-port-timing``
+ran on the layouts of commit 02824ac (run record Repair of four engine
+faults).
 A negative figure is the time for which the die must hold the port stable
 after that edge, before its own derate and uncertainty. The hand-off timing
 views give the same figures within 1 ps (Timing views, below).
@@ -170,28 +171,29 @@ views give the same figures within 1 ps (Timing views, below).
      - Fast (ns)
    * - ``scan_en``
      - base
-     - -0.696
-     - -0.446
-     - -0.310
+     - -0.986
+     - -0.636
+     - -0.433
    * - ``scan_en``
      - final
-     - -0.697
-     - -0.446
-     - -0.310
+     - -0.829
+     - -0.543
+     - -0.367
    * - ``test_mode``
      - base
-     - +0.083
-     - +0.035
-     - +0.045
+     - +0.293
+     - +0.167
+     - +0.108
    * - ``test_mode``
      - final
-     - +0.075
-     - +0.030
-     - +0.043
+     - -0.146
+     - -0.130
+     - -0.091
 
-So ``scan_en`` must stay stable for at least 0.70 ns after the ``clk`` edge
-at the block's pin at the slow corner, and ``test_mode`` may change at the
-edge.
+So ``scan_en`` must stay stable for at least 0.99 ns after the ``clk`` edge
+at the block's pin at the slow corner, and ``test_mode`` for at least
+0.15 ns on the final revision (the base's ``test_mode`` may change at the
+edge).
 
 Timing views
 ------------

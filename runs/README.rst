@@ -218,6 +218,51 @@ and fix of each change.
      - 0
      - 2,713,824
      - `150 MHz grade <2026-12-27-grade.rst>`_
+   * - Repair, base, first layout (sign-off: electrical failed on one pin)
+     - routed
+     - +0.653
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 2,721,624
+     - `repair <2026-12-27-repair.rst>`_
+   * - Repair, base, repair margins at global route
+     - routed
+     - +0.965
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 2,721,586
+     - `repair <2026-12-27-repair.rst>`_
+   * - Repair, eco1, laid out anew
+     - routed
+     - +0.951
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 2,714,509
+     - `repair <2026-12-27-repair.rst>`_
+   * - Repair, final, laid out anew
+     - routed
+     - +1.121
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 2,727,691
+     - `repair <2026-12-27-repair.rst>`_
+   * - Repair, 150 MHz grade, 6.666 ns
+     - routed
+     - +0.425
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 2,725,378
+     - `repair <2026-12-27-repair.rst>`_
 
 From Route 5 on, routed slack is read from RCX parasitics with the corners'
 capacitance scale, as sign-off reads it; the rows before read one nominal
@@ -227,7 +272,8 @@ sign-off. The whole sign-off runs are recorded apart: `first sign-off
 <2026-12-25-second-signoff.rst>`_ (SIGNOFF PASS), and the one ``make
 signoff`` and ``make release`` of all three revisions in `release 1.0
 <2026-12-26-release.rst>`_, and the 150 MHz grade's sign-off and release
-runs in `150 MHz grade <2026-12-27-grade.rst>`_. The testbench's coverage
+runs in `150 MHz grade <2026-12-27-grade.rst>`_, and the repair's layouts and
+sign-off runs in `repair <2026-12-27-repair.rst>`_. The testbench's coverage
 and mutants are in `verification <2026-12-25-verification.rst>`_, the
 bench's change to a period in picoseconds in `bench period
 <2026-12-26-bench-period.rst>`_, and the wall times of continuous

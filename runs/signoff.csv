@@ -3,20 +3,20 @@ lampung_bist,bench_full_load_end_ns,22228
 lampung_bist,bench_full_load_start_ns,10972
 lampung_bist,bench_page_cycles,128
 lampung_bist,bench_retry_cycles,8
-lampung_bist,cell_area_um2,1.58848e+06
+lampung_bist,cell_area_um2,1.62313e+06
 lampung_bist,core_area_um2,4.64168e+06
 lampung_bist,die_area_um2,4.74195e+06
-lampung_bist,excepted_endpoints,8558
+lampung_bist,excepted_endpoints,8608
 lampung_bist,exceptions,13
-lampung_bist,hold_slack_ns,0.059856
+lampung_bist,hold_slack_ns,0.059919
 lampung_bist,max_delays_ns,68
 lampung_bist,multicycles,3
 lampung_bist,period_ns,8
-lampung_bist,power_mw,129.396
-lampung_bist,setup_slack_ns,0.805261
-lampung_bist,synth_cells,80520
-lampung_bist,timed_endpoints,90279
-lampung_bist,wire_length_um,5.53596e+06
+lampung_bist,power_mw,132.71
+lampung_bist,setup_slack_ns,0.653023
+lampung_bist,synth_cells,81739
+lampung_bist,timed_endpoints,91588
+lampung_bist,wire_length_um,5.60832e+06
 lampung_bist-eco1,bench_full_load_end_ns,22228
 lampung_bist-eco1,bench_full_load_start_ns,10972
 lampung_bist-eco1,bench_page_cycles,128

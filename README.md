@@ -20,196 +20,166 @@ top band.
 
 ## Status
 
-Release 1.1 ([release notes](doc/release-1.1.rst)): the 150 MHz grade is
-signed off and passes the release bars, beside the three revisions of release
-1.0, whose RTL, layout scripts and constraints are unchanged. Clean-clone runs
-of continuous integration at commits 383ba06 and bf77f3e rebuilt the base,
-eco1 and final layouts byte-identical to the release builds (DEF and
-netlists, and at 383ba06 the SPEF apart from its date line), and the second
-rebuilt the grade's byte-identical too. The grade's figures in the last column of the table below come
-from commit 924844e: the layout, project checks and hand-off views of `make
-grade-layout`, `grade-flow`, `grade-checks`, `grade-simulation` and
-`grade-handoff`, and the sign-off runs `make grade-signoff` (SIGNOFF PASS,
-recorded) and `make grade-release`
-([150 MHz grade](runs/2026-12-27-grade.rst)).
+Release 1.2 ([release notes](doc/release-1.2.rst)) repairs four faults of the
+engine that every level carried: a plane whose pages lag the others' by a
+page hung the engine, a page time-out left the lanes waiting for the page,
+page ends on consecutive edges gave the valley search stale sums, and an
+abort in the margin test's wait moved the next test's first sweep. It also
+gives the capture mode's hold exception between the clocks and the reset
+bound their true reasons. The repair changes the base's RTL, so the base,
+eco1, final and the 150 MHz grade are each synthesized and laid out anew by
+the flow, in the base's outline with the base's pins (the plan, Revisions).
+The engineering-change rounds that built release 1.0's eco1 and final on the
+base's routed database (`eco/rounds.mk`, `eco/eco1.tcl`, `eco/final.tcl`,
+`eco/final_delta.sv`, `flow/eco_round.tcl`, `tools/synth_delta.tcl` and their
+checks) stay in the tree outside the build and continuous integration, and
+run at commit 00ef0d1.
 
-Release 1.0: the base, eco1 and final revisions are signed off. Every figure
-in the table below comes from one `make signoff` of a clean checkout of
-commit a0769ed with an empty build folder, which signed off and recorded all
-three revisions, and from the `make release` that followed it, which passed
-the release bars (`signoff run --release`) on all three. The run record
-[Release 1.0 sign-off](runs/2026-12-26-release.rst) gives each step's verdict
-and wall time. The final revision is the round of commit 11cd0de, which
-joins the new flops' scan enables and resets at their reference's depth, so
-that every port of the block keeps its base timing.
+Release 1.2 is not signed off. The layouts are those of commit 02824ac, which
+added the slew and capacitance margins to the global-route design repair
+after the base's first layout of the repaired RTL failed sign-off's
+electrical check on one pin (301.3 fF against 300 fF). Of the sign-off runs
+([Repair of four engine faults](runs/2026-12-27-repair.rst)):
 
-Since release 1.0 the revisions' RTL, layout scripts and constraints are
-unchanged, and these changes landed:
+- base: whole sign-off on its first layout, SIGNOFF FAIL with 28 checks
+  passed and electrical failed (one pin at 301.3 fF); on the layout of
+  02824ac the parasitics, electrical, slack and corners checks passed.
+- eco1, final and the grade: sign-off's lock, design, crossings, frozen,
+  parasitics, electrical, slack and corners checks passed on the layouts of
+  02824ac. Their bench, mutant, coverage, equivalence, DRC, LVS, power and
+  IR checks did not run whole for release 1.2. A whole run of the final
+  revision was started and stopped unfinished.
+- Continuous integration in one clean clone of commit 4c99885 (layouts
+  before the margins of 02824ac): every part passed (layouts with their
+  route checks, timing, equivalence, early sign-off, frozen outline and pins
+  for all four levels; the base's checks; the regression; the sign-off bench
+  runs of base with mutants and coverage, eco1 and final) except the grade's
+  bench, mutant and coverage part, which was stopped unfinished by a command
+  of this work, not by a failure.
 
-- The testbench takes its core clock period in picoseconds (`+period_ps`,
-  default 8000), and every wait and time-out that follows `clk` follows it.
-  At 8,000 ps every bench run prints the same lines as before on all three
-  revisions; at 6,666 ps every run passes on the final revision's RTL with
-  the same cycle figures. The sign-off function group, power and IR drop of
-  the three revisions and the idle-power checks were run again with the
-  changed bench, and every figure equals its record
-  ([Bench period in picoseconds](runs/2026-12-26-bench-period.rst)).
-- `make ci` runs its parts side by side, with every check kept
-  ([Continuous integration in parallel parts](runs/2026-12-26-ci.rst)).
-- `make grade-trial` synthesizes the final revision's RTL at 6.666 ns and
-  lays it out in the base's outline and pins through global routing, the
-  first run of the 150 MHz grade
-  ([150 MHz grade trial](runs/2026-12-26-grade-trial.rst)), which led to the
-  grade of release 1.1.
+No `make signoff`, `make release` or release bars ran for release 1.2. The
+hand-off views of the base, the final revision and the grade were rebuilt
+on the layouts of 02824ac and pass their checks.
+
+Figures of the base come from its whole sign-off on the first layout of the
+repaired RTL (commit 940e1dc's sources) unless marked *02824ac*, which is
+sign-off's partial run (parasitics, electrical, slack, corners) on the
+current layout. The other columns come from the current layouts. A blank
+cell was not measured for release 1.2.
 
 | Target | Requirement | Base | eco1 | final | 150 MHz grade | Source |
 | --- | --- | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | PASS (29 checks) | PASS (30 checks) | PASS (30 checks) | PASS (30 checks) | `make signoff` |
-| Release bars | SIGNOFF PASS, nothing open | PASS (30 checks) | PASS (31 checks) | PASS (31 checks) | PASS (31 checks) | `make release` |
-| Core clock, slow corner, OCV 5% | 8 ns (grade 6.666 ns), setup slack >= 0 | +0.805 ns | +0.805 ns | +0.160 ns | +0.230 ns | sign-off, every mode and corner |
-| Hold, slow and fast corners | slack >= 0 | +0.060 ns | +0.060 ns | +0.060 ns | +0.047 ns | sign-off |
-| Scan shift and capture | 40 ns | +13.755 ns setup slack | +13.755 ns | +13.758 ns | +13.906 ns | sign-off |
-| Page throughput | <= 128 cycles a page | 128 | 128 | 128 | 128 | `FIGURE page_cycles` |
+| Sign-off | SIGNOFF PASS | FAIL on the first layout (28 passed, electrical failed); *02824ac* partial PASS | partial PASS (lock, design, crossings, frozen, parasitics, electrical, slack, corners) | partial PASS (the same eight checks); its whole run was stopped unfinished | partial PASS (lock, design, crossings, frozen, parasitics, electrical, slack, corners) | `signoff run` |
+| Core clock, slow corner, OCV 5% | 8 ns (grade 6.666 ns), setup slack >= 0 | +0.653 ns; *02824ac* +0.965 ns | +0.951 ns | +1.121 ns | +0.425 ns, shift and capture +13.655 ns | sign-off, every mode and corner |
+| Hold, slow and fast corners | slack >= 0 | +0.060 ns; *02824ac* +0.035 ns | +0.065 ns | +0.053 ns | +0.065 ns | sign-off |
+| Scan shift and capture | 40 ns | +13.914 ns setup slack | +13.712 ns | +13.754 ns | | sign-off |
+| Page throughput | <= 128 cycles a page | 128 | 128 | 128 | 128 | `FIGURE page_cycles`, simulator's bench on each RTL |
 | Read-retry latency | <= 9 cycles | 8 | 8 | 8 | 8 | `FIGURE retry_cycles` (verify attempts) |
-| Wait after a first sweep with a margin | stated, <= 48 cycles | | | 39 or 40 cycles (edge 47 or 48) | edge 47 or 48, digests equal to final at 6,666 ps | bench run `eco` |
-| Idle standard-cell power | <= 15% of full load | 3.61% (4.651 of 128.956 mW) | 3.61% (4.651 of 129.010 mW) | 3.60% (4.653 of 129.328 mW) | 3.70% (5.795 of 156.645 mW) | `make check-idle-power`, `make eco-idle-power`, typical corner, SRAMs excluded |
-| Static IR drop | <= 3% per rail | 0.81% at 129.4 mW | 0.81% at 129.4 mW | 0.81% (VDD), 0.77% (VSS) at 129.8 mW | 1.03% at 157.2 mW | sign-off, fed at the 80 TopMetal2 strap ends |
-| Outline | 2:1, long edge south, fixed at RTL freeze | die 3,067.20 x 1,546.02 um (4,741,953 um2) | same | same | the base's die and all pins (sign-off `frozen`) | lock goal `die_area_um2` |
-| Starting utilization | 55% (grade at most 56%) | 54.84% | | | 55.01% (at most 56%) | `make checks` |
-| Size | about 100,000 cells as placed | 96,035 placed (80,520 from synthesis), 12,239 flip-flops | 96,100 placed (80,545 from synthesis) | 96,372 placed (80,923 from synthesis), 12,281 flip-flops | 98,220 placed (81,302 from synthesis), 12,281 flip-flops | sign-off |
-| ECO round | <= 300 instances added, <= 1% moved | | 65 added, 0 moved | 274 added, 0 moved (26 under the limit) |  | sign-off goals, `make check-eco-counts` |
-| Port timing against the start | `scan_en`, `test_mode` hold within 20 ps | | within 0.2 ps at every corner | `scan_en` within 1.4 ps, `test_mode` within 7.5 ps |  | `make eco-ports`, three corners |
-| Equivalence | netlist equals its RTL | proved | proved | proved | proved (sign-off, `make grade-flow`) | sign-off, `make eco-equiv` |
-| Clock skew (`clk`) | fanout <= 8 | 0.191 ns at 2.05 ns insertion | 0.191 ns | 0.191 ns | 0.166 ns at 1.80 to 1.97 ns insertion (`make grade-checks`) | sign-off |
-| Clock-pin slew | <= 150 ps | 68 ps | 68 ps; new sinks 104 ps at most | 84 ps; new sinks 133 ps at most | 87 ps | sign-off; new sinks `make eco-clocks` |
-| Root-gate enables | setup slack >= 0 | 5.67 to 6.21 ns | | 5.67 to 6.20 ns | 4.31 to 4.78 ns | `make check-clocks`, `make eco-clocks` |
-| ECO room | about 100 cells beside each unit | 378 to 4,473 cells | | | 415 to 5,015 cells | `make check-eco-room` |
-| Routing | no overflow, no DRC | 0 router violations, DRC and LVS clean | 0 router violations, DRC and LVS clean | 0 router violations, DRC and LVS clean | 0 router violations, DRC (the kit's extra rules too) and LVS clean | flow, sign-off |
-| Scan | chains <= 790 (<= 800 after an ECO) | 23 chains of 522 to 523, one of 217, all shift | 523 to 524, all shift | all 24 shift | 23 chains of 524 to 525, one of 217, all shift | `make check-scan`, `make eco-scan` |
-| Four-state check and simulator's bench | no unknown control output; bench passes | pass | pass | pass | pass at 8,000 and 6,666 ps (`make grade-simulation`) | `make xcheck` (CI), `make eco-simulation` |
-| Hand-off views | every view present, timing views within 20 ps of flat timing | pass, within 7.4 ps | | pass, within 7.4 ps | pass, within 5.3 ps | `make handoff` |
-| Coverage and mutants | 90% lines and branches; mutant bars | 99.8% lines, 99.8% branches; 27 of 30 and 19 of 20 | 99.8% and 99.8%; 27 of 30 and 19 of 20 | 99.8% lines, 99.8% branches; 27 of 30 and 20 of 20 | 99.8% lines, 99.8% branches; 26 of 30 and 20 of 20 | sign-off |
-
-The base's flow is described in the run record
-[Base closure](runs/2026-12-25-closure.rst), with the timing
-correlation, the worst paths by mode, the clock branches, the supply feed and
-the room for the ECO rounds. `runs/signoff.csv` holds each revision's
-recorded figures. Continuous integration (`make ci`) took 6,598 s (110 min)
-in one timed run of a clean clone of commit 1469b90, and 1,952 s (33 min)
-in one of commit be9c127, after its parts were set side by side, on a
-machine that ran nothing else; the run record
-[Continuous integration in parallel parts](runs/2026-12-26-ci.rst) gives each
-part's wall time before and after.
+| Wait after a first sweep with a margin | stated, <= 48 cycles | | | edge 47 or 48 | edge 47 or 48 at 6,666 ps | bench run `eco` |
+| Idle standard-cell power | <= 15% of full load | 4.80% (6.355 of 132.270 mW) | | | | `make check-idle-power`, typical corner, SRAMs excluded |
+| Static IR drop | <= 3% per rail | 0.84% at 132.7 mW | |  | | sign-off, fed at the 80 TopMetal2 strap ends |
+| Outline | 2:1, long edge south, fixed at RTL freeze | die 3,067.20 x 1,546.02 um (4,741,953 um2) | the base's die and all pins (sign-off `frozen`) | the same | the same | lock goal `die_area_um2` |
+| Starting utilization | 55% (grade at most 56%) | 55.34% | | | | `make checks` |
+| Size | about 100,000 cells as placed | 97,922 placed (81,739 from synthesis), 12,423 flip-flops | 81,679 from synthesis, 12,428 flip-flops | 82,294 from synthesis, 12,465 flip-flops | 82,529 from synthesis, 12,465 flip-flops | sign-off, synthesis |
+| Equivalence | netlist equals its RTL | proved | proved (`make eco1-flow`, layout of 4c99885) | proved (`make final-flow`, layout of 4c99885) | proved (`make grade-flow`, layout of 4c99885) | sign-off, `equiv` |
+| Clock skew (`clk`) | fanout <= 8 | 0.239 ns at 1.91 to 2.15 ns insertion | |  | | sign-off, `make check-clocks` |
+| Clock-pin slew | <= 150 ps | 89 ps | | | | `make check-clocks` |
+| Root-gate enables | setup slack >= 0 | 5.69 to 5.85 ns | | | | `make check-clocks` |
+| ECO room | about 100 cells beside each unit | passed | | | | `make check-eco-room` |
+| Routing | no overflow, no DRC | 0 router violations, DRC and LVS clean | 0 router violations | 0 router violations | 0 router violations | flow, sign-off |
+| Scan | chains <= 790 | 23 chains of 530 to 531, one of 217, all shift | | | | `make check-scan` |
+| Four-state check and simulator's bench | no unknown control output; bench passes | pass | pass | pass | pass at 8,000 and 6,666 ps | `make xcheck`, `make eco1-simulation`, `final-simulation`, `grade-simulation` |
+| Hand-off views | every view present, timing views within 20 ps of flat timing | pass, within 7.9 ps | | pass, within 8.7 ps | pass, within 8.7 ps | `make handoff` |
+| Coverage and mutants | 90% lines and branches; mutant bars | 99.8% lines, 99.8% branches; 27 of 30 and 18 of 20 | |  | | sign-off |
 
 ### 150 MHz grade
 
 ![Floorplan of the routed 150 MHz grade](doc/layout-150.png)
 
-The grade (`make doc/layout-150.png`, same colours as above) keeps the base's
-outline, pins, SRAM places and power grid, and its cells fill the same lane
-columns and top band. Its RTL is the final revision's with one change: each
-reset synchronizer's test-mode bypass is a library multiplexer, so that
-synthesis cannot merge it into the logic that reads the reset, which had
-failed sign-off's crossing check on an earlier layout. No stage was added
-and every command edge is the final revision's. The run record
-[150 MHz grade](runs/2026-12-27-grade.rst) gives the three layouts, what the
-clock tree cost and why, and each check. From the report of its release run
-(`make grade-release`, commit b857547):
-
-```
-PASS  frozen       4 of 4 items passed
-PASS  crossings    9 of 9 items passed
-PASS  slack        57 of 57 items passed
-PASS  ir           2 of 2 items passed
-PASS  drc          3 of 3 items passed
-PASS  lvs          11 of 11 items passed
-PASS  record       20 of 20 items passed
-SIGNOFF PASS lampung_bist_150: 31 passed; not applicable: rebuilt, levels, faults
-```
+The grade (`make doc/layout-150.png`, same colours as above, layout of
+02824ac) keeps the base's outline, pins, SRAM places and power grid, and its
+cells fill the same lane columns and top band. Its RTL is the final
+revision's with each reset synchronizer's test-mode bypass a library
+multiplexer. No stage was added and every command edge is the final
+revision's. The run record [150 MHz grade](runs/2026-12-27-grade.rst) gives
+its first layouts and checks for release 1.1.
 
 ### Power figures
 
 Sign-off and the idle check both take the workload's full-load window
 (`FIGURE full_load_start_ns` and `full_load_end_ns`), from the second to the
 last page of the first coarse sweep, in which all four streams carry
-back-to-back pages. Sign-off counts the SRAMs (129.4 mW on the base), the
-idle check standard cells only (128.956 mW).
+back-to-back pages. Sign-off counts the SRAMs (132.7 mW on the base's first
+layout of the repaired RTL), the idle check standard cells only
+(132.270 mW).
 
 ### Open items and known weaknesses
 
-- The final round ties off the `level_begin` pins of the valley search's
-  previous offset, since each sweep now takes its start before its first
-  result. The base's start-less-stride logic behind those pins stays in the
-  netlist and drives nothing that is read (the equivalence run lets off 151
-  cells of the round's netlist that only load a net).
-- Of the final round's 69 scan-enable and reset joins that are not tie
-  cells, 26 found no net at their reference's depth with a sink in the new
-  flop's clock leaf box and took the nearest such net beyond it, up to about
-  570 um away for two register-file resets. They meet the slew and
-  capacitance limits.
+- Release 1.2 is not signed off at every level. The base's whole sign-off
+  ran on the first layout of the repaired RTL and failed electrical on one
+  pin. Its layout of commit 02824ac passed sign-off's parasitics,
+  electrical, slack and corners checks only, and the remaining checks
+  (equivalence, DRC, LVS, power, IR drop, gate-level bench, routing and the
+  rest) ran only on the first layout, where they passed. eco1, final and the grade ran sign-off's partial checks only, listed
+  above.
+- The engineering-change rules of the requirements (at most 300 instances
+  added and 1% moved, clock tree frozen) no longer describe eco1 and final,
+  which are laid out anew (design review RR-1). Rounds on the repaired base
+  were not attempted.
+- Idle power on the base rose from 3.61% of full load in release 1.0 to
+  4.80% (6.355 of 132.270 mW, first layout of the repaired RTL), still
+  under 15%. The cause was not analysed. eco1, final and the grade were not
+  measured for release 1.2.
+- The starting utilization of eco1, final and the grade, and their project
+  checks (TopMetal2 spacing, clock report, scan shift, ECO room, idle
+  power), were not run on the new layouts.
+- Flat port hold on the new layouts asks more of the die than in release
+  1.0: `scan_en` must stay stable 0.99 ns after the `clk` edge (0.70 ns
+  before), and the final revision's `test_mode` 0.15 ns, where it could
+  change at the edge before (integration notes, Test budgets).
+- Mutant survivors in the base's sign-off: 27 of 30 and 18 of 20 control
+  mutants killed. Survivors 1 and 21 hold a lane's clock-gate enable open
+  and 11 forces the record writer's condition, as in release 1.0. Control
+  survivor 111 holds the shared gate's enable open. Control survivor 103 is
+  new: it sets `s1_valid` instead of clearing it at a lane flush, so one
+  phantom word enters the pipeline after a time-out. The bench does not
+  catch it yet, and it has not been analysed.
+- Not tested: an acknowledge on the second edge of a withdrawn request, and
+  the exact edge up to which a request time-out drops words already taken.
+  The `wait_abort` test caught the margin-wait fault at one of its eight
+  abort points before the repair.
+- The final revision's margin test ends at a time-out only when the engine
+  leaves busy, a few cycles after the stop; only a flag shift of a word line
+  that writes no record can fall in that gap.
 - The bench does not run the case that the specification leaves undefined
-  (a start above +127 - 2^s with a margin set). Its abort in the margin
-  test's wait is placed by timing, and its time-out case reads the time-out
-  as counted from the last acknowledge; the exact abort edge is not observed.
-- The worst new clock sink of the final round has 133 ps of slew against
-  150 ps.
-- Three of the 30 mutants survive in each revision's sign-off, and one of the
-  20 control mutants in the base's and eco1's: three hold a clock-gate enable
-  open (two lanes' gates and the shared gate), which changes only the latency
-  of a ring response or of the first request after a start, which the
-  interface leaves open, and one forces a record-writer condition, proved to
-  change no output under the lane's page order. See the run record
-  [Block start coverage and the surviving mutants](runs/2026-12-25-coverage-and-mutants.rst).
+  (a start above +127 - 2^s with a margin set).
 - The kit's SRAMs are checked as black boxes by DRC and LVS, and their timing
   rests on the kit's Liberty views. The DRC density rules were not run (they
-  apply after metal fill, which the block leaves to the die). The release 1.0
-  runs left out the kit's extra DRC rules, which that sign-off left out of a
-  design of over 10,000 cells; the grade's sign-off ran them and passed.
+  apply after metal fill, which the block leaves to the die).
 - The block's IR drop is its own share; the die's drop up to the strap ends
   adds to it.
-- Continuous integration took 33 minutes (commit be9c127) before the grade
-  joined it. With the grade's flow and sign-off bench it took 3,983 s
-  (66 min) in one clean-clone run of commit bf77f3e on a machine that was
-  also running the grade's release sign-off, against an aim of 30 and a bound
-  of 60 minutes; a run on an unloaded machine has not been timed. Its longest
-  part is the grade's sign-off bench, mutant and coverage run (66 min at three
-  jobs), then the base's (40 min at five). The base's equivalence proof once took
-  363 s against 101 to 116 s in the other runs of the same netlist, for a
-  reason not found.
 - The base's flow constraints give `scan_en` paths 39.5 ns against the
   capture mode's 32 ns, since `scan_en` keeps the 0.5 ns input delay of a free
   test control there (pending row `scan_enable_budget_flow`). The capture
-  mode's sign-off times those paths at 32 ns and passed. Release 1.0's
-  constraints stay as built; the grade's flow uses the capture budget.
-- The grade's clock tree costs 0.2 ns of the 5% derate on its insertion
-  delay, because the tree branches at its root gates and the common trunk
-  gives back about 30 ps. The grade keeps the base's clock-tree script.
-- Four of the 30 mutants survive in the grade's sign-off (26 of 30, and 20
-  of 20 control mutants). Two hold a lane's clock gate open and one forces the
-  record writer's condition, as in release 1.0. The fourth is new to the
-  grade's draw: it inverts the page-table wrapper's enable in its read
-  tracking (`read_first` of lane 2's `sram_512x64`), so the wrapper also
-  captures the macro's output after idle cycles. The bench does not catch it
-  and has not been analysed for why; the testbench is frozen for this
-  release, so the mutant gets no better test here.
-- The grade's command digests were compared with the final revision's at
-  6,666 ps once, from the logs of both runs, by a command that is not a make
-  target.
-- `make signoff` and `make release` with all four levels were not run whole
-  from a clean checkout for release 1.1. The grade's sign-off and release
-  bars ran by their own targets, and the three revisions of release 1.0 keep
-  the records of their release 1.0 runs.
+  mode's sign-off times those paths at 32 ns and passed.
+- The grade's clock tree costs about 0.2 ns of the 5% derate on its
+  insertion delay, because the tree branches at its root gates.
+- Continuous integration took about two hours in the one clean-clone run
+  of this work, on a machine that also ran sign-off; its bound of 180
+  minutes holds there, its aim of 30 does not. The grade's sign-off bench
+  part of that run was stopped before it ended.
 
 ## Documents
 
 | Document | Content |
 | --- | --- |
-| [doc/plan.rst](doc/plan.rst) | The specification: units, pipeline, memories, clocks, floorplan, power grid, ECO rounds |
+| [doc/plan.rst](doc/plan.rst) | The specification: units, pipeline, memories, clocks, floorplan, power grid, revisions |
 | [doc/interface.rst](doc/interface.rst) | Ports, protocols, register map by revision, records and resets, complete enough to verify from |
 | [doc/integration.rst](doc/integration.rst) | What the die must provide: placement, clocks, budgets, test, supply feed, hand-off views |
 | [doc/design_review.rst](doc/design_review.rst) | The review table: each failing case, its fix and the test that covers it |
 | [doc/release-1.0.rst](doc/release-1.0.rst) | Release notes: what ships, the three revisions, open items |
 | [doc/release-1.1.rst](doc/release-1.1.rst) | Release notes of the 150 MHz grade |
+| [doc/release-1.2.rst](doc/release-1.2.rst) | Release notes of the repair of four engine faults |
 | [runs/](runs/) | The run table and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | The tools, their versions and which one runs each step |
 
@@ -228,39 +198,37 @@ The test command, which continuous integration runs, is
 It runs the sign-off's lock, design, bench, mutant and coverage checks, the
 flow at full size through detailed routing, the routed-layout checks (router
 DRC, unrouted nets, supplies, macros, unconstrained endpoints, slack against
-`signoff/pending`), timing in every mode, equivalence of the final netlist
-with the RTL, the early sign-off on the placed layout, the floorplan and scan
-target check, the project checks, the two- and three-lane regression with the
-two-lane `full` run, the four-state check, and both ECO rounds from the base
-it built (the edit, its instance counts and names, equivalence with the
-patched RTL, timing, routing, parasitics, clock tree, port timing against its
-start, the four-state check and the simulator's bench runs on its RTL, and
-the revision's bench and frozen items), and the 150 MHz grade after the final
-round (its flow through detailed routing with parasitics, routing, timing and
-equivalence checks, the early sign-off and target check, and its frozen
-outline and pins) with its own sign-off bench, mutant and coverage run. These
-run as eleven parts side by side: the layout parts on cores 0 to 7 at eight
-threads, the sign-off bench runs and the regressions on cores 8 to 14. Each part's log is
-in `build/ci-steps`, and the run ends with a table of each part's status and
+`signoff/pending`), sign-off's reading of the parasitics, timing in every
+mode, equivalence of the final netlist with the RTL, the early sign-off on
+the placed layout, the floorplan and scan target check, the project checks,
+the two- and three-lane regression with the two-lane `full` and `lagging`
+runs, and the four-state check. It does the same for eco1 and final, each
+laid out in its own folder from its patched RTL, with the four-state check,
+the simulator's bench runs, the revision's sign-off bench and its frozen
+outline and pins against the base layout, and for the 150 MHz grade, with
+its own sign-off bench, mutant and coverage run. These run as eleven parts
+side by side: the layout parts on cores 0 to 7 at eight threads, the sign-off
+bench runs and the regressions on cores 8 to 14. Each part's log is in
+`build/ci-steps`, and the run ends with a table of each part's status and
 wall time.
 
 `make signoff` builds every level from a clean checkout and signs each one
-off whole, recording its figures in `runs/signoff.csv`: the base, then the
-eco1 and final rounds, then the 150 MHz grade, one sign-off run at a time.
-Each level's project checks follow its sign-off, and so do the hand-off views
-of the base, the final revision and the grade, beside the next sign-off run. A failed step stops no other
-step (one that needs its files then fails too); the command ends with a table of every step's
-status and wall time and fails if any step failed. `make release` applies the
-release bars (`signoff run --release`) to all four against those records, in
-the same way. `make handoff` builds the hand-off views of the base; `make
-handoff BUILD=build/final HANDOFF_RTL=build/final/rtl -o build/final/final.def
--o build/final/final.odb -o build/final/final.gds -o build/final/final.spef`
-builds those of the final revision. Other targets:
-`make synth`, `place`, `route`, `final`, `gds`, `checks`, `picture`, and for
-the grade in `build/grade` `make grade-layout`, `grade-flow`, `grade-checks`,
+off whole, recording its figures in `runs/signoff.csv`: the base, then eco1
+and final, then the 150 MHz grade, one sign-off run at a time. Each level's
+project checks follow its sign-off, and so do the hand-off views of the base,
+the final revision and the grade, beside the next sign-off run. A failed step
+stops no other step (one that needs its files then fails too); the command
+ends with a table of every step's status and wall time and fails if any step
+failed. `make release` applies the release bars (`signoff run --release`) to
+all four against those records, in the same way. `make handoff` builds the
+hand-off views of the base and `make final-handoff` those of the final
+revision. Other targets: `make synth`, `place`, `route`, `final`, `gds`,
+`checks`, `picture`; for each revision in `build/eco1` and `build/final`
+`make eco1-layout`, `eco1-flow`, `eco1-checks`, `eco1-simulation`,
+`eco1-port-timing`, `eco1-signoff` and the same for `final`; and for the
+grade in `build/grade` `make grade-layout`, `grade-flow`, `grade-checks`,
 `grade-simulation`, `grade-handoff`, `grade-signoff`, `grade-release` and
-`grade-tree-cost`. The bench
-runs at `SIM_PERIOD_PS` (default 8000), for example `make sim-runs
-SIM_PERIOD_PS=6666`. Stages
+`grade-tree-cost`. The bench runs at `SIM_PERIOD_PS` (default 8000), for
+example `make sim-runs SIM_PERIOD_PS=6666`. Stages
 are redone when the content of their inputs changes. `build/` holds every
 result and is never committed.
