@@ -1293,7 +1293,7 @@ endtask
 
 // Run one test from configuration to checked results
 task automatic full_test(test_config_t settings, nand_array pages, longint limit_cycles, bit read_all = 1,
-                         int traffic_reads = 0);
+                         int traffic_reads = 0, bit skip_hung = 0);
   bit [31:0] status;
   prepare(settings, pages);
   configure(settings);
@@ -1301,6 +1301,10 @@ task automatic full_test(test_config_t settings, nand_array pages, longint limit
   if (traffic_reads > 0)
     read_steps_during_traffic(traffic_reads);
   wait_done(limit_cycles, status);
+
+  // Leave the tables of a test that never ended, which wait_done has reported, unread when asked
+  if (skip_hung && status[0])
+    return;
   check_results(status, read_all);
   remember_steps();
 endtask

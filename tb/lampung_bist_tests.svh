@@ -1703,20 +1703,6 @@ class short_page_array extends nand_array;
   endfunction
 endclass
 
-// Run one test and compare it with the model. A test that never ends has been reported, and its tables are
-// not read.
-task automatic finished_test(test_config_t settings, nand_array pages, longint limit_cycles);
-  bit [31:0] status;
-  prepare(settings, pages);
-  configure(settings);
-  start_test();
-  wait_done(limit_cycles, status);
-  if (status[0])
-    return;
-  check_results(status, 1);
-  remember_steps();
-endtask
-
 // Free an engine that a failed case left busy, so that the next case starts idle
 task automatic end_hung_test();
   bit [31:0] status;
@@ -1782,7 +1768,7 @@ task automatic test_lagging();
   lagging = LANES == 4 ? 3 : 2;
   stream_delay[lagging] = PAGE_WORDS + 72;
   test_name = "lagging plane";
-  finished_test(settings, new_array(settings), 20000);
+  full_test(settings, new_array(settings), 20000, 1, 0, 1);
   check_overtaken(0, lagging);
   stream_delay[lagging] = 0;
   end_hung_test();
@@ -1793,7 +1779,7 @@ task automatic test_lagging();
   pages.short_planes = 4'b0001;
   pages.short_words = 40;
   test_name = "lagging short pages";
-  finished_test(settings, pages, 20000);
+  full_test(settings, pages, 20000, 1, 0, 1);
   check_overtaken(0, lagging);
   end_hung_test();
   test_name = "lagging";
@@ -2106,7 +2092,7 @@ task automatic test_timeout();
   page_jitter_max = 0;
   stream_delay[LANES == 4 ? 3 : 2] = PAGE_WORDS + 72;
   test_name = "timeout lagging plane";
-  finished_test(settings, new_array(settings), 20000);
+  full_test(settings, new_array(settings), 20000, 1, 0, 1);
   stream_delay[LANES == 4 ? 3 : 2] = 0;
   ack_delay_max = 3;
   page_jitter_max = 4;
