@@ -1893,6 +1893,33 @@ task automatic check_stopped(int commands, string what);
   $display("%0t: %s: STATUS %h and %0d commands %s", $time, test_name, status, issued.size(), what);
 endtask
 
+// Every step table entry that the stopped test wrote must hold the count of the last level sense written there
+task automatic check_step_tables_before(int commands, string what);
+  bit [31:0] value;
+  bit [16:0] count;
+  int last;
+  int checked;
+
+  checked = 0;
+  for (int lane = 0; lane < LANES; lane++)
+    for (int address = 0; address < 256; address++) begin
+      last = -1;
+      for (int i = 0; i < expected.step_history[lane][address].size(); i++)
+        if (expected.step_history[lane][address][i].trigger < commands)
+          last = i;
+      if (last >= 0) begin
+        count = expected.step_history[lane][address][last].value;
+        read_register(16'h1000 + 16'(256 * lane) + 16'(address), value);
+        if (value != {15'b0, count})
+          fail($sformatf("step table %0d entry %h is %h %s, expected %h", lane, address, value, what, count));
+        checked++;
+      end
+    end
+  $display("%0t: %s: %0d step table entries read %s", $time, test_name, checked, what);
+  if (checked == 0)
+    fail("no step table entry was written before the stop");
+endtask
+
 // The lower page read is acknowledged and its page comes late cycles after the acknowledge, or never when late
 // is negative. Customer reads run on its streams once the time-out shows.
 task automatic page_time_out(test_config_t settings, int late);
@@ -1925,6 +1952,7 @@ task automatic page_time_out(test_config_t settings, int late);
   if (customer_words == customer_before)
     fail("no customer read after the time-out");
   check_stopped(read_index + 1, late >= 0 ? "after the late page and customer reads" : "after customer reads");
+  check_step_tables_before(read_index + 1, "after the time-out");
 endtask
 
 // The lower page read's page starts on the given edge after its transfer. The lanes wait from the third
