@@ -15,9 +15,7 @@ read_sdc $::env(REVIEW_SDC)
 # Item, start cells, end pins
 set items {
     GR-1 {u_register_file.margin* u_register_file.widen_start*} {u_command_port.ac_cmd*/D u_command_port.ac_req*/D}
-    GR-1 {g_lane*.u_lane.u_sense_queue.pending*} {u_sequencer.*/D}
-    GR-1 {g_lane*.u_lane.u_sense_queue.pending*} {u_valley_search.*/D}
-    GR-1 {g_lane*.u_lane.u_sense_queue.pending*} {u_command_port.*/D}
+    GR-1 {g_lane*.u_lane.waiting* g_lane*.u_lane.s1_valid*} {u_sequencer.*/D}
     GR-3 {*} {u_log_writer.u_log*.u_macro/A_DIN*}
     GR-5 {*} {g_lane*.u_lane.u_seed_expander.*/D}
 }
