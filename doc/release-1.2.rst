@@ -55,5 +55,8 @@ layout's. The round scripts of release 1.0 stay in the tree and run at commit
 Sign-off
 --------
 
-See the README's table for each level's figures and the commit they come
-from, and the run record Repair of four engine faults for each run.
+The base, eco1 and the final revision are signed off whole (SIGNOFF PASS).
+The 150 MHz grade has passed sign-off's checks only in partial runs on its
+new layout. See the README's table for each level's figures and the commit
+they come from, and the run records Repair of four engine faults and
+Sign-off of release 1.2 for each run.

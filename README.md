@@ -35,62 +35,61 @@ base's routed database (`eco/rounds.mk`, `eco/eco1.tcl`, `eco/final.tcl`,
 checks) stay in the tree outside the build and continuous integration, and
 run at commit 00ef0d1.
 
-Release 1.2 is not signed off. The layouts are those of commit 02824ac, which
-added the slew and capacitance margins to the global-route design repair
-after the base's first layout of the repaired RTL failed sign-off's
-electrical check on one pin (301.3 fF against 300 fF). Of the sign-off runs
-([Repair of four engine faults](runs/2026-12-27-repair.rst)):
+The layouts are those of commit 02824ac, which added slew and capacitance
+margins to the global-route design repair after the base's first layout of
+the repaired RTL failed sign-off's electrical check on one pin (301.3 fF
+against 300 fF). `make signoff` was started at commit abbc064 on those
+layouts, and its steps were finished one at a time after its eco1 sign-off
+was stopped when the machine ran out of memory
+([Sign-off of release 1.2](runs/2026-12-27-signoff.rst)):
 
-- base: whole sign-off on its first layout, SIGNOFF FAIL with 28 checks
-  passed and electrical failed (one pin at 301.3 fF); on the layout of
-  02824ac the parasitics, electrical, slack and corners checks passed.
-- eco1, final and the grade: sign-off's lock, design, crossings, frozen,
-  parasitics, electrical, slack and corners checks passed on the layouts of
-  02824ac. Their bench, mutant, coverage, equivalence, DRC, LVS, power and
-  IR checks did not run whole for release 1.2. A whole run of the final
-  revision was started and stopped unfinished.
-- Continuous integration in one clean clone of commit 4c99885 (layouts
-  before the margins of 02824ac): every part passed (layouts with their
-  route checks, timing, equivalence, early sign-off, frozen outline and pins
-  for all four levels; the base's checks; the regression; the sign-off bench
-  runs of base with mutants and coverage, eco1 and final) except the grade's
-  bench, mutant and coverage part, which was stopped unfinished by a command
-  of this work, not by a failure.
+- base: SIGNOFF PASS, 29 checks, recorded in `runs/signoff.csv`.
+- final: SIGNOFF PASS, 30 checks (with the frozen outline and pins),
+  recorded in `runs/signoff.csv`.
+- eco1: SIGNOFF PASS, 30 checks (with the frozen outline and pins),
+  recorded in `runs/signoff.csv`.
+- 150 MHz grade: not signed off whole for release 1.2. Partial sign-off
+  runs on its layout passed lock, design, size, placement, structure,
+  antenna, grid, macros, equivalence, LVS, DRC, routing, SDC, clocks,
+  exceptions, constrained endpoints, crossings, frozen outline and pins,
+  parasitics, electrical, slack and corners. Its bench, gate-level bench,
+  coverage, mutants, RTL comparison, power and IR drop checks did not run on
+  this layout within sign-off (continuous integration runs its bench,
+  mutants and coverage).
 
-No `make signoff`, `make release` or release bars ran for release 1.2. The
-hand-off views of the base, the final revision and the grade were rebuilt
-on the layouts of 02824ac and pass their checks.
+Release 1.2 is therefore signed off at the base, eco1 and the final
+revision, and not yet at the 150 MHz grade. No `make release` or release bars ran for release
+1.2. The hand-off views of the base, the final revision and the grade are
+those built on the layouts of 02824ac, which pass their checks.
 
-Figures of the base come from its whole sign-off on the first layout of the
-repaired RTL (commit 940e1dc's sources) unless marked *02824ac*, which is
-sign-off's partial run (parasitics, electrical, slack, corners) on the
-current layout. The other columns come from the current layouts. A blank
-cell was not measured for release 1.2.
+Figures come from the whole sign-off runs of commit abbc064 and from the
+project checks on the layouts of 02824ac, except where a cell names another
+source. A blank cell was not measured for release 1.2.
 
 | Target | Requirement | Base | eco1 | final | 150 MHz grade | Source |
 | --- | --- | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | FAIL on the first layout (28 passed, electrical failed); *02824ac* partial PASS | partial PASS (lock, design, crossings, frozen, parasitics, electrical, slack, corners) | partial PASS (the same eight checks); its whole run was stopped unfinished | partial PASS (lock, design, crossings, frozen, parasitics, electrical, slack, corners) | `signoff run` |
-| Core clock, slow corner, OCV 5% | 8 ns (grade 6.666 ns), setup slack >= 0 | +0.653 ns; *02824ac* +0.965 ns | +0.951 ns | +1.121 ns | +0.425 ns, shift and capture +13.655 ns | sign-off, every mode and corner |
-| Hold, slow and fast corners | slack >= 0 | +0.060 ns; *02824ac* +0.035 ns | +0.065 ns | +0.053 ns | +0.065 ns | sign-off |
-| Scan shift and capture | 40 ns | +13.914 ns setup slack | +13.712 ns | +13.754 ns | | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) | partial PASS (every check but the function group, power and IR drop) | `signoff run` |
+| Core clock, slow corner, OCV 5% | 8 ns (grade 6.666 ns), setup slack >= 0 | +0.965 ns | +0.951 ns | +1.121 ns | +0.425 ns, shift and capture +13.655 ns | sign-off, every mode and corner |
+| Hold, slow and fast corners | slack >= 0 | +0.035 ns | +0.065 ns | +0.053 ns | +0.065 ns | sign-off |
+| Scan shift and capture | 40 ns | +13.977 ns setup slack | +13.712 ns | +13.754 ns | | sign-off |
 | Page throughput | <= 128 cycles a page | 128 | 128 | 128 | 128 | `FIGURE page_cycles`, simulator's bench on each RTL |
 | Read-retry latency | <= 9 cycles | 8 | 8 | 8 | 8 | `FIGURE retry_cycles` (verify attempts) |
 | Wait after a first sweep with a margin | stated, <= 48 cycles | | | edge 47 or 48 | edge 47 or 48 at 6,666 ps | bench run `eco` |
-| Idle standard-cell power | <= 15% of full load | 4.80% (6.355 of 132.270 mW) | | | | `make check-idle-power`, typical corner, SRAMs excluded |
-| Static IR drop | <= 3% per rail | 0.84% at 132.7 mW | |  | | sign-off, fed at the 80 TopMetal2 strap ends |
+| Idle standard-cell power | <= 15% of full load | 4.80% (6.346 of 132.276 mW) | not finished | 3.79% (5.082 of 134.003 mW) | not finished | `make check-idle-power`, typical corner, SRAMs excluded |
+| Static IR drop | <= 3% per rail | 0.84% at 132.7 mW | 0.83% at 131.1 mW | 0.85% at 134.4 mW | | sign-off, fed at the 80 TopMetal2 strap ends |
 | Outline | 2:1, long edge south, fixed at RTL freeze | die 3,067.20 x 1,546.02 um (4,741,953 um2) | the base's die and all pins (sign-off `frozen`) | the same | the same | lock goal `die_area_um2` |
-| Starting utilization | 55% (grade at most 56%) | 55.34% | | | | `make checks` |
-| Size | about 100,000 cells as placed | 97,922 placed (81,739 from synthesis), 12,423 flip-flops | 81,679 from synthesis, 12,428 flip-flops | 82,294 from synthesis, 12,465 flip-flops | 82,529 from synthesis, 12,465 flip-flops | sign-off, synthesis |
-| Equivalence | netlist equals its RTL | proved | proved (`make eco1-flow`, layout of 4c99885) | proved (`make final-flow`, layout of 4c99885) | proved (`make grade-flow`, layout of 4c99885) | sign-off, `equiv` |
-| Clock skew (`clk`) | fanout <= 8 | 0.239 ns at 1.91 to 2.15 ns insertion | |  | | sign-off, `make check-clocks` |
-| Clock-pin slew | <= 150 ps | 89 ps | | | | `make check-clocks` |
-| Root-gate enables | setup slack >= 0 | 5.69 to 5.85 ns | | | | `make check-clocks` |
-| ECO room | about 100 cells beside each unit | passed | | | | `make check-eco-room` |
-| Routing | no overflow, no DRC | 0 router violations, DRC and LVS clean | 0 router violations | 0 router violations | 0 router violations | flow, sign-off |
-| Scan | chains <= 790 | 23 chains of 530 to 531, one of 217, all shift | | | | `make check-scan` |
+| Starting utilization | 55% (grade at most 56%) | 55.34% | 55.34% | 55.46% | not finished | `make checks` |
+| Size | about 100,000 cells as placed | 97,922 placed (81,739 from synthesis), 12,423 flip-flops | 81,669 from synthesis, 12,428 flip-flops | 82,284 from synthesis, 12,465 flip-flops | 82,529 from synthesis, 12,465 flip-flops | sign-off, synthesis |
+| Equivalence | netlist equals its RTL | proved | proved | proved | proved (`make grade-flow`, layout of 4c99885) | sign-off, `equiv` |
+| Clock skew (`clk`) | fanout <= 8 | 0.230 ns at 1.92 to 2.15 ns insertion | 0.191 ns at 1.99 to 2.18 ns | 0.189 ns at 2.00 to 2.19 ns | 0.171 ns at 1.95 to 2.12 ns | sign-off, `make check-clocks` |
+| Clock-pin slew | <= 150 ps | 89 ps | 102 ps | 96 ps | 107 ps | `make check-clocks` |
+| Root-gate enables | setup slack >= 0 | 5.69 to 5.85 ns | 5.84 to 5.99 ns | 5.67 to 5.93 ns | 4.38 to 4.55 ns at 6.666 ns | `make check-clocks` |
+| ECO room | about 100 cells beside each unit | passed | passed | passed | passed | `make check-eco-room` |
+| Routing | no overflow, no DRC | 0 router violations, DRC and LVS clean | 0 router violations, DRC and LVS clean | 0 router violations, DRC and LVS clean | 0 router violations | flow, sign-off |
+| Scan | chains <= 790 | 23 chains of 530 to 531, one of 217, all shift | 23 chains of 530 to 531, one of 217, all shift | 23 chains of 532 to 533, one of 217, all shift | 23 chains of 532 to 533, one of 217, all shift | `make check-scan` |
 | Four-state check and simulator's bench | no unknown control output; bench passes | pass | pass | pass | pass at 8,000 and 6,666 ps | `make xcheck`, `make eco1-simulation`, `final-simulation`, `grade-simulation` |
 | Hand-off views | every view present, timing views within 20 ps of flat timing | pass, within 7.9 ps | | pass, within 8.7 ps | pass, within 8.7 ps | `make handoff` |
-| Coverage and mutants | 90% lines and branches; mutant bars | 99.8% lines, 99.8% branches; 27 of 30 and 18 of 20 | |  | | sign-off |
+| Coverage and mutants | 90% lines and branches; mutant bars | 99.8% lines, 99.8% branches; 27 of 30 and 19 of 20 | 99.8% lines, 99.8% branches; 27 of 30 and 19 of 20 | 99.8% lines, 99.8% branches; 27 of 30 and 20 of 20 | | sign-off |
 
 ### 150 MHz grade
 
@@ -109,41 +108,46 @@ its first layouts and checks for release 1.1.
 Sign-off and the idle check both take the workload's full-load window
 (`FIGURE full_load_start_ns` and `full_load_end_ns`), from the second to the
 last page of the first coarse sweep, in which all four streams carry
-back-to-back pages. Sign-off counts the SRAMs (132.7 mW on the base's first
-layout of the repaired RTL), the idle check standard cells only
-(132.270 mW).
+back-to-back pages. Sign-off counts the SRAMs (132.7 mW on the base), the
+idle check standard cells only (132.276 mW).
 
 ### Open items and known weaknesses
 
-- Release 1.2 is not signed off at every level. The base's whole sign-off
-  ran on the first layout of the repaired RTL and failed electrical on one
-  pin. Its layout of commit 02824ac passed sign-off's parasitics,
-  electrical, slack and corners checks only, and the remaining checks
-  (equivalence, DRC, LVS, power, IR drop, gate-level bench, routing and the
-  rest) ran only on the first layout, where they passed. eco1, final and the grade ran sign-off's partial checks only, listed
-  above.
+- Release 1.2 is not signed off at every level: the 150 MHz grade has
+  only partial sign-off runs on its new layout (Status). No single
+  `make signoff` run covered all four levels, and `make release` did not run
+  for release 1.2. A whole sign-off run takes 70 to 85 minutes here, and a
+  partial run with DRC beside it ran the machine out of memory twice.
 - The engineering-change rules of the requirements (at most 300 instances
   added and 1% moved, clock tree frozen) no longer describe eco1 and final,
   which are laid out anew (design review RR-1). Rounds on the repaired base
   were not attempted.
 - Idle power on the base rose from 3.61% of full load in release 1.0 to
-  4.80% (6.355 of 132.270 mW, first layout of the repaired RTL), still
-  under 15%. The cause was not analysed. eco1, final and the grade were not
-  measured for release 1.2.
-- The starting utilization of eco1, final and the grade, and their project
-  checks (TopMetal2 spacing, clock report, scan shift, ECO room, idle
-  power), were not run on the new layouts.
+  4.80% (6.346 of 132.276 mW), still under 15%. The rise lies on the
+  page-data input paths, which carry customer reads in idle. Synthesis now
+  maps most isolation gates as `nor2b_1` with the page bit on the inverted
+  input, whose own inverter switches with the data, and the S0 registers lie
+  further from their pins, so the wires ahead of the isolation gates are
+  about three times as long (run record Sign-off of release 1.2). No enable,
+  window or pipeline register toggles in idle. Why the placer moved S0, and
+  the workload's 3.3 mW rise (mostly clock), were not analysed.
+  The final revision idles at 3.79% (5.082 of 134.003 mW). The idle checks
+  of eco1 and the grade, and the grade's utilization check, had not
+  finished when this was written.
 - Flat port hold on the new layouts asks more of the die than in release
   1.0: `scan_en` must stay stable 0.99 ns after the `clk` edge (0.70 ns
   before), and the final revision's `test_mode` 0.15 ns, where it could
   change at the edge before (integration notes, Test budgets).
-- Mutant survivors in the base's sign-off: 27 of 30 and 18 of 20 control
-  mutants killed. Survivors 1 and 21 hold a lane's clock-gate enable open
-  and 11 forces the record writer's condition, as in release 1.0. Control
-  survivor 111 holds the shared gate's enable open. Control survivor 103 is
-  new: it sets `s1_valid` instead of clearing it at a lane flush, so one
-  phantom word enters the pipeline after a time-out. The bench does not
-  catch it yet, and it has not been analysed.
+- Mutant survivors: base and eco1 27 of 30 and 19 of 20 control mutants
+  caught, final 27 of 30 and 20 of 20. Survivors 1 and 21 hold a lane's
+  clock-gate enable open and 11 loads the record writer's upper-page source
+  in every cycle, as in release 1.0, and control survivor 111 (base, eco1)
+  holds the shared gate's enable open. The project's mutant proofs, run on
+  the base, treat each of them as in release 1.0, but their case names still
+  carry release 1.0's draw numbers (12 and 110 for this draw's 11 and 111). Control mutant 103 (a
+  lane's first-stage valid set at a flush) survived the first sign-off of
+  the repaired RTL and is caught since the page time-out cases read the step
+  tables back.
 - Not tested: an acknowledge on the second edge of a withdrawn request, and
   the exact edge up to which a request time-out drops words already taken.
   The `wait_abort` test caught the margin-wait fault at one of its eight
