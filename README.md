@@ -58,8 +58,8 @@ was stopped when the machine ran out of memory
   mutants and coverage).
 
 Release 1.2 is therefore signed off at the base, eco1 and the final
-revision, and not yet at the 150 MHz grade. No `make release` or release bars ran for release
-1.2. The hand-off views of the base, the final revision and the grade are
+revision, and not yet at the 150 MHz grade. No `make release` or release
+bars ran for release 1.2. The hand-off views of the base, the final revision and the grade are
 those built on the layouts of 02824ac, which pass their checks.
 
 Figures come from the whole sign-off runs of commit abbc064 and from the
@@ -80,12 +80,12 @@ source. A blank cell was not measured for release 1.2.
 | Outline | 2:1, long edge south, fixed at RTL freeze | die 3,067.20 x 1,546.02 um (4,741,953 um2) | the base's die and all pins (sign-off `frozen`) | the same | the same | lock goal `die_area_um2` |
 | Starting utilization | 55% (grade at most 56%) | 55.34% | 55.34% | 55.46% | not finished | `make checks` |
 | Size | about 100,000 cells as placed | 97,922 placed (81,739 from synthesis), 12,423 flip-flops | 81,669 from synthesis, 12,428 flip-flops | 82,284 from synthesis, 12,465 flip-flops | 82,529 from synthesis, 12,465 flip-flops | sign-off, synthesis |
-| Equivalence | netlist equals its RTL | proved | proved | proved | proved (`make grade-flow`, layout of 4c99885) | sign-off, `equiv` |
+| Equivalence | netlist equals its RTL | proved | proved | proved | proved (partial sign-off) | sign-off, `equiv` |
 | Clock skew (`clk`) | fanout <= 8 | 0.230 ns at 1.92 to 2.15 ns insertion | 0.191 ns at 1.99 to 2.18 ns | 0.189 ns at 2.00 to 2.19 ns | 0.171 ns at 1.95 to 2.12 ns | sign-off, `make check-clocks` |
 | Clock-pin slew | <= 150 ps | 89 ps | 102 ps | 96 ps | 107 ps | `make check-clocks` |
 | Root-gate enables | setup slack >= 0 | 5.69 to 5.85 ns | 5.84 to 5.99 ns | 5.67 to 5.93 ns | 4.38 to 4.55 ns at 6.666 ns | `make check-clocks` |
 | ECO room | about 100 cells beside each unit | passed | passed | passed | passed | `make check-eco-room` |
-| Routing | no overflow, no DRC | 0 router violations, DRC and LVS clean | 0 router violations, DRC and LVS clean | 0 router violations, DRC and LVS clean | 0 router violations | flow, sign-off |
+| Routing | no overflow, no DRC | 0 router violations, DRC and LVS clean | 0 router violations, DRC and LVS clean | 0 router violations, DRC and LVS clean | 0 router violations, DRC and LVS clean (partial sign-off) | flow, sign-off |
 | Scan | chains <= 790 | 23 chains of 530 to 531, one of 217, all shift | 23 chains of 530 to 531, one of 217, all shift | 23 chains of 532 to 533, one of 217, all shift | 23 chains of 532 to 533, one of 217, all shift | `make check-scan` |
 | Four-state check and simulator's bench | no unknown control output; bench passes | pass | pass | pass | pass at 8,000 and 6,666 ps | `make xcheck`, `make eco1-simulation`, `final-simulation`, `grade-simulation` |
 | Hand-off views | every view present, timing views within 20 ps of flat timing | pass, within 7.9 ps | | pass, within 8.7 ps | pass, within 8.7 ps | `make handoff` |
