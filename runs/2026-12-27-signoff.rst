@@ -161,7 +161,7 @@ layouts before. ``make <revision>-checks`` gave:
    * - Starting utilization (grade at most 56%)
      - 55.34%
      - 55.46%
-     - not finished
+     - 55.49%
    * - Routed ``clk`` skew and insertion
      - 0.191 ns, 1.99 to 2.18 ns
      - 0.189 ns, 2.00 to 2.19 ns
@@ -183,9 +183,9 @@ layouts before. ``make <revision>-checks`` gave:
      - pass
      - pass
    * - Idle power (at most 15%)
-     - not finished
+     - 3.91% (5.102 of 130.616 mW)
      - 3.79% (5.082 of 134.003 mW)
-     - not finished
+     - 3.49% (5.442 of 156.053 mW)
 
 The grade's checks first stopped at its review-path report, which failed on
 its layout with ``FAIL GR-1: no timed path from

@@ -75,10 +75,10 @@ source. A blank cell was not measured for release 1.2.
 | Page throughput | <= 128 cycles a page | 128 | 128 | 128 | 128 | `FIGURE page_cycles`, simulator's bench on each RTL |
 | Read-retry latency | <= 9 cycles | 8 | 8 | 8 | 8 | `FIGURE retry_cycles` (verify attempts) |
 | Wait after a first sweep with a margin | stated, <= 48 cycles | | | edge 47 or 48 | edge 47 or 48 at 6,666 ps | bench run `eco` |
-| Idle standard-cell power | <= 15% of full load | 4.80% (6.346 of 132.276 mW) | not finished | 3.79% (5.082 of 134.003 mW) | not finished | `make check-idle-power`, typical corner, SRAMs excluded |
+| Idle standard-cell power | <= 15% of full load | 4.80% (6.346 of 132.276 mW) | 3.91% (5.102 of 130.616 mW) | 3.79% (5.082 of 134.003 mW) | 3.49% (5.442 of 156.053 mW) at 150 MHz | `make check-idle-power`, typical corner, SRAMs excluded |
 | Static IR drop | <= 3% per rail | 0.84% at 132.7 mW | 0.83% at 131.1 mW | 0.85% at 134.4 mW | | sign-off, fed at the 80 TopMetal2 strap ends |
 | Outline | 2:1, long edge south, fixed at RTL freeze | die 3,067.20 x 1,546.02 um (4,741,953 um2) | the base's die and all pins (sign-off `frozen`) | the same | the same | lock goal `die_area_um2` |
-| Starting utilization | 55% (grade at most 56%) | 55.34% | 55.34% | 55.46% | not finished | `make checks` |
+| Starting utilization | 55% (grade at most 56%) | 55.34% | 55.34% | 55.46% | 55.49% | `make checks` |
 | Size | about 100,000 cells as placed | 97,922 placed (81,739 from synthesis), 12,423 flip-flops | 81,669 from synthesis, 12,428 flip-flops | 82,284 from synthesis, 12,465 flip-flops | 82,529 from synthesis, 12,465 flip-flops | sign-off, synthesis |
 | Equivalence | netlist equals its RTL | proved | proved | proved | proved (partial sign-off) | sign-off, `equiv` |
 | Clock skew (`clk`) | fanout <= 8 | 0.230 ns at 1.92 to 2.15 ns insertion | 0.191 ns at 1.99 to 2.18 ns | 0.189 ns at 2.00 to 2.19 ns | 0.171 ns at 1.95 to 2.12 ns | sign-off, `make check-clocks` |
@@ -131,9 +131,7 @@ idle check standard cells only (132.276 mW).
   about three times as long (run record Sign-off of release 1.2). No enable,
   window or pipeline register toggles in idle. Why the placer moved S0, and
   the workload's 3.3 mW rise (mostly clock), were not analysed.
-  The final revision idles at 3.79% (5.082 of 134.003 mW). The idle checks
-  of eco1 and the grade, and the grade's utilization check, had not
-  finished when this was written.
+  eco1, final and the grade idle at 3.91%, 3.79% and 3.49%.
 - Flat port hold on the new layouts asks more of the die than in release
   1.0: `scan_en` must stay stable 0.99 ns after the `clk` edge (0.70 ns
   before), and the final revision's `test_mode` 0.15 ns, where it could
