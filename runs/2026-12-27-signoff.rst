@@ -76,6 +76,14 @@ the kernel's memory killer.
        had passed on the same layout before
      - 
 
+The verdict lines of the three whole runs, and of the grade's last partial
+run::
+
+    SIGNOFF PASS lampung_bist: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS lampung_bist-final: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS lampung_bist-eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PARTIAL lampung_bist_150 (not signed off): 8 passed; not run: bench, coverage, mutants, ...
+
 The figures as sign-off recorded them in ``runs/signoff.csv``. The first
 column is the base's first layout of the repaired RTL, whose run failed
 electrical on one pin:

@@ -274,8 +274,8 @@ signoff`` and ``make release`` of all three revisions in `release 1.0
 <2026-12-26-release.rst>`_, and the 150 MHz grade's sign-off and release
 runs in `150 MHz grade <2026-12-27-grade.rst>`_, and the repair's layouts and
 sign-off runs in `repair <2026-12-27-repair.rst>`_, and the whole sign-off
-runs of those layouts in `sign-off of release 1.2 <2026-12-27-signoff.rst>`_. The testbench's coverage
-and mutants are in `verification <2026-12-25-verification.rst>`_, the
+runs of those layouts in `sign-off of release 1.2
+<2026-12-27-signoff.rst>`_. The testbench's coverage and mutants are in `verification <2026-12-25-verification.rst>`_, the
 bench's change to a period in picoseconds in `bench period
 <2026-12-26-bench-period.rst>`_, and the wall times of continuous
 integration before and after its parts were set side by side in
