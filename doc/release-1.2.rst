@@ -55,8 +55,10 @@ layout's. The round scripts of release 1.0 stay in the tree and run at commit
 Sign-off
 --------
 
-The base, eco1 and the final revision are signed off whole (SIGNOFF PASS).
-The 150 MHz grade has passed sign-off's checks only in partial runs on its
-new layout. See the README's table for each level's figures and the commit
-they come from, and the run records Repair of four engine faults and
-Sign-off of release 1.2 for each run.
+One ``make signoff`` run signed off the base, eco1, the final revision and
+the 150 MHz grade (SIGNOFF PASS at each level), and their project checks
+and hand-off views passed. The release bars (``make release``) were not
+applied to release 1.2. See the README's table for each level's figures and
+the commit they come from, and the run records Repair of four engine
+faults, Sign-off of release 1.2 and One sign-off run of release 1.2 for
+each run.

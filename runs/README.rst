@@ -275,7 +275,9 @@ signoff`` and ``make release`` of all three revisions in `release 1.0
 runs in `150 MHz grade <2026-12-27-grade.rst>`_, and the repair's layouts and
 sign-off runs in `repair <2026-12-27-repair.rst>`_, and the whole sign-off
 runs of those layouts in `sign-off of release 1.2
-<2026-12-27-signoff.rst>`_. The testbench's coverage and mutants are in `verification <2026-12-25-verification.rst>`_, the
+<2026-12-27-signoff.rst>`_, and the one ``make signoff`` of all four levels
+of release 1.2 in `one sign-off run of release 1.2
+<2026-12-28-signoff.rst>`_. The testbench's coverage and mutants are in `verification <2026-12-25-verification.rst>`_, the
 bench's change to a period in picoseconds in `bench period
 <2026-12-26-bench-period.rst>`_, and the wall times of continuous
 integration before and after its parts were set side by side in

@@ -57,17 +57,17 @@ lampung_bist_150,bench_full_load_end_ns,20095
 lampung_bist_150,bench_full_load_start_ns,10716
 lampung_bist_150,bench_page_cycles,128
 lampung_bist_150,bench_retry_cycles,8
-lampung_bist_150,cell_area_um2,1.61539e+06
+lampung_bist_150,cell_area_um2,1.62687e+06
 lampung_bist_150,core_area_um2,4.64168e+06
 lampung_bist_150,die_area_um2,4.74195e+06
-lampung_bist_150,excepted_endpoints,8844
+lampung_bist_150,excepted_endpoints,8900
 lampung_bist_150,exceptions,13
-lampung_bist_150,hold_slack_ns,0.047422
+lampung_bist_150,hold_slack_ns,0.065276
 lampung_bist_150,max_delays_ns,66.666
 lampung_bist_150,multicycles,3
 lampung_bist_150,period_ns,6.666
-lampung_bist_150,power_mw,157.167
-lampung_bist_150,setup_slack_ns,0.230283
-lampung_bist_150,synth_cells,81302
-lampung_bist_150,timed_endpoints,90819
-lampung_bist_150,wire_length_um,5.64888e+06
+lampung_bist_150,power_mw,156.575
+lampung_bist_150,setup_slack_ns,0.425085
+lampung_bist_150,synth_cells,82519
+lampung_bist_150,timed_endpoints,92128
+lampung_bist_150,wire_length_um,5.70972e+06

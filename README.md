@@ -38,58 +38,53 @@ run at commit 00ef0d1.
 The layouts are those of commit 02824ac, which added slew and capacitance
 margins to the global-route design repair after the base's first layout of
 the repaired RTL failed sign-off's electrical check on one pin (301.3 fF
-against 300 fF). `make signoff` was started at commit abbc064 on those
-layouts, and its steps were finished one at a time after its eco1 sign-off
-was stopped when the machine ran out of memory
-([Sign-off of release 1.2](runs/2026-12-27-signoff.rst)):
+against 300 fF). One `make signoff` run at commit 79eafff signed off all
+four levels on those layouts, each level's project checks passed, and the
+hand-off views of the base, the final revision and the grade were built and
+checked ([One sign-off run of release 1.2](runs/2026-12-28-signoff.rst)):
 
-- base: SIGNOFF PASS, 29 checks, recorded in `runs/signoff.csv`.
-- final: SIGNOFF PASS, 30 checks (with the frozen outline and pins),
-  recorded in `runs/signoff.csv`.
-- eco1: SIGNOFF PASS, 30 checks (with the frozen outline and pins),
-  recorded in `runs/signoff.csv`.
-- 150 MHz grade: not signed off whole for release 1.2. Partial sign-off
-  runs on its layout passed lock, design, size, placement, structure,
-  antenna, grid, macros, equivalence, LVS, DRC, routing, SDC, clocks,
-  exceptions, constrained endpoints, crossings, frozen outline and pins,
-  parasitics, electrical, slack and corners. Its bench, gate-level bench,
-  coverage, mutants, RTL comparison, power and IR drop checks did not run on
-  this layout within sign-off (continuous integration runs its bench,
-  mutants and coverage).
+- base: SIGNOFF PASS, 29 checks.
+- eco1: SIGNOFF PASS, 30 checks (with the frozen outline and pins).
+- final: SIGNOFF PASS, 30 checks (with the frozen outline and pins).
+- 150 MHz grade: SIGNOFF PASS, 30 checks (with the frozen outline and pins).
 
-Release 1.2 is therefore signed off at the base, eco1 and the final
-revision, and not yet at the 150 MHz grade. No `make release` or release
-bars ran for release 1.2. The hand-off views of the base, the final revision and the grade are
-those built on the layouts of 02824ac, which pass their checks.
+Each run's figures are recorded in `runs/signoff.csv`. Release 1.2 is
+therefore signed off at every level, with one project check item open in
+`signoff/pending` (`scan_enable_budget_flow`, Open items). No `make release` ran for release 1.2,
+so its release bars were not applied. The run's layout steps found every
+routed layout up to date in a build folder kept from earlier builds, since
+stages are redone by the content of their inputs, and ran only the
+extraction and the GDS stream again. A `make signoff` from an empty
+build folder was not run for release 1.2.
 
-Figures come from the whole sign-off runs of commit abbc064 and from the
-project checks on the layouts of 02824ac, except where a cell names another
-source. A blank cell was not measured for release 1.2.
+Figures come from that run and from the project checks on the layouts of
+02824ac, except where a cell names another source. Later commits change only
+documents and run records. A blank cell was not measured for release 1.2.
 
 | Target | Requirement | Base | eco1 | final | 150 MHz grade | Source |
 | --- | --- | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) | partial PASS (every check but the function group, power and IR drop) | `signoff run` |
-| Core clock, slow corner, OCV 5% | 8 ns (grade 6.666 ns), setup slack >= 0 | +0.965 ns | +0.951 ns | +1.121 ns | +0.425 ns, shift and capture +13.655 ns | sign-off, every mode and corner |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) | `signoff run` |
+| Core clock, slow corner, OCV 5% | 8 ns (grade 6.666 ns), setup slack >= 0 | +0.965 ns | +0.951 ns | +1.121 ns | +0.425 ns | sign-off, every mode and corner |
 | Hold, slow and fast corners | slack >= 0 | +0.035 ns | +0.065 ns | +0.053 ns | +0.065 ns | sign-off |
-| Scan shift and capture | 40 ns | +13.977 ns setup slack | +13.712 ns | +13.754 ns | | sign-off |
+| Scan shift and capture | 40 ns | +13.977 ns setup slack | +13.712 ns | +13.754 ns | +13.655 ns | sign-off |
 | Page throughput | <= 128 cycles a page | 128 | 128 | 128 | 128 | `FIGURE page_cycles`, simulator's bench on each RTL |
 | Read-retry latency | <= 9 cycles | 8 | 8 | 8 | 8 | `FIGURE retry_cycles` (verify attempts) |
 | Wait after a first sweep with a margin | stated, <= 48 cycles | | | edge 47 or 48 | edge 47 or 48 at 6,666 ps | bench run `eco` |
 | Idle standard-cell power | <= 15% of full load | 4.80% (6.346 of 132.276 mW) | 3.91% (5.102 of 130.616 mW) | 3.79% (5.082 of 134.003 mW) | 3.49% (5.442 of 156.053 mW) at 150 MHz | `make check-idle-power`, typical corner, SRAMs excluded |
-| Static IR drop | <= 3% per rail | 0.84% at 132.7 mW | 0.83% at 131.1 mW | 0.85% at 134.4 mW | | sign-off, fed at the 80 TopMetal2 strap ends |
+| Static IR drop | <= 3% per rail | 0.84% at 132.7 mW | 0.83% at 131.1 mW | 0.85% at 134.4 mW | 1.00% at 156.6 mW | sign-off, fed at the 80 TopMetal2 strap ends |
 | Outline | 2:1, long edge south, fixed at RTL freeze | die 3,067.20 x 1,546.02 um (4,741,953 um2) | the base's die and all pins (sign-off `frozen`) | the same | the same | lock goal `die_area_um2` |
 | Starting utilization | 55% (grade at most 56%) | 55.34% | 55.34% | 55.46% | 55.49% | `make checks` |
-| Size | about 100,000 cells as placed | 97,922 placed (81,739 from synthesis), 12,423 flip-flops | 81,669 from synthesis, 12,428 flip-flops | 82,284 from synthesis, 12,465 flip-flops | 82,529 from synthesis, 12,465 flip-flops | sign-off, synthesis |
-| Equivalence | netlist equals its RTL | proved | proved | proved | proved (partial sign-off) | sign-off, `equiv` |
+| Size | about 100,000 cells as placed | 97,922 placed (81,739 from synthesis), 12,423 flip-flops | 81,669 from synthesis, 12,428 flip-flops | 82,284 from synthesis, 12,465 flip-flops | 82,519 from synthesis, 12,465 flip-flops | sign-off, synthesis |
+| Equivalence | netlist equals its RTL | proved | proved | proved | proved | sign-off, `equiv` |
 | Clock skew (`clk`) | fanout <= 8 | 0.230 ns at 1.92 to 2.15 ns insertion | 0.191 ns at 1.99 to 2.18 ns | 0.189 ns at 2.00 to 2.19 ns | 0.171 ns at 1.95 to 2.12 ns | sign-off, `make check-clocks` |
 | Clock-pin slew | <= 150 ps | 89 ps | 102 ps | 96 ps | 107 ps | `make check-clocks` |
 | Root-gate enables | setup slack >= 0 | 5.69 to 5.85 ns | 5.84 to 5.99 ns | 5.67 to 5.93 ns | 4.38 to 4.55 ns at 6.666 ns | `make check-clocks` |
 | ECO room | about 100 cells beside each unit | passed | passed | passed | passed | `make check-eco-room` |
-| Routing | no overflow, no DRC | 0 router violations, DRC and LVS clean | 0 router violations, DRC and LVS clean | 0 router violations, DRC and LVS clean | 0 router violations, DRC and LVS clean (partial sign-off) | flow, sign-off |
+| Routing | no overflow, no DRC | 0 router violations, DRC and LVS clean | 0 router violations, DRC and LVS clean | 0 router violations, DRC and LVS clean | 0 router violations, DRC and LVS clean | flow, sign-off |
 | Scan | chains <= 790 | 23 chains of 530 to 531, one of 217, all shift | 23 chains of 530 to 531, one of 217, all shift | 23 chains of 532 to 533, one of 217, all shift | 23 chains of 532 to 533, one of 217, all shift | `make check-scan` |
 | Four-state check and simulator's bench | no unknown control output; bench passes | pass | pass | pass | pass at 8,000 and 6,666 ps | `make xcheck`, `make eco1-simulation`, `final-simulation`, `grade-simulation` |
 | Hand-off views | every view present, timing views within 20 ps of flat timing | pass, within 7.9 ps | | pass, within 8.7 ps | pass, within 8.7 ps | `make handoff` |
-| Coverage and mutants | 90% lines and branches; mutant bars | 99.8% lines, 99.8% branches; 27 of 30 and 19 of 20 | 99.8% lines, 99.8% branches; 27 of 30 and 19 of 20 | 99.8% lines, 99.8% branches; 27 of 30 and 20 of 20 | | sign-off |
+| Coverage and mutants | 90% lines and branches; mutant bars | 99.8% lines, 99.8% branches; 27 of 30 and 19 of 20 | 99.8% lines, 99.8% branches; 27 of 30 and 19 of 20 | 99.8% lines, 99.8% branches; 27 of 30 and 20 of 20 | 99.8% lines, 99.8% branches; 26 of 30 and 20 of 20 | sign-off |
 
 ### 150 MHz grade
 
@@ -113,11 +108,9 @@ idle check standard cells only (132.276 mW).
 
 ### Open items and known weaknesses
 
-- Release 1.2 is not signed off at every level: the 150 MHz grade has
-  only partial sign-off runs on its new layout (Status). No single
-  `make signoff` run covered all four levels, and `make release` did not run
-  for release 1.2. A whole sign-off run takes 70 to 85 minutes here, and a
-  partial run with DRC beside it ran the machine out of memory twice.
+- `make release` did not run for release 1.2, so the release bars were not
+  applied. A whole sign-off run takes 68 to 83 minutes here, and four in
+  a row take about five hours.
 - The engineering-change rules of the requirements (at most 300 instances
   added and 1% moved, clock tree frozen) no longer describe eco1 and final,
   which are laid out anew (design review RR-1). Rounds on the repaired base
@@ -137,15 +130,20 @@ idle check standard cells only (132.276 mW).
   before), and the final revision's `test_mode` 0.15 ns, where it could
   change at the edge before (integration notes, Test budgets).
 - Mutant survivors: base and eco1 27 of 30 and 19 of 20 control mutants
-  caught, final 27 of 30 and 20 of 20. Survivors 1 and 21 hold a lane's
-  clock-gate enable open and 11 loads the record writer's upper-page source
-  in every cycle, as in release 1.0, and control survivor 111 (base, eco1)
-  holds the shared gate's enable open. The project's mutant proofs, run on
-  the base, treat each of them as in release 1.0, but their case names still
-  carry release 1.0's draw numbers (12 and 110 for this draw's 11 and 111). Control mutant 103 (a
-  lane's first-stage valid set at a flush) survived the first sign-off of
-  the repaired RTL and is caught since the page time-out cases read the step
-  tables back.
+  caught, final 27 of 30 and 20 of 20, the grade 26 of 30 and 20 of 20.
+  Survivors 1 and 21 hold a lane's clock-gate enable open and 11 loads the
+  record writer's upper-page source in every cycle, as in release 1.0, and
+  control survivor 111 (base, eco1) holds the shared gate's enable open.
+  The project's mutant proofs, run on the base, treat each of them as in
+  release 1.0, but their case names still carry release 1.0's draw numbers
+  (12 and 110 for this draw's 11 and 111). The grade's fourth survivor, 16,
+  inverts the enable of lane 2's page-table read tracking (`read_first`).
+  The mutant proofs show that it can change what the lane returns (a ring
+  read of lane 2's page table that meets a record write returns the
+  previous read's data), and no bench test makes that case yet. Control
+  mutant 103 (a lane's first-stage valid set at a flush) survived the first
+  sign-off of the repaired RTL and is caught since the page time-out cases
+  read the step tables back.
 - Not tested: an acknowledge on the second edge of a withdrawn request, and
   the exact edge up to which a request time-out drops words already taken.
   The `wait_abort` test caught the margin-wait fault at one of its eight
@@ -166,10 +164,14 @@ idle check standard cells only (132.276 mW).
   mode's sign-off times those paths at 32 ns and passed.
 - The grade's clock tree costs about 0.2 ns of the 5% derate on its
   insertion delay, because the tree branches at its root gates.
-- Continuous integration took about two hours in the one clean-clone run
-  of this work, on a machine that also ran sign-off; its bound of 180
-  minutes holds there, its aim of 30 does not. The grade's sign-off bench
-  part of that run was stopped before it ended.
+- Continuous integration passed in 7,579 s (126 minutes) at the landing
+  of commit 79eafff. Its bound of 180 minutes holds, its aim of 30 does
+  not. In the one clean-clone run of this work, on a machine that also ran
+  sign-off, the layout parts ended after 63 minutes, and the sign-off bench
+  parts took 105 (base, five jobs), 110 (eco1, one job) and 123 minutes
+  (final, one job). The grade's bench part was stopped there after
+  132 minutes, before it ended. The bench parts on cores 8 to 14 bound the
+  run while cores 0 to 7 stand idle after the layouts.
 
 ## Documents
 
