@@ -50,12 +50,12 @@ checked ([One sign-off run of release 1.2](runs/2026-12-28-signoff.rst)):
 
 Each run's figures are recorded in `runs/signoff.csv`. Release 1.2 is
 therefore signed off at every level, with one project check item open in
-`signoff/pending` (`scan_enable_budget_flow`, Open items). No `make release` ran for release 1.2,
-so its release bars were not applied. The run's layout steps found every
-routed layout up to date in a build folder kept from earlier builds, since
-stages are redone by the content of their inputs, and ran only the
-extraction and the GDS stream again. A `make signoff` from an empty
-build folder was not run for release 1.2.
+`signoff/pending` (`scan_enable_budget_flow`, Open items). No `make
+release` ran for release 1.2, so its release bars were not applied. The
+run's layout steps found every routed layout up to date in a build folder
+kept from earlier builds, since stages are redone by the content of their
+inputs, and ran only the extraction and the GDS stream again. A `make
+signoff` from an empty build folder was not run for release 1.2.
 
 Figures come from that run and from the project checks on the layouts of
 02824ac, except where a cell names another source. Later commits change only
